@@ -1,0 +1,320 @@
+Greip-CNN specification
+=======================
+
+Greip-CNN is the convolution array on the logic die of a stacked 2048x1536 global-shutter sensor. It takes the column ADC bank's pixels, compands each 10-bit pixel to 8 bits, groups each 2x2 pixel quad into four 8-bit channels, and applies a 3x3 convolution over quads with 4 input and 8 output channels. The requantized feature rows go to the ISP over a 128-bit link. The array is four identical slices of 512 columns, hardened once and placed four times (``u_slice0`` to ``u_slice3``, west to east), and a top level that holds the sequencer interface, the configuration, the weight store, the collector, the halo links and the clock H-tree. One clock, ``clk``, runs everything at 1.00 GHz in ASAP7.
+
+The ports, registers, packet formats and the outcome of requests that meet on one resource are in the Greip-CNN interface document. This document gives the function, the timing of a frame, the sizes and their derivation, and the floorplan, clock, power and test structure.
+
+Rates and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Line period at 400 kHz and 1.00 GHz
+     - 2,500 cycles
+   * - Quad row (two lines)
+     - 5,000 cycles
+   * - Pixels per slice per line
+     - 512, as 64 beats of 8 pixels
+   * - Quads per slice per quad row
+     - 256
+   * - MACs per output quad (3 x 3 x 4 x 8)
+     - 288
+   * - Lanes per slice (LANES)
+     - 16
+   * - Cycles per quad (288 / LANES)
+     - 18
+   * - Pass, one quad row of compute (256 x 18)
+     - 4,608 cycles, 392 cycles short of the row period
+   * - Frame
+     - 768 quad rows, 3.84 ms; at 250 fps 64 lines of blanking remain
+   * - Output per slice per quad row
+     - 256 feature words of 64 bits
+   * - ISP link load
+     - 512 beats of 128 bits per 5,000 cycles
+
+LANES must be 8 x k with k dividing 12, so 16 and 24 are the only values in the accepted range of 16 to 24. At 16 the weight word is 128 bits and each group of 6 cycles finishes one kernel row. The cell count at LANES = 16 is given in section Cell count.
+
+Computation
+-----------
+
+Let Q[r][x][c] be the quad image after companding: quad row *r* (0 to R-1), global quad column *x* (0 to 1023, slice *s* holds 256s to 256s+255) and channel *c* (0 to 3). Outside the frame (rows -1 and R, columns -1 and 1024) Q takes the border quad B[c] of the frame. The output of channel *k* (0 to 7) at row *o* and column *x* is
+
+.. math::
+
+   A[o][x][k] = \sum_{ky=0}^{2} \sum_{kx=0}^{2} \sum_{c=0}^{3} W[k][ky][kx][c] \cdot Q[o+ky-1][x+kx-1][c]
+
+with signed 8-bit weights W and unsigned 8-bit activations Q. The sum has 36 terms of at most 255 x 128 in magnitude, so it never leaves the 24-bit accumulator (1,175,040 against 2^23). The feature is
+
+.. math::
+
+   F[o][x][k] = \min(255, \max(0, (A \cdot scale_k + rnd) \gg shift_k)), \quad rnd = 2^{shift_k-1} \text{ for } shift_k > 0, \text{ else } 0
+
+where the product and the shift are signed (arithmetic shift, 32 bits) and the clamp below 0 is the ReLU.
+
+Companding
+~~~~~~~~~~
+
+A 10-bit pixel *p* falls in segment 0 below 128, segment 1 below 256, segment 2 below 512 and segment 3 above. With the segment's knee K (0, 128, 256, 512), base and shift from ``COMPANDs``, the 8-bit value is min(255, base + ((p - K) >> shift)).
+
+Lane mapping
+~~~~~~~~~~~~
+
+A pass takes one input row *r* and adds its contributions to output rows r-1, r and r+1. For each quad the 18 weight words are issued in three groups of six, words 6g to 6g+5 forming group *g*. Group 0 serves output row r-1 with kernel row ky = 2, group 1 output row r with ky = 1, and group 2 output row r+1 with ky = 0. Within a group, step *t* (0 to 5) uses kx = t / 2 (integer division). Lane *l* = 8h + k serves output channel *k* and half *h*; at step *t* it multiplies the weight in bits [8l+7:8l] of the word with Q[r][x+kx-1][2h + t mod 2]. So word j = 6g + t of kernel set S holds W[k][2-g][t/2][2h + t mod 2] for every lane. The two halves of channel *k* are added at the end of the group, which gives the contribution of one kernel row.
+
+The weight store holds word j of set S at address 18S + j, so the seven sets take 126 of its 128 words.
+
+Partial sums
+~~~~~~~~~~~~
+
+Each quad column keeps two pending output rows of eight 24-bit sums, 384 bits, in the three 256x128 memories at address *x*. The older pending row is in bits [191:0] (channel k at [24k+23:24k]) and the newer in [383:192]; memory *m* holds bits [128m+127:128m]. In the pass of input row *r* the older pending row is output row r-1 and the newer is output row r. For each quad the slice reads the 384 bits, adds group 0 to the older row, which completes output row r-1, adds group 1 to the newer row, and writes back the newer row as the older and group 2 as the newer. The completed row r-1 is requantized and written to the feature buffer when the pass writes features.
+
+Passes and frame edges
+----------------------
+
+A frame of R quad rows (1 to 768, from its frame start to its frame end) is computed in R + 2 passes, each of 256 quads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 16 44
+
+   * - Pass
+     - Input row
+     - ``PASS`` bits
+     - Effect
+   * - Leading border pass
+     - border, row -1
+     - border, no features
+     - Completes output row -2 (discarded), leaves output row 0 holding the border row's contribution. It is the frame's first pass, at which the captured settings become active.
+   * - First row pass
+     - row 0
+     - no features
+     - Completes output row -1 (discarded).
+   * - Row passes 1 to R-1
+     - row r
+     - features
+     - Complete output row r-1.
+   * - Trailing border pass
+     - border, row R
+     - border, features
+     - Completes output row R-1. It runs in the vertical blanking.
+
+Every output row therefore gets its contribution from the border rows above and below by the same datapath as from pixel rows, and the discarded rows need no special case in the partial-sum memories, whose contents after reset are unknown. In a border pass the window takes the ``BORDER`` quad for every column, including -1 and 256. In a row pass it takes the holding memory of the oldest complete row, with columns -1 and 256 from the halo registers of that row.
+
+The top sequences the passes:
+
+1. A frame start, once decoded, copies the staged registers into the captured set and protects the captured kernel set. The top writes the captured ``COMPAND*`` into every slice and then sets their ``FRAME`` bit, so the slices accept the frame's lines. The frame start must be decoded at least 64 cycles before the first beat of line 0 reaches the slices.
+2. The leading border pass starts when the frame start has been decoded, no pass runs, and the previous frame's trailing pass ended at least 64 cycles earlier. The top writes the captured ``BORDER`` and ``RQ*`` into every slice, makes the captured set active, writes ``PASS`` and starts the broadcast.
+3. A row pass starts when every slice has reported a complete row (``ctl_row_ready``) that no pass has taken, no pass runs, and the last of those reports arrived at the top at least 8 cycles earlier, so the halo quads of that row are in place.
+4. A frame end, once decoded, clears the slices' ``FRAME`` bit. The slices then drop a half-received row, so no further row can become complete. After the rows already complete have had their passes, and at least 32 cycles after the ``FRAME`` write, the trailing border pass starts. It is skipped for a frame with no row pass. The frame end must be decoded at least 16 cycles after the last beat of the frame's last line.
+5. A pass starts at the earliest in the cycle after the last weight word of the previous pass, so passes can run back to back.
+
+The active kernel set stays protected until the frame's trailing pass has issued its last weight word. A frame's captured set is protected from its frame start, so a weight write that follows the frame start in the stream never changes the frame, whether or not its first pass has begun.
+
+Timeline of a quad row
+~~~~~~~~~~~~~~~~~~~~~~
+
+At the line rate a quad row completes every 5,000 cycles. The row pass starts about 20 cycles after the last beat of the row (slice register, ``ctl_row_ready``, two top registers and the 8-cycle halo wait), runs 4,608 cycles and leaves about 370 idle cycles, in which weight writes are made. Pixel lines may arrive as 64 beats on consecutive cycles or spread over the line period.
+
+Two holding memories per slice are enough at this rate: one is read by the running pass while the next row fills the other. A line is dropped only when it starts while one memory holds a complete row that waits for its pass and the other is read by the running pass, which needs the passes to fall more than one row period behind.
+
+Slice units
+-----------
+
+Ingest
+~~~~~~
+
+The pixel bus is registered at the slice's edge. A line is accepted at its ``pix_first`` beat when ``FRAME`` is 1, the slice is aligned and a holding memory is free. ``pix_frame`` aligns the slice: it clears the line parity, so the line is the first of a quad row, and drops a half-received row. After reset the slice is not aligned and ignores lines until ``pix_frame``. Each beat's eight pixels are companded and written as one 64-bit word (pixel j in bits [8j+7:8j]) at address {line parity, beat} of the filling holding memory, so a line of 64 back-to-back beats is written in 64 cycles. When the second line of a row has all 64 beats the row is complete: the slice pulses ``ctl_row_ready`` and, in the same cycle, sends quad 0 on ``halo_w_out_*`` and quad 255 on ``halo_e_out_*``. Those quads are taken from the companded beats 0 and 63 of both lines as they are written, not read back.
+
+Window
+~~~~~~
+
+The window reads the row's holding memory ahead of the lanes. Beat *b* of both lines gives quads 4b to 4b+3, so two reads serve four quads. It keeps quads x-1, x and x+1 of the running quad and feeds each half of the lanes one channel per cycle. Columns -1 and 256 come from the halo entries of that row. Each side keeps a two-entry queue of halo quads, filled by ``halo_*_in_valid`` in row order and emptied when a row pass ends.
+
+Lanes
+~~~~~
+
+Sixteen lanes each multiply an 8-bit activation by a signed 8-bit weight. The product is registered, and the 24-bit accumulate completes in one cycle. The accumulator clears at the start of each group of six.
+
+Partial-sum read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One read and one write per quad, in different cycles of its 18, on the three memories together. The write of quad x and the read of quad x+1 never fall in the same cycle.
+
+Requantize, ReLU and pack
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each completed sum is multiplied by its channel's scale, rounded, shifted, clamped to 0 to 255 and packed into the feature word. The stage is pipelined over as many cycles as the clock needs; a quad's word is written to the feature buffer within its 18 cycles.
+
+Feature buffer
+~~~~~~~~~~~~~~
+
+Two 256x64 memories. A pass that writes features writes one of them, alternating from buffer 0 after reset. The top reads either through ``feat_rd_*``; the data come out 3 cycles after the request at the slice's pins. The last word of a pass is written no later than 64 cycles after the pass's last weight word.
+
+Control
+~~~~~~~
+
+Tracks the two holding memories (free, filling, complete, in use), the halo queues, the pass flags sampled at ``wgt_first`` and the line errors of the interface document. A row pass takes the oldest complete row and frees it at its end.
+
+Top units
+---------
+
+Packet parser
+~~~~~~~~~~~~~
+
+Registers the sequencer stream, decodes the packets of the interface document, checks their length and fields, and drives ``seq_ready``. It writes the staged registers, queues weight words for the store and passes frame markers to the broadcast unit. A register write takes effect in the staged set in the cycle after its data word.
+
+Configuration
+~~~~~~~~~~~~~
+
+Staged, captured and active copies of ``KSET``, ``BORDER``, ``COMPAND*`` and ``RQ*``. Only the staged copy is written by packets.
+
+Weight store
+~~~~~~~~~~~~
+
+Two ``fakeram7_128x64`` read together as one 128-bit word. During a pass the broadcast unit reads word 18S + j in every cycle, where S is the active set. A weight word from the parser is written in the first cycle in which no pass reads, unless its set is protected.
+
+Broadcast
+~~~~~~~~~
+
+Sequences the passes as above, writes the slices' registers and drives ``wgt_*``. Weight words reach the slices' input registers 5 cycles after the store address register: the address register, the memory, the store's output register, a register at the top's edge, and a register in the far channel for slices 0 and 3 or a matching register in the top for slices 1 and 2. ``cfg_*`` and ``feat_rd_*`` pass through the same stages, so all four slices see every signal in the same cycle.
+
+Halo links
+~~~~~~~~~~
+
+Each of the six slice-to-slice links has one top register: in channel 0-1 for the pair 0 and 1, in channel 2-3 for the pair 2 and 3, and in the top's centre for slices 1 and 2. A quad leaves the slice's output register, passes the top register and enters the neighbour's input register: three registers, two cycles from slice output to slice input, the same for all three pairs. At the array ends the top answers each ``halo_w_out_valid`` of slice 0 with the captured border quad on its ``halo_w_in_*``, and each ``halo_e_out_valid`` of slice 3 on its ``halo_e_in_*``, through the same register count.
+
+Collector
+~~~~~~~~~
+
+When a pass that writes features ends, its row waits in every slice's feature buffer. The collector reads the rows in order, slice 0 words 0 to 255 first, through its FIFO of two ``fakeram_256x64`` (256 beats of 128 bits), and sends them on the ISP link. A row's words may be read from 64 cycles after its pass's last weight word until the top starts the second feature pass after it, which writes the same buffer. At the row period the passes start 5,000 cycles apart, so the window is 2 x 5,000 - 4,608 - 64, about 5,300 cycles. The FIFO takes the first two slices' 512 words while the ISP stalls, and draining and reading the other 512 words takes about 600 cycles, so the ISP can hold ``isp_ready`` low for about 4,700 cycles after a row becomes readable without loss. Words still unread when the window closes are written into the FIFO as zero, the row's last beat carries ``isp_error`` and the overrun is counted. The next row is read as usual. After the last row of a frame the collector sends the status beat.
+
+Reset and test control
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is synchronized by two flops with an asynchronous clear, behind a wrapper, and bypassed in ``test_mode``. A pipeline of equal depth carries the synchronous reset to each slice's ``rst_n`` and to the top's own logic, so every register of the array leaves reset on the same cycle. ``scan_en`` and ``test_mode`` are not registered; they go to the slices and the clock gates by buffer trees.
+
+Reset
+-----
+
+There is one clock domain and one reset, and it resets the whole array: the staged, captured and active settings, the kernel set protection, the frame state, the slices' holding, halo and feature state, the collector and every counter. The weight store, the holding, partial-sum, feature and collector memories are not cleared. No port takes a transfer while the logic behind it is in reset: ``seq_ready`` and ``isp_valid`` are low, and pixel beats are ignored. After reset the parser waits for a word with ``seq_first`` and the slices wait for ``pix_frame``. Weights written before the reset stay in the store and can be used by the next frame. Words sent on the ISP link before the reset were complete beats; a row cut by the reset is not completed.
+
+Errors
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Outcome
+   * - Short, long or dropped line, half row at frame close
+     - Dropped, ``ctl_error`` pulse, counted in the status beat as a line error.
+   * - Rejected packet
+     - No effect, counted.
+   * - Weight write to a set in use
+     - Discarded, counted.
+   * - ISP stall beyond the collector's window
+     - Unread words sent as zero, ``isp_error`` on the row's last beat, counted.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 14 10 36
+
+   * - Use
+     - Macro
+     - Size (um, as drawn)
+     - Count
+     - Wrapper
+   * - Holding
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 2 per slice
+     - ``greip_mem_hold``
+   * - Partial sums
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 3 per slice
+     - ``greip_mem_psum``
+   * - Feature rows
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 2 per slice
+     - ``greip_mem_feat``
+   * - Weights
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 2 in the top
+     - ``greip_mem_wgt``
+   * - Collector
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 2 in the top
+     - ``greip_mem_feat``
+
+The kit gives these memories a typical timing view only (access 218 ps, setup and hold 50 ps), so every figure that depends on them is an estimate and carries a 10% derate.
+
+Floorplan
+---------
+
+The die is a strip between the column ADC bank (north) and the ISP (south). West to east it holds slice 0, slice 1, the top region, slice 2 and slice 3, with 10 um channels between neighbours and a narrow end margin beyond slices 0 and 3 for the border sources. Utilization is standard cells, taps and macros over the region's area, 52% at the floorplan in each slice and in the top region.
+
+Slice
+~~~~~
+
+All four slices are placed R0 from one abstract, so one set of port budgets and one SDC hold in every placement. The slice has a north macro row and a south macro row, with a logic band between them that holds the window, the lanes and the requantizer. The north row holds the two holding memories, one partial-sum memory and one feature memory, all R90, so their pins (on the left edge as drawn) face south into the band. The south row holds two partial-sum memories and the other feature memory, all R270, so their pins face north. The 84 um partial-sum memory does not fit the strip's height upright, which is why the tall memories are turned. Ingest sits under the pixel pins at the north edge. Macro channels stay open for M5, which crosses the memories, whose obstructions stop at M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Pins
+   * - North
+     - ``clk`` at the middle; ``pix_*`` in column order, west to east.
+   * - West and east
+     - ``halo_w_*`` and ``halo_e_*``, at equal heights on both edges.
+   * - South
+     - ``wgt_*``, ``cfg_*``, ``feat_rd_*``, ``rst_n``, ``ctl_*``, ``scan_*`` and ``test_mode``.
+
+The slice routes on M1 to M5 and brings its supplies out on M5.
+
+Top
+~~~
+
+The top region holds the packet parser and the clock root at the north centre, the weight store in the middle, and the collector and ISP link at the south. Its cells also stand in the four channels (pipeline registers and H-tree buffers), in the end margins (border sources) and in narrow margins north and south of the slices, where the top's wires reach the slice pins. The top routes M1 to M7; the H-tree and the wires over the slices use M6 and M7; M8 and M9 carry only power.
+
+Clock
+-----
+
+The H-tree is one-dimensional, because an 18:1 strip has no room for a two-dimensional one. The root is at the north centre. The trunk runs west and east on M6 with a non-default rule to level-one nodes in channels 0-1 and 2-3, and each node drives two equal leaves to the clock pins of its two slices. Buffers stand only in the top region and the channels. The top's own taps are matched to the slice taps by structure and not by delay cells, because buffer delay roughly halves from SS to FF while wire delay does not: the centre tap passes the same buffer stages and the same length of the same wire, folded in the top, and each channel tap has a stub equal to a leaf. The top's subtrees are built below its taps, and their insertion is matched to the slice's internal insertion at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target
+     - Limit
+   * - H-tree tap arrivals
+     - within 15 ps of each other
+   * - Insertion, clock pin to any register, flat
+     - at most 595 ps
+   * - Skew over all registers, flat
+     - at most 100 ps
+
+Power
+-----
+
+The top's grid is an M8 and M9 mesh over the whole strip, with via stacks down to the slices' M5 straps and to the top's own grid. M6 and M7 carry no power straps, so the H-tree and the cross-slice wires keep their tracks. The feed points are the stack's power micro-bumps on M9, VDD along one row and VSS along another at a 40 um pitch, which the first IR run confirms or tightens. Each 256x128 memory draws 6 mW and every other memory 4 mW. The static IR limit of 3% per rail is shared as 2% for the top and 1% for a slice, because the drops of the two levels add. The top's IR run loads each slice's supply pins with the slice's whole power, memories and cells together.
+
+Test
+----
+
+Full scan: four chains in each slice and four in the top, 20 in all, each under 1,000 flip-flops. Flops are swapped to scan flops after the floorplan and stitched by location after global placement. Scan flops have no asynchronous reset, so all logic uses a synchronous reset and only the reset synchronizer has an asynchronous clear; its two flops stay out of the chains. Clock gates are instantiated behind a wrapper around the ASAP7 integrated clock gate, with the test enable on ``scan_en``.
