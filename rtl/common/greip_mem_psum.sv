@@ -1,0 +1,21 @@
+module greip_mem_psum (
+  input  logic         clk,
+  input  logic         test_mode,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  // scan shift and capture never touch the array
+  fakeram_256x128 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write & ~test_mode),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (enable & ~test_mode)
+  );
+
+endmodule

@@ -1,0 +1,21 @@
+module greip_mem_wgt (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [6:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  // scan shift and capture never touch the array
+  fakeram7_128x64 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write & ~test_mode),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (enable & ~test_mode)
+  );
+
+endmodule
