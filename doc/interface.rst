@@ -245,9 +245,9 @@ A packet is a header word with ``seq_first`` high, followed by the data words th
 
 A packet is rejected, and counted as a packet error, when its type is unknown, its ``seq_last`` is not on the word that its type calls for, a data word carries ``seq_first``, a weight write names set 7 or a word above 17, or a register write names an address that is not in the register map or writes 7 to ``KSET``. A rejected packet has no effect. After a rejected packet, words are discarded up to and including the next word with ``seq_last``, except that a word with ``seq_first`` always starts a new packet.
 
-After reset the parser discards words until one arrives with ``seq_first`` high, and decodes that word as a header. The sequencer is not reset with the array, so a packet cut by the reset is lost, while a complete packet sent after the reset takes effect.
+After reset the parser discards words until one arrives with ``seq_first`` high, and decodes that word as a header. A word without ``seq_first`` where a header is expected is discarded and not counted. The sequencer is not reset with the array, so a packet cut by the reset is lost, while a complete packet sent after the reset takes effect.
 
-``seq_ready`` is low during reset and in the first cycle after it. It drops while the parser waits, which happens in three cases: a weight word is waiting for an idle cycle of the weight store, a frame start waits because the previous frame start has not yet begun its first pass, and a frame start or frame end waits for the slices' register writes of the previous marker. The parser never waits for a frame end.
+``seq_ready`` is low during reset and in the first cycle after it. It drops while the parser waits, which happens in three cases: a weight word is waiting for an idle cycle of the weight store, a frame start waits because the previous frame start has not yet begun its first pass, and a frame start or frame end waits for the slices' register writes of the previous marker. A word that waits has been transferred; what waits is its effect, and no later word is taken meanwhile. The parser never waits for a frame end.
 
 Top registers
 -------------
@@ -322,12 +322,12 @@ ISP link
 
 The link runs with a ready latency of two cycles: the array raises ``isp_valid`` in cycle *t* only if ``isp_ready`` was high in cycle *t-2*, and the ISP takes every beat with ``isp_valid`` high. The array sends at most one beat every cycle. Each row is 512 beats, the first with ``isp_first`` and the last with ``isp_last``.
 
-The collector holds 256 beats. While the ISP holds ``isp_ready`` low, the collector fills and then the rows wait in the slices' feature buffers. A row must have been read from a slice before the second pass after the one that computed it starts writing features. The ISP can therefore stall for up to about 4,700 cycles at the 5,000-cycle row period without loss (derived in the plan, section Collector). When the limit is passed, the unread words of the row are sent as zero, the row's last beat carries ``isp_error``, and the row is counted as an overrun.
+The collector holds 256 beats. While the ISP holds ``isp_ready`` low, the collector fills and then the rows wait in the slices' feature buffers. A row must have been read from a slice before the second pass after the one that computed it starts writing features. The ISP can therefore stall for up to about 4,700 cycles at the 5,000-cycle row period without loss (derived in the plan, section Collector). When the limit is passed, the unread words of the row are sent as zero, the row's last beat carries ``isp_error``, and the row is counted as an overrun. The collector queues at most four rows and status beats; a fifth row, which takes a stall of about three row periods, is dropped whole and counted as an overrun.
 
 Status beat
 -----------
 
-After the last feature row of a frame, the collector sends one status beat with ``isp_first`` and ``isp_last`` high. The counters hold the events since the previous status beat and saturate at 0xFFFF.
+After the last feature row of a frame, the collector sends one status beat with ``isp_first`` and ``isp_last`` high. A frame with no row pass also gets one. The counters hold the events since the previous status beat and saturate at 0xFFFF; the frame number wraps. Rows and overruns are counted when the row's last beat is sent, line errors when the pulse reaches the top, packets when they are decoded. An event in the cycle of the status beat counts towards the next one.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +373,7 @@ Where requests meet
    * - Weight write and broadcast read of the weight store
      - The store has one port. A write waits for a cycle in which no pass reads, with ``seq_ready`` low meanwhile. The broadcast is never delayed.
    * - Weight write to a set in use
-     - Discarded and counted. A set is in use from the frame start that captured it until the end of that frame's last pass. Before the first frame start after reset no set is in use.
+     - Discarded and counted, judged when the packet's last word is decoded, without holding the stream. A set is in use from the frame start that captured it until the end of that frame's last pass. Before the first frame start after reset no set is in use.
    * - Register write during a frame
      - Lands in the staged set and takes effect at the next frame's first pass. Frame N keeps the values written before its frame start.
    * - Holding-memory write (ingest) and window read
@@ -383,7 +383,7 @@ Where requests meet
    * - Feature write and collector read
      - The features of a pass are written to one buffer, chosen by the count of feature passes since reset (buffer 0 when the count is even). A read of the other buffer is always exact. A read of the buffer being written returns the old or the new word; the order is free, and the top never makes such a read.
    * - Two frame starts without a first pass between
-     - The second waits (``seq_ready`` low) until the first frame's first pass has started.
+     - The second is transferred, but its capture waits until the first frame's first pass has started, and ``seq_ready`` stays low for the words behind it until then.
    * - Frame start while a frame is open
      - A frame is open from its frame start to its frame end. The open frame is ended as by a frame end, and the packet is counted as a rejected packet but still starts the new frame.
    * - Frame end while no frame is open

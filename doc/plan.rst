@@ -111,7 +111,7 @@ The top sequences the passes:
 2. The leading border pass starts when the frame start has been decoded, no pass runs, and the previous frame's trailing pass ended at least 64 cycles earlier. The top writes the captured ``BORDER`` and ``RQ*`` into every slice, makes the captured set active, writes ``PASS`` and starts the broadcast.
 3. A row pass starts when every slice has reported a complete row (``ctl_row_ready``) that no pass has taken, no pass runs, and the last of those reports arrived at the top at least 8 cycles earlier, so the halo quads of that row are in place.
 4. A frame end, once decoded, clears the slices' ``FRAME`` bit. The slices then drop a half-received row, so no further row can become complete. After the rows already complete have had their passes, and at least 32 cycles after the ``FRAME`` write, the trailing border pass starts. It is skipped for a frame with no row pass. The frame end must be decoded at least 16 cycles after the last beat of the frame's last line.
-5. A pass starts at the earliest in the cycle after the last weight word of the previous pass, so passes can run back to back.
+5. A pass starts with its ``PASS`` write, at the earliest two cycles after the last weight word of the previous pass, so passes can run nearly back to back.
 
 The active kernel set stays protected until the frame's trailing pass has issued its last weight word. A frame's captured set is protected from its frame start, so a weight write that follows the frame start in the stream never changes the frame, whether or not its first pass has begun.
 
@@ -128,7 +128,7 @@ Slice units
 Ingest
 ~~~~~~
 
-The pixel bus is registered at the slice's edge. A line is accepted at its ``pix_first`` beat when ``FRAME`` is 1, the slice is aligned and a holding memory is free. ``pix_frame`` aligns the slice: it clears the line parity, so the line is the first of a quad row, and drops a half-received row. After reset the slice is not aligned and ignores lines until ``pix_frame``. Each beat's eight pixels are companded and written as one 64-bit word (pixel j in bits [8j+7:8j]) at address {line parity, beat} of the filling holding memory, so a line of 64 back-to-back beats is written in 64 cycles. When the second line of a row has all 64 beats the row is complete: the slice pulses ``ctl_row_ready`` and, in the same cycle, sends quad 0 on ``halo_w_out_*`` and quad 255 on ``halo_e_out_*``. Those quads are taken from the companded beats 0 and 63 of both lines as they are written, not read back.
+The pixel bus is registered at the top's pins and again at the slice's edge. A line is accepted at its ``pix_first`` beat when ``FRAME`` is 1, the slice is aligned and a holding memory is free. ``pix_frame`` aligns the slice: it clears the line parity, so the line is the first of a quad row, and drops a half-received row. After reset the slice is not aligned and ignores lines until ``pix_frame``. Each beat's eight pixels are companded and written as one 64-bit word (pixel j in bits [8j+7:8j]) at address {line parity, beat} of the filling holding memory, so a line of 64 back-to-back beats is written in 64 cycles. When the second line of a row has all 64 beats the row is complete: the slice pulses ``ctl_row_ready`` and, in the same cycle, sends quad 0 on ``halo_w_out_*`` and quad 255 on ``halo_e_out_*``. Those quads are taken from the companded beats 0 and 63 of both lines as they are written, not read back.
 
 Window
 ~~~~~~
@@ -201,7 +201,7 @@ Reset and test control
 Reset
 -----
 
-There is one clock domain and one reset, and it resets the whole array: the staged, captured and active settings, the kernel set protection, the frame state, the slices' holding, halo and feature state, the collector and every counter. The weight store, the holding, partial-sum, feature and collector memories are not cleared. No port takes a transfer while the logic behind it is in reset: ``seq_ready`` and ``isp_valid`` are low, and pixel beats are ignored. After reset the parser waits for a word with ``seq_first`` and the slices wait for ``pix_frame``. Weights written before the reset stay in the store and can be used by the next frame. Words sent on the ISP link before the reset were complete beats; a row cut by the reset is not completed.
+There is one clock domain and one reset, and it resets the whole array: the staged, captured and active settings, the kernel set protection, the frame state, the slices' holding, halo and feature state, the collector and every counter. The weight store, the holding, partial-sum, feature and collector memories are not cleared. No port takes a transfer while the logic behind it is in reset: ``seq_ready`` and ``isp_valid`` are low, and pixel beats are ignored. After reset the parser waits for a word with ``seq_first`` and the slices wait for ``pix_frame``. If ``rst_n`` is first sampled high at clock edge k, the array takes transfers from edge k+4 on: a pixel beat in the cycle that ends at edge k+4 is taken, and ``seq_ready`` is first high after that edge. Weights written before the reset stay in the store and can be used by the next frame. Words sent on the ISP link before the reset were complete beats; a row cut by the reset is not completed.
 
 Errors
 ------
