@@ -1,0 +1,238 @@
+Greip-CNN port budgets
+======================
+
+The slice ``greip_slice`` is hardened once and placed four times, all R0, so one set of port budgets must hold at every placement. Every functional slice port is registered inside the slice next to its pin, and its far end is a register of the top (in a channel or at the top's centre) or, for pixels and scan, a port of the top with no register between. The budgets below are the slice's own constraints (``constraints/greip_slice.sdc``). The top must meet them from outside, and flat timing across both levels checks that it does.
+
+A budget is a port delay in ps, counted from the mean clock arrival at the level's port registers (``at_mean_arrival clk`` of the sign-off helper). An input delay is the time that the outside takes before the data reach the pin. An output delay is the time that the outside needs after the pin. The rest of the 1,000 ps period belongs to the level.
+
+Clock terms
+-----------
+
+The paths of slices 1 and 2 to the registers at the top's centre, the centre halo pair among them, have their last common clock point at the H-tree root, so the whole insertion on both sides is unshared. The paths of slices 0 and 3 to their channel registers share the trunk up to the level-one node. One set of budgets serves all four placements, so the root-common case sets it. The terms below give how far apart the two clocks of such a path can be at SS, where they are largest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 38
+
+   * - Term
+     - SS (ps)
+     - Origin
+   * - On-chip variation, 5% of 595 ps on each side
+     - 60
+     - insertion limit of the specification
+   * - Spread of the H-tree taps
+     - 15
+     - tap limit of the specification
+   * - Skew between a top register and a slice register below their taps
+     - 30
+     - assumed here, a requirement on the clock tree
+   * - Clock offset for setup
+     - 105
+     - sum of the three above
+   * - Hold uncertainty
+     - 10
+     - specification
+   * - Clock offset for hold
+     - 115
+     - offset for setup plus hold uncertainty
+
+The 30 ps skew is a requirement on the clock tree. The subtrees below the top's taps must be built to the slice's internal insertion at both SS and FF, and every top register that launches into or captures from a slice port must be clocked within 30 ps of the slice's port registers at both corners. Without that match a top register at 500 ps insertion launching into a slice register at 595 ps needs about 160 ps of hold, which these budgets do not cover. At FF the insertion and its variation are smaller, so SS sets the figures.
+
+The path figures below come from the kit's SS Liberty (RVT) and the platform's wire RC. A register takes 84 ps from clock to output and needs 33 ps of setup. A wire on M4 and M5 with a repeater every 150 um takes about 0.6 ps per um, so a hop along a whole slice (265 um) takes about 230 ps with its first buffer. A hold delay cell (``HB4xp67``) takes 58 ps at FF and about 120 ps at SS.
+
+Minimum delays
+--------------
+
+Every slice input and output has a minimum delay of -115 ps in both modes, the clock offset for hold. An input may therefore change 115 ps before the slice's own clock edge, and an output must hold for 115 ps after it, so the hold delay cells of every slice port path are placed inside the slice, at inputs and outputs alike. The top places none on these paths, and only its own hops between channel registers are repaired in the top.
+
+An input needs about 130 ps between pin and register at FF (two or three delay cells, about 290 ps at SS). An output needs about 85 ps after its register's clock-to-output at FF (about 190 ps at SS). For the slice's 331 functional inputs and 132 outputs this is about 1,000 delay cells, about 100 um2, which is 3 to 4% of the slice's planned cell area against the 10% limit for hold buffers. The estimate assumes that hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``). With ``BUFx2_ASAP7_75t_R`` alone (14 ps at FF) the same delay takes about nine cells at each input and about 260 um2, close to the limit. The slice's own run applies its 10 ps hold uncertainty and its internal variation once more. That overlap is kept as margin, because flat timing reads hold inside a block a few ps worse than the block's own run.
+
+Maximum delays
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 8 10 10 8
+
+   * - Group
+     - Ports
+     - Dir
+     - func (ps)
+     - shift (ps)
+     - min (ps)
+   * - pixels
+     - ``pix_valid``, ``pix_first``, ``pix_frame``, ``pix_data``
+     - in
+     - 560
+     - 2,500
+     - -115
+   * - halo
+     - ``halo_w_in_*``, ``halo_e_in_*``
+     - in
+     - 350
+     - 2,500
+     - -115
+   * - halo
+     - ``halo_w_out_*``, ``halo_e_out_*``
+     - out
+     - 350
+     - 2,500
+     - -115
+   * - weights
+     - ``wgt_valid``, ``wgt_first``, ``wgt_data``
+     - in
+     - 500
+     - 2,500
+     - -115
+   * - configuration
+     - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
+     - in
+     - 500
+     - 2,500
+     - -115
+   * - features
+     - ``feat_rd_en``, ``feat_rd_sel``, ``feat_rd_addr``
+     - in
+     - 500
+     - 2,500
+     - -115
+   * - features
+     - ``feat_rd_data``
+     - out
+     - 500
+     - 2,500
+     - -115
+   * - control
+     - ``rst_n``
+     - in
+     - 500
+     - 2,500
+     - -115
+   * - control
+     - ``ctl_row_ready``, ``ctl_error``
+     - out
+     - 500
+     - 2,500
+     - -115
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 660
+     - 2,500
+     - -115
+   * - test
+     - ``scan_out``
+     - out
+     - 660
+     - 2,500
+     - -115
+
+The slice's side of an input path needs about 355 ps at SS (290 ps of pin path with its delay cells, 33 ps setup and 30 ps uncertainty), so no input budget may exceed about 640 ps. The slice's side of an output path needs about 275 ps (clock-to-output and delay cells). Every budget below leaves that, except the 660 ps of the test inputs, which are never timed for setup at the 1,000 ps period.
+
+Pixels
+~~~~~~
+
+The top's ``pixN_*`` pins stand right above the slice's pixel pins, so the top adds only its port buffer and a few um of wire (about 50 ps) to its own budget of 400 ps. That budget counts from the top's mean clock, which can be 105 ps later than the slice's. The slice therefore allows 400 + 50 + 105 = 555 ps, rounded up to 560 ps.
+
+Halo links
+~~~~~~~~~~
+
+The halo pins sit on the west and east edges at equal heights, and the top register of each link stands in the 10 um channel or, for the pair of slices 1 and 2, at the top's centre, at most about 60 um from either slice (about 65 ps with one buffer). An input takes 84 + 65 + 105 = 254 ps outside. An output takes 65 + 33 + 30 + 105 = 233 ps outside (wire, setup, uncertainty and clock offset). A budget of 350 ps leaves about 100 ps to the top in both directions and 650 ps to the slice.
+
+South edge
+~~~~~~~~~~
+
+Weights, configuration, feature reads and ``rst_n`` come from the top's last pipeline register, in the far channel for slices 0 and 3 and at the top's edge for slices 1 and 2. Because all four slices share one pin placement and these registers stand at the east end of slices 0 and 1 and the west end of slices 2 and 3, a pin can lie a whole slice width (265 um) from its register. An input then takes 84 + 230 + 105 = 419 ps outside and an output 230 + 33 + 30 + 105 = 398 ps. A budget of 500 ps leaves about 80 ps to the top for inputs and 100 ps for outputs, and 500 ps to the slice.
+
+``rst_n`` is a synchronous input from the top's reset pipeline and is timed like the other south inputs. It is not registered in the slice and fans out to every register that has a reset. The 500 ps left to the slice cover a buffer tree of about five levels (about 60 ps each at SS) with setup and uncertainty.
+
+Test
+~~~~
+
+``scan_in`` and ``scan_out`` go straight to the top's ports below the slice, and ``scan_en`` and ``test_mode`` come from buffer trees fed by the top's ports. In the functional mode the top's ports have 500 ps, so the slice allows 500 + 50 + 105 = 655 ps, rounded up to 660 ps. In the functional mode only ``scan_out`` is timed against its budget, because the sign-off modes hold ``scan_en`` and ``test_mode`` constant and a flip-flop checks its scan input only while ``scan_en`` is high. In the ``flow`` mode (see Modes) the test inputs get ten cycles.
+
+Scan shift
+~~~~~~~~~~
+
+The shift mode runs the clock at 10,000 ps. Every port gets 2,500 ps in and out, which covers the top's own 2,000 ps with the same 155 ps of port buffer and clock offset as in the functional mode, and leaves each side several ns. The minimum delays stay at -115 ps, because the clock tree is the same.
+
+Drive and load
+--------------
+
+Every slice input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF, as at the top. The top is expected to place a repeater within about 25 um of each slice pin, and 25 um of wire at 0.18 fF per um plus a buffer input is about 5 fF.
+
+The slice's timing views are written from ``constraints/greip_slice_views.sdc``, which reads the slice's constraints without the driving cells. The view writer would otherwise add the clock port's driver to every arc, and the top would read hold from the slice about 25 ps better than flat timing does. The views are written with both test inputs free, so that the view has arcs at every pin for both modes, and in one session for each corner (SS, TT and FF).
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 12 48
+
+   * - Mode
+     - Period (ps)
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 1,000
+     - 0
+     - 0
+     - sign-off, functional budgets
+   * - ``shift``
+     - 10,000
+     - 1
+     - 1
+     - sign-off, shift budgets
+   * - ``flow``
+     - 1,000
+     - free
+     - free
+     - synthesis, layout and timing views, functional budgets
+
+The sign-off command names the mode in ``SIGNOFF_MODE``, and without it the constraints take the ``flow`` mode. In that mode shift paths are timed and repaired for hold along with the functional ones, and paths from ``scan_en``, ``test_mode`` and ``scan_in`` get ten cycles for setup, because these inputs only change while the clock runs at the shift period.
+
+Top budgets
+-----------
+
+The top's budgets are the specification's and count from the mean clock arrival at the top's own port registers. Every input is driven by ``BUFx2_ASAP7_75t_R``, every output carries 5 fF, and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 20 20
+
+   * - Ports
+     - Dir
+     - func (ps)
+     - shift (ps)
+   * - ``pixN_*``
+     - in
+     - 400
+     - 2,000
+   * - ``seq_valid``, ``seq_first``, ``seq_last``, ``seq_data``
+     - in
+     - 500
+     - 2,000
+   * - ``seq_ready``
+     - out
+     - 500
+     - 2,000
+   * - ``isp_ready``
+     - in
+     - 450
+     - 2,000
+   * - ``isp_valid``, ``isp_first``, ``isp_last``, ``isp_error``, ``isp_data``
+     - out
+     - 450
+     - 2,000
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 500
+     - 2,000
+   * - ``scan_out``
+     - out
+     - 500
+     - 2,000
+
+``rst_n`` has no budget. It is asserted asynchronously and reaches only the reset synchronizer and its bypass for test mode. Its paths are bounded to 1,000 ps from the port without clock latency (the specification's longest bound), and they have no hold or removal check, because the synchronizer resolves the release.
