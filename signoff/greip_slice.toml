@@ -1,0 +1,71 @@
+include = "signoff/greip_slice.limits.toml"
+design = "designs/greip_slice.json"
+
+[files]
+synth = "build/slice/synth/greip_slice.v"
+def = "build/slice/final/greip_slice.def"
+gds = "build/slice/final/greip_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/greip_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/greip_slice.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[timing.port]]
+name = "pix_*"
+modes = ["func"]
+input_ns = [-0.115, 0.56]
+
+[[timing.port]]
+name = "halo_*"
+modes = ["func"]
+input_ns = [-0.115, 0.35]
+output_ns = [-0.115, 0.35]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [-0.115, 0.66]
+output_ns = [-0.115, 0.66]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [-0.115, 0.66]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.115, 0.5]
+output_ns = [-0.115, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.115, 2.5]
+output_ns = [-0.115, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,55 @@
+include = "signoff/greip_top.limits.toml"
+design = "designs/greip_top.json"
+
+[files]
+synth = "build/top/synth/greip_top.v"
+def = "build/top/final/greip_top.def"
+gds = "build/top/final/greip_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/greip_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/greip_top.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "greip_slice"
+lef = "build/slice/views/greip_slice.lef"
+gds = "build/slice/final/greip_slice.gds"
+lib = { slow = "build/slice/views/greip_slice_slow.lib", typical = "build/slice/views/greip_slice_typical.lib", fast = "build/slice/views/greip_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asynchronous and released through the two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizer, so in shift the reset pin drives the reset pipeline directly"
