@@ -1,0 +1,48 @@
+export DESIGN_NAME = greip_slice
+export DESIGN_NICKNAME = greip_slice
+export PLATFORM = asap7
+
+export SYNTH_NETLIST_FILES = $(SLICE_NETLIST)
+export VERILOG_FILES = $(SLICE_NETLIST)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/greip_slice.sdc
+export GREIP_SDC = $(SDC_FILE)
+
+# libraries
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export MEMORIES = fakeregfile_128x64 fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan: 64.8 um core (240 rows), width for 52 % utilization
+# keep-outs: 2 um in front of the memory pins, 1 um at their sides
+export DIE_AREA = 0 0 $(SLICE_DIE_WIDTH) 66.96
+export CORE_AREA = 1.08 1.08 $(SLICE_CORE_RIGHT) 65.88
+export SLICE_DIE_WIDTH = 258.12
+export SLICE_CORE_RIGHT = 257.04
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/slice/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 2.0
+export PDN_TCL = $(PROJECT_ROOT)/flow/slice/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/slice/pdn_done.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export GREIP_SCAN_CHAINS = 0 1 2 3
+
+# clock tree and repair
+export HOLD_SLACK_MARGIN = 15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] .. scripts straps.tcl]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr { [[$block getCoreArea] xMin] / double($dbu) }]
+
+# The holding memories' pins are 0.144 um apart, too close for a strap to pass
+# between them, so the straps are cut in front of their pin edge by a blockage
+# that pdn_done.tcl removes once the grid is built. The cut ends reach the ring.
+set m5 [[ord::get_db_tech] findLayer M5]
+set ::strap_cuts {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "fakeregfile_128x64" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set reach [expr { round(2.5 * $dbu) }]
+  if { [$inst getOrient] eq "R90" } {
+    lappend ::strap_cuts [odb::dbObstruction_create $block $m5 [$box xMin] [expr { [$box yMin] - $reach }] [$box xMax] [expr { [$box yMin] + $reach }]]
+  } else {
+    lappend ::strap_cuts [odb::dbObstruction_create $block $m5 [$box xMin] [expr { [$box yMax] - $reach }] [$box xMax] [expr { [$box yMax] + $reach }]]
+  }
+}
+
+# core grid: rails, m5 straps over everything, and a ring that ties the straps' ends;
+# the offset locates the first strap's centre line
+set offset [expr { fmod($strap_phase - $core_left, $strap_pitch) }]
+if { $offset < 0 } {
+  set offset [expr { $offset + $strap_pitch }]
+}
+define_pdn_grid -name core -voltage_domains CORE -pins M5 -starts_with POWER
+add_pdn_ring -grid core -layers {M4 M5} -widths {0.216 0.216} -spacings {0.2 0.2} -core_offsets {0.2 0.2}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing [expr { $strap_pair - $strap_width }] \
+  -pitch $strap_pitch -offset $offset -starts_with POWER -extend_to_core_ring
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M4 M5}
+
+# memories: their m4 supply stripes meet the straps that cross them
+define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid memories -layers {M4 M5}

@@ -1,0 +1,3 @@
+foreach cut $::strap_cuts {
+  odb::dbObstruction_destroy $cut
+}

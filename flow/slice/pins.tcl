@@ -1,0 +1,125 @@
+# the flow sources its hooks inside a procedure
+global block dbu die_width die_height track track_offset
+
+source [file join [file dirname [info script]] .. scripts straps.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr { [$die xMax] / double($dbu) }]
+set die_height [expr { [$die yMax] / double($dbu) }]
+set core [$block getCoreArea]
+set core_left [expr { [$core xMin] / double($dbu) }]
+set core_right [expr { [$core xMax] / double($dbu) }]
+
+# pins sit on the tracks of their layer: m5 across north and south, m4 along west and east
+set track 0.048
+set track_offset 0.012
+
+proc on_track { value } {
+  global track track_offset
+  return [expr { $track_offset + round(($value - $track_offset) / $track) * $track }]
+}
+
+proc ports { pattern } {
+  set names [lmap port [get_ports $pattern] { get_name $port }]
+  if { ![llength $names] } {
+    error "pins.tcl: no port matches $pattern"
+  }
+  return [lsort -dictionary $names]
+}
+
+# names in order along an edge, from a first position at a fixed step
+proc spread { names edge first step } {
+  global die_width die_height
+  if { $step < 0.096 } {
+    error "pins.tcl: [llength $names] pins do not fit on the $edge edge"
+  }
+  set index 0
+  foreach name $names {
+    set along [on_track [expr { $first + $index * $step }]]
+    if { $edge eq "north" || $edge eq "south" } {
+      set along [clear_of_straps $along]
+    }
+    switch $edge {
+      north { set args [list -layer M5 -location [list $along $die_height] -pin_size {0.024 0.384}] }
+      south { set args [list -layer M5 -location [list $along 0] -pin_size {0.024 0.384}] }
+      west  { set args [list -layer M4 -location [list 0 $along] -pin_size {0.384 0.024}] }
+      east  { set args [list -layer M4 -location [list $die_width $along] -pin_size {0.384 0.024}] }
+    }
+    place_pin -pin_name $name {*}$args -force_to_die_boundary
+    incr index
+  }
+}
+
+proc spread_between { names edge first last } {
+  spread $names $edge $first [expr { ($last - $first) / max([llength $names] - 1, 1) }]
+}
+
+# memory rows from the placed macros
+set north_macros {}
+set band_bottom 0.0
+set band_top $die_height
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "BLOCK" } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$inst getOrient] eq "R90" } {
+    lappend north_macros [list [expr { [$box xMin] / double($dbu) }] [expr { [$box xMax] / double($dbu) }]]
+    set band_top [expr { min($band_top, [$box yMin] / double($dbu)) }]
+  } else {
+    set band_bottom [expr { max($band_bottom, [$box yMax] / double($dbu)) }]
+  }
+}
+
+# pixels over the widest opening of the north row, which ingest fills
+set opening_left $core_left
+set opening_right $core_left
+set edge $core_left
+foreach span [lsort -real -index 0 $north_macros] {
+  lassign $span left right
+  if { $left - $edge > $opening_right - $opening_left } {
+    set opening_left $edge
+    set opening_right $left
+  }
+  set edge $right
+}
+if { $core_right - $edge > $opening_right - $opening_left } {
+  set opening_left $edge
+  set opening_right $core_right
+}
+
+# the clock enters at the middle of the north edge, among the pixel bits
+set middle [on_track [expr { $die_width / 2 }]]
+set pixels [concat {pix_valid pix_first pix_frame} [lmap bit [lsort -integer [lmap name [ports {pix_data[*]}] { scan $name {pix_data[%d]} }]] { format {pix_data[%d]} $bit }]]
+set step [expr { ($opening_right - $opening_left - 4.0) / [llength $pixels] }]
+set slot [expr { int(round(($middle - $opening_left - 2.0) / $step)) }]
+set first [expr { $middle - $slot * $step }]
+if { $slot < 0 || $slot > [llength $pixels] || $first + [llength $pixels] * $step > $opening_right } {
+  error "pins.tcl: the middle of the north edge lies outside the pixel opening"
+}
+spread [linsert $pixels $slot clk] north $first $step
+
+# halo links at the same heights on both edges, so that each out pin faces
+# the in pin of the neighbour across the channel
+set west [concat {halo_w_in_valid} [ports {halo_w_in_data[*]}] {halo_w_out_valid} [ports {halo_w_out_data[*]}]]
+set east [concat {halo_e_out_valid} [ports {halo_e_out_data[*]}] {halo_e_in_valid} [ports {halo_e_in_data[*]}]]
+set low [expr { $band_bottom + 3.0 }]
+set high [expr { $band_top - 3.0 }]
+spread_between $west west $low $high
+spread_between $east east $low $high
+
+# south edge: weights under the partial-sum memories, configuration and
+# control in the middle, features at the east end; each scan chain enters
+# and leaves under the quarter of the slice that it covers
+set south [concat {wgt_valid wgt_first} [lmap bit [lsort -integer [lmap name [ports {wgt_data[*]}] { scan $name {wgt_data[%d]} }]] { format {wgt_data[%d]} $bit }] \
+  {rst_n scan_en test_mode cfg_valid} [ports {cfg_addr[*]}] [ports {cfg_data[*]}] \
+  [ports {ctl_*}] {feat_rd_en feat_rd_sel} [ports {feat_rd_addr[*]}] [ports {feat_rd_data[*]}]]
+set chains [llength [ports {scan_in[*]}]]
+set total [expr { [llength $south] + 2 * $chains }]
+for { set chain [expr { $chains - 1 }] } { $chain >= 0 } { incr chain -1 } {
+  set at [expr { int(round($total * (2 * $chain + 1) / (2.0 * $chains))) - 2 * $chain }]
+  set south [linsert $south $at "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+spread_between $south south [expr { $core_left + 1.0 }] [expr { $core_right - 1.0 }]

@@ -1,0 +1,196 @@
+# the flow sources its hooks inside a procedure
+global block dbu core_left core_right core_bottom core_top die_width die_height grid
+
+source [file join [file dirname [info script]] .. scripts straps.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr { [$core xMin] / double($dbu) }]
+set core_right [expr { [$core xMax] / double($dbu) }]
+set core_bottom [expr { [$core yMin] / double($dbu) }]
+set core_top [expr { [$core yMax] / double($dbu) }]
+set die_width [expr { [[$block getDieArea] xMax] / double($dbu) }]
+set die_height [expr { [[$block getDieArea] yMax] / double($dbu) }]
+
+# blocks sit on a grid that both the sites (0.054 um) and the m4 and m5
+# tracks (0.048 um) of the top share, so the slices' tracks line up with the
+# top's; channels are rounded down onto it, never past 10 um
+set grid 0.432
+set channel 10.0
+
+proc snap { value direction } {
+  global grid
+  set steps [expr { $value / $grid }]
+  set steps [expr { $direction eq "up" ? ceil($steps - 1e-9) : floor($steps + 1e-9) }]
+  return [expr { $steps * $grid }]
+}
+
+proc place_block { inst x y orient } {
+  global dbu
+  $inst setOrient $orient
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $inst setPlacementStatus LOCKED
+}
+
+proc size_of { inst } {
+  global dbu
+  set master [$inst getMaster]
+  return [list [expr { [$master getWidth] / double($dbu) }] [expr { [$master getHeight] / double($dbu) }]]
+}
+
+proc instance { name } {
+  global block
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    error "floorplan.tcl: no instance $name"
+  }
+  return $inst
+}
+
+# slices: 0 and 1 from the west edge, 2 and 3 from the east edge, all R0
+# and centred in height so that the top has rows above and below them
+set slices [lmap index {0 1 2 3} { instance u_slice$index }]
+lassign [size_of [lindex $slices 0]] slice_width slice_height
+set slice_y [snap [expr { ($core_bottom + $core_top - $slice_height) / 2 }] down]
+set x [snap $core_left up]
+foreach inst [lrange $slices 0 1] {
+  place_block $inst $x $slice_y R0
+  set region_left [expr { $x + $slice_width + $channel }]
+  set x [snap $region_left down]
+}
+set x [snap [expr { $core_right - $slice_width }] down]
+foreach inst [lreverse [lrange $slices 2 3]] {
+  place_block $inst $x $slice_y R0
+  set region_right [expr { $x - $channel }]
+  set x [snap [expr { $region_right - $slice_width }] up]
+}
+
+# top memories by master: the weight store in the middle of the region,
+# the collector against its south edge; each pair faces each other
+set weights {}
+set collector {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  switch [[$inst getMaster] getName] {
+    fakeram7_128x64 { lappend weights $inst }
+    fakeram_256x64 { lappend collector $inst }
+  }
+}
+if { [llength $weights] != 2 || [llength $collector] != 2 } {
+  error "floorplan.tcl: expected two weight and two collector memories"
+}
+set middle [expr { ($region_left + $region_right) / 2 }]
+set gap 24.0
+foreach { pair y } [list $collector $core_bottom $weights [expr { $core_bottom + 44.0 }]] {
+  lassign [size_of [lindex $pair 0]] width height
+  place_block [lindex $pair 0] [snap [expr { $middle - $gap / 2 - $width }] down] [snap $y up] MY
+  place_block [lindex $pair 1] [snap [expr { $middle + $gap / 2 }] up] [snap $y up] R0
+}
+
+# pins sit on m5 tracks along north and south
+proc on_track { value } {
+  return [expr { 0.012 + round(($value - 0.012) / 0.048) * 0.048 }]
+}
+
+proc pin_at { name edge x } {
+  global die_height
+  set y [expr { $edge eq "north" ? $die_height : 0.0 }]
+  place_pin -pin_name $name -layer M5 -location [list [on_track $x] $y] -pin_size {0.024 0.384} -force_to_die_boundary
+}
+
+# in the top region the pins keep clear of the top's own straps
+proc region_pin_at { name edge x } {
+  pin_at $name $edge [clear_of_straps [on_track $x]]
+}
+
+proc bits { name count } {
+  set names {}
+  for { set bit 0 } { $bit < $count } { incr bit } {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+proc spread { names edge first last } {
+  set step [expr { ($last - $first) / max([llength $names] - 1, 1) }]
+  if { $step < 0.096 } {
+    error "floorplan.tcl: [llength $names] pins do not fit on the $edge edge"
+  }
+  set index 0
+  foreach name $names {
+    region_pin_at $name $edge [expr { $first + $index * $step }]
+    incr index
+  }
+}
+
+# a slice's pin in top coordinates
+proc slice_pin { inst pin } {
+  global dbu
+  set mterm [[$inst getMaster] findMTerm $pin]
+  if { $mterm eq "NULL" } {
+    error "floorplan.tcl: the slice abstract has no pin $pin"
+  }
+  set box [$mterm getBBox]
+  return [expr { ([[$inst getBBox] xMin] + ([$box xMin] + [$box xMax]) / 2) / double($dbu) }]
+}
+
+# pixels straight above the slice pins that they feed, in column order
+for { set index 0 } { $index < 4 } { incr index } {
+  set inst [lindex $slices $index]
+  foreach name {valid first frame} {
+    pin_at pix${index}_$name north [slice_pin $inst pix_$name]
+  }
+  for { set bit 0 } { $bit < 80 } { incr bit } {
+    pin_at "pix${index}_data\[$bit\]" north [slice_pin $inst "pix_data\[$bit\]"]
+  }
+}
+
+# clock and reset at the north centre, the sequencer stream beside them
+set north [concat [bits seq_data 16] {seq_valid seq_first rst_n clk seq_last seq_ready} [lrange [bits seq_data 32] 16 end]]
+spread $north north [expr { $middle - 30.0 }] [expr { $middle + 30.0 }]
+
+# ISP link and test controls at the south centre, the top's own chains beside them
+set south [concat [lrange [bits scan_in 20] 16 end] [bits isp_data 64] {isp_valid isp_ready isp_first isp_last isp_error scan_en test_mode} \
+  [lrange [bits isp_data 128] 64 end] [lrange [bits scan_out 20] 16 end]]
+spread $south south [expr { $region_left + 2.0 }] [expr { $region_right - 2.0 }]
+
+# each slice's chains enter and leave straight under its own scan pins
+for { set index 0 } { $index < 4 } { incr index } {
+  set inst [lindex $slices $index]
+  for { set chain 0 } { $chain < 4 } { incr chain } {
+    set port [expr { 4 * $index + $chain }]
+    pin_at "scan_in\[$port\]" south [slice_pin $inst "scan_in\[$chain\]"]
+    pin_at "scan_out\[$port\]" south [slice_pin $inst "scan_out\[$chain\]"]
+  }
+}
+
+# the top's registers next to what they serve: each slice's pixel registers
+# in the margin over it, the far-channel stages in their channels
+proc fence { name left bottom right top prefix } {
+  global block dbu
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr { round($left * $dbu) }] [expr { round($bottom * $dbu) }] \
+    [expr { round($right * $dbu) }] [expr { round($top * $dbu) }]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [string match "$prefix*" [$inst getName]] } {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    error "floorplan.tcl: no instance under $prefix for the fence $name"
+  }
+}
+
+for { set index 0 } { $index < 4 } { incr index } {
+  set box [[lindex $slices $index] getBBox]
+  fence pixels$index [expr { [$box xMin] / double($dbu) }] [expr { [$box yMax] / double($dbu) }] \
+    [expr { [$box xMax] / double($dbu) }] $core_top u_pixel$index.
+}
+set west_channel [list [expr { [[[lindex $slices 0] getBBox] xMax] / double($dbu) }] [expr { [[[lindex $slices 1] getBBox] xMin] / double($dbu) }]]
+set east_channel [list [expr { [[[lindex $slices 2] getBBox] xMax] / double($dbu) }] [expr { [[[lindex $slices 3] getBBox] xMin] / double($dbu) }]]
+fence channel01 [lindex $west_channel 0] $core_bottom [lindex $west_channel 1] $core_top u_channel01.
+fence channel23 [lindex $east_channel 0] $core_bottom [lindex $east_channel 1] $core_top u_channel23.

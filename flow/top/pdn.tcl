@@ -1,0 +1,37 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+source [file join [file dirname [info script]] .. scripts straps.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr { [[$block getCoreArea] xMin] / double($dbu) }]
+set core_bottom [expr { [[$block getCoreArea] yMin] / double($dbu) }]
+
+# the top's own cells: rails and m5 straps as in the slices
+set m5_offset [expr { fmod($strap_phase - $core_left + 10 * $strap_pitch, $strap_pitch) }]
+
+# M8 and M9 carry the supply over the whole strip; M6 and M7 stay free for
+# the clock tree and the wires over the slices, crossed only by via stacks.
+# The M9 straps follow the 40 um bump pitch, VDD and VSS 20 um apart.
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing [expr { $strap_pair - $strap_width }] \
+  -pitch $strap_pitch -offset $m5_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0 -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# slices: via stacks from the M8 straps onto their M5 supply pins
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells greip_slice -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M5 M8}
+
+# memories: their M4 supply stripes meet the M5 straps
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.*} -halo {1.0 0.0 1.0 0.0}
+add_pdn_connect -grid memories -layers {M4 M5}
