@@ -60,14 +60,17 @@
     "plusargs": [
       "+test=workload",
       "+test=reset",
-      "+test=frames",
-      "+test=order",
+      "+test=frame_edges",
+      "+test=packet_order",
       "+test=realign",
-      "+test=stall",
+      "+test=backpressure",
       "+test=errors",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
-    "instance": "dut.u_slice0"
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/greip_model.sv",
