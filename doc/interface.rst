@@ -245,7 +245,7 @@ A packet is a header word with ``seq_first`` high, followed by the data words th
 
 A packet is rejected, and counted as a packet error, when its type is unknown, its ``seq_last`` is not on the word that its type calls for, a data word carries ``seq_first``, a weight write names set 7 or a word above 17, or a register write names an address that is not in the register map or writes 7 to ``KSET``. A rejected packet has no effect. After a rejected packet, words are discarded up to and including the next word with ``seq_last``, except that a word with ``seq_first`` always starts a new packet.
 
-After reset the parser discards words until one arrives with ``seq_first`` high, and decodes that word as a header. A word without ``seq_first`` where a header is expected is discarded and not counted. The sequencer is not reset with the array, so a packet cut by the reset is lost, while a complete packet sent after the reset takes effect.
+After reset the parser discards words until one arrives with ``seq_first`` high, and decodes that word as a header. A word without ``seq_first`` where a header is expected is discarded and not counted. Header bits outside the listed fields are ignored, and ``KSET`` is judged on bits [2:0]. A weight write that still waits for the store when reset falls is lost. The sequencer is not reset with the array, so a packet cut by the reset is lost, while a complete packet sent after the reset takes effect.
 
 ``seq_ready`` is low during reset and in the first cycle after it. It drops while the parser waits, which happens in three cases: a weight word is waiting for an idle cycle of the weight store, a frame start waits because the previous frame start has not yet begun its first pass, and a frame start or frame end waits for the slices' register writes of the previous marker. A word that waits has been transferred; what waits is its effect, and no later word is taken meanwhile. The parser never waits for a frame end.
 
@@ -356,10 +356,14 @@ Line errors
 A slice pulses ``ctl_error`` once for each of these events:
 
 - a line starts (``pix_first``) while both holding memories are taken, so the line is dropped;
-- a line ends with fewer than 64 beats (a new ``pix_first`` arrives early) or gets more than 64 beats, so it is dropped;
+- a line ends with fewer than 64 beats (a new ``pix_first`` arrives early), so it is dropped;
+- the first line of a row gets more than 64 beats, so it is dropped;
+- the second line of a row gets more than 64 beats; the row is complete at the 64th beat and is kept, and the further beats are ignored;
 - the frame is closed while a quad row is half received, so that row is dropped.
 
-Beats without ``pix_first`` outside an accepted line, lines while ``FRAME`` is 0, and lines after reset before the first ``pix_frame`` are ignored without an error, because the sensor sends lines in the blanking too.
+A dropped line leaves no trace: the line parity does not advance, so the next accepted line takes its place in the row. The error is counted once for each line.
+
+Beats without ``pix_first`` outside an accepted line, lines while ``FRAME`` is 0, and lines of an open frame before its ``pix_frame`` are ignored without an error, because the sensor sends lines in the blanking too. Opening the frame (``FRAME`` from 0 to 1) clears the alignment, so every frame starts at its own ``pix_frame``.
 
 Where requests meet
 -------------------

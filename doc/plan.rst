@@ -128,7 +128,7 @@ Slice units
 Ingest
 ~~~~~~
 
-The pixel bus is registered at the top's pins and again at the slice's edge. A line is accepted at its ``pix_first`` beat when ``FRAME`` is 1, the slice is aligned and a holding memory is free. ``pix_frame`` aligns the slice: it clears the line parity, so the line is the first of a quad row, and drops a half-received row. After reset the slice is not aligned and ignores lines until ``pix_frame``. Each beat's eight pixels are companded and written as one 64-bit word (pixel j in bits [8j+7:8j]) at address {line parity, beat} of the filling holding memory, so a line of 64 back-to-back beats is written in 64 cycles. When the second line of a row has all 64 beats the row is complete: the slice pulses ``ctl_row_ready`` and, in the same cycle, sends quad 0 on ``halo_w_out_*`` and quad 255 on ``halo_e_out_*``. Those quads are taken from the companded beats 0 and 63 of both lines as they are written, not read back.
+The pixel bus is registered at the top's pins and again at the slice's edge. A line is accepted at its ``pix_first`` beat when ``FRAME`` is 1, the slice is aligned and a holding memory is free. ``pix_frame`` aligns the slice: it clears the line parity, so the line is the first of a quad row, and drops a half-received row. After reset, and whenever ``FRAME`` goes from 0 to 1, the slice is not aligned and ignores lines until ``pix_frame``. Each beat's eight pixels are companded and written as one 64-bit word (pixel j in bits [8j+7:8j]) at address {line parity, beat} of the filling holding memory, so a line of 64 back-to-back beats is written in 64 cycles. When the second line of a row has all 64 beats the row is complete: the slice pulses ``ctl_row_ready`` and, in the same cycle, sends quad 0 on ``halo_w_out_*`` and quad 255 on ``halo_e_out_*``. Those quads are taken from the companded beats 0 and 63 of both lines as they are written, not read back.
 
 Window
 ~~~~~~
@@ -201,7 +201,7 @@ Reset and test control
 Reset
 -----
 
-There is one clock domain and one reset, and it resets the whole array: the staged, captured and active settings, the kernel set protection, the frame state, the slices' holding, halo and feature state, the collector and every counter. The weight store, the holding, partial-sum, feature and collector memories are not cleared. No port takes a transfer while the logic behind it is in reset: ``seq_ready`` and ``isp_valid`` are low, and pixel beats are ignored. After reset the parser waits for a word with ``seq_first`` and the slices wait for ``pix_frame``. If ``rst_n`` is first sampled high at clock edge k, the array takes transfers from edge k+4 on: a pixel beat in the cycle that ends at edge k+4 is taken, and ``seq_ready`` is first high after that edge. Weights written before the reset stay in the store and can be used by the next frame. Words sent on the ISP link before the reset were complete beats; a row cut by the reset is not completed.
+There is one clock domain and one reset, and it resets the whole array: the staged, captured and active settings, the kernel set protection, the frame state, the slices' holding, halo and feature state, the collector and every counter. The weight store, the holding, partial-sum, feature and collector memories are not cleared. The array is in reset from the third clock edge after ``rst_n`` falls at the latest. No port takes a transfer while the logic behind it is in reset: ``seq_ready`` and ``isp_valid`` are low, and pixel beats are ignored. After reset the parser waits for a word with ``seq_first`` and the slices wait for ``pix_frame``. If ``rst_n`` is first sampled high at clock edge k, the array takes transfers from edge k+4 on: a pixel beat in the cycle that ends at edge k+4 is taken, and ``seq_ready`` is first high after that edge. Weights written before the reset stay in the store and can be used by the next frame. Words sent on the ISP link before the reset were complete beats; a row cut by the reset is not completed.
 
 Errors
 ------

@@ -1,0 +1,48 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, on ideal clocks unless the stage is after the clock tree. Area is standard cells, taps and memories at the floorplan. Each run has a record of its own in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r90_trial
+     - 372be2c
+     - trial block
+     - pin access (failed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 267 pins without access
+     - n/a
+   * - slice_place
+     - 372be2c
+     - slice
+     - global placement
+     - +33.1
+     - 0
+     - -101.5
+     - 0.099
+     - not routed
+     - 8,618
+   * - top_place
+     - 372be2c
+     - top
+     - global placement
+     - -2,068
+     - -34,381
+     - -7
+     - 0.124
+     - not routed
+     - 4,047
