@@ -6,8 +6,6 @@
     "rtl/common/greip_mem_feat.sv",
     "rtl/common/greip_mem_hold.sv",
     "rtl/common/greip_mem_psum.sv",
-    "rtl/common/greip_mem_wgt.sv",
-    "rtl/common/greip_reset_sync.sv",
     "rtl/slice/greip_compand.sv",
     "rtl/slice/greip_feature.sv",
     "rtl/slice/greip_halo_queue.sv",
@@ -37,6 +35,8 @@
   "bench": {
     "top": "greip_tb",
     "files": [
+      "rtl/common/greip_mem_wgt.sv",
+      "rtl/common/greip_reset_sync.sv",
       "rtl/top/greip_border_source.sv",
       "rtl/top/greip_broadcast.sv",
       "rtl/top/greip_center.sv",

@@ -26,7 +26,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The next frame start arrives while the old frame's last passes still run. The settings switch in the middle of a row, and the old set can be overwritten.
      - high
      - Settings take effect at the new frame's first pass, which starts after the old frame's trailing pass; a set is protected until its frame's last pass ends; no set is protected before the first frame start.
-     - Bench run ``frames``.
+     - Bench run ``frame_edges``.
    * - R4
      - Boundary registers on ``scan_en`` and ``test_mode`` become scan flops, so the first 0 shifted in stops the shift.
      - high
@@ -36,7 +36,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - An ISP stall longer than about 4,700 cycles replaces a row's words with the next row's, unflagged.
      - medium
      - The collector checks its reads against the slices' buffer swap, sends lost words as zero, flags the row with ``isp_error`` and counts it.
-     - Bench run ``stall`` (a stall inside and one beyond the limit).
+     - Bench run ``backpressure`` (a stall inside and one beyond the limit).
    * - R6
      - The top's centre clock tap sits beside the root and would need delay cells to match the slice taps, which miss 15 ps at one corner or the other.
      - high
@@ -61,7 +61,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A register write that follows a frame start changes that frame or not, depending on whether its first pass has begun.
      - medium
      - A frame start captures the staged settings and protects the captured kernel set; the captured settings become active at the first pass.
-     - Bench run ``order``.
+     - Bench run ``packet_order``.
    * - S3
      - The top's IR-drop check, run on slice abstracts, has no current for the slices, so the mesh passes with most of the load missing.
      - high

@@ -2,9 +2,9 @@ include = "signoff/greip_slice.limits.toml"
 design = "designs/greip_slice.json"
 
 [files]
-synth = "build/slice/synth/greip_slice.v"
-def = "build/slice/final/greip_slice.def"
-gds = "build/slice/final/greip_slice.gds"
+synth = "build/flow/slice/synth/greip_slice.v"
+def = "build/flow/slice/results/asap7/greip_slice/base/6_final.def"
+gds = "build/flow/slice/results/asap7/greip_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,6 +25,10 @@ model = ["models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
