@@ -143,14 +143,14 @@ The slice ports are driven and read by the top only. Each slice gets the same si
    * - ``wgt_valid``
      - in
      - 1
-     - Weight word valid. High for 4,608 consecutive cycles in each pass.
+     - Weight word valid. High for 3,072 consecutive cycles in each pass.
    * - ``wgt_first``
      - in
      - 1
      - First weight word of a pass.
    * - ``wgt_data``
      - in
-     - 128
+     - 192
      - One weight for each lane.
    * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
      - in
@@ -205,7 +205,7 @@ Data formats
    * - Quad
      - 32 bits. Channel *c* in bits [8c+7:8c]. Channel 0 is the pixel at the even line and even column, 1 even line and odd column, 2 odd line and even column, 3 odd line and odd column. Quad column *q* of a slice holds slice columns 2q and 2q+1.
    * - Weight word
-     - 128 bits. Lane *l* (0 to 15) takes the signed 8-bit weight in bits [8l+7:8l].
+     - 192 bits. Lane *l* (0 to 23) takes the signed 8-bit weight in bits [8l+7:8l].
    * - Feature word
      - 64 bits. Output channel *k* (0 to 7) in bits [8k+7:8k], unsigned.
    * - ISP beat
@@ -240,10 +240,10 @@ A packet is a header word with ``seq_first`` high, followed by the data words th
      - one: the value
    * - Weight write
      - 4
-     - [10:8] kernel set, [4:0] word (0 to 17)
-     - four: bits [31:0], [63:32], [95:64], [127:96] of the weight word
+     - [10:8] kernel set, [3:0] word (0 to 11)
+     - six: bits [31:0], [63:32], [95:64], [127:96], [159:128], [191:160] of the weight word
 
-A packet is rejected, and counted as a packet error, when its type is unknown, its ``seq_last`` is not on the word that its type calls for, a data word carries ``seq_first``, a weight write names set 7 or a word above 17, or a register write names an address that is not in the register map or writes 7 to ``KSET``. A rejected packet has no effect. After a rejected packet, words are discarded up to and including the next word with ``seq_last``, except that a word with ``seq_first`` always starts a new packet.
+A packet is rejected, and counted as a packet error, when its type is unknown, its ``seq_last`` is not on the word that its type calls for, a data word carries ``seq_first``, a weight write names set 7 or a word above 11, or a register write names an address that is not in the register map or writes 7 to ``KSET``. A rejected packet has no effect. After a rejected packet, words are discarded up to and including the next word with ``seq_last``, except that a word with ``seq_first`` always starts a new packet.
 
 After reset the parser discards words until one arrives with ``seq_first`` high, and decodes that word as a header. A word without ``seq_first`` where a header is expected is discarded and not counted. The sequencer is not reset with the array, so a packet cut by the reset is lost, while a complete packet sent after the reset takes effect.
 
@@ -322,7 +322,7 @@ ISP link
 
 The link runs with a ready latency of two cycles: the array raises ``isp_valid`` in cycle *t* only if ``isp_ready`` was high in cycle *t-2*, and the ISP takes every beat with ``isp_valid`` high. The array sends at most one beat every cycle. Each row is 512 beats, the first with ``isp_first`` and the last with ``isp_last``.
 
-The collector holds 256 beats. While the ISP holds ``isp_ready`` low, the collector fills and then the rows wait in the slices' feature buffers. A row must have been read from a slice before the second pass after the one that computed it starts writing features. The ISP can therefore stall for up to about 4,700 cycles at the 5,000-cycle row period without loss (derived in the plan, section Collector). When the limit is passed, the unread words of the row are sent as zero, the row's last beat carries ``isp_error``, and the row is counted as an overrun. The collector queues at most four rows and status beats; a fifth row, which takes a stall of about three row periods, is dropped whole and counted as an overrun.
+The collector holds 256 beats. While the ISP holds ``isp_ready`` low, the collector fills and then the rows wait in the slices' feature buffers. A row must have been read from a slice before the second pass after the one that computed it starts writing features. The ISP can therefore stall for up to about 6,200 cycles at the 5,000-cycle row period without loss (derived in the plan, section Collector). When the limit is passed, the unread words of the row are sent as zero, the row's last beat carries ``isp_error``, and the row is counted as an overrun. The collector queues at most four rows and status beats; a fifth row, which takes a stall of about three row periods, is dropped whole and counted as an overrun.
 
 Status beat
 -----------

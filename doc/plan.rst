@@ -25,11 +25,11 @@ Rates and sizes
    * - MACs per output quad (3 x 3 x 4 x 8)
      - 288
    * - Lanes per slice (LANES)
-     - 16
+     - 24
    * - Cycles per quad (288 / LANES)
-     - 18
-   * - Pass, one quad row of compute (256 x 18)
-     - 4,608 cycles, 392 cycles short of the row period
+     - 12
+   * - Pass, one quad row of compute (256 x 12)
+     - 3,072 cycles, 1,928 cycles short of the row period
    * - Frame
      - 768 quad rows, 3.84 ms; at 250 fps 64 lines of blanking remain
    * - Output per slice per quad row
@@ -37,7 +37,7 @@ Rates and sizes
    * - ISP link load
      - 512 beats of 128 bits per 5,000 cycles
 
-LANES must be 8 x k with k dividing 12, so 16 and 24 are the only values in the accepted range of 16 to 24. At 16 the weight word is 128 bits and each group of 6 cycles finishes one kernel row. The cell count at LANES = 16 is given in section Cell count.
+LANES must be 8 x k with k dividing 12, so 16 and 24 are the only values in the accepted range of 16 to 24. The first synthesis, at 16, counted far fewer cells than planned (section Cell count), so LANES is 24. The weight word is then 192 bits, each group of four cycles finishes one kernel row, and the weight store takes a third memory.
 
 Computation
 -----------
@@ -64,9 +64,9 @@ A 10-bit pixel *p* falls in segment 0 below 128, segment 1 below 256, segment 2 
 Lane mapping
 ~~~~~~~~~~~~
 
-A pass takes one input row *r* and adds its contributions to output rows r-1, r and r+1. For each quad the 18 weight words are issued in three groups of six, words 6g to 6g+5 forming group *g*. Group 0 serves output row r-1 with kernel row ky = 2, group 1 output row r with ky = 1, and group 2 output row r+1 with ky = 0. Within a group, step *t* (0 to 5) uses kx = t / 2 (integer division). Lane *l* = 8h + k serves output channel *k* and half *h*; at step *t* it multiplies the weight in bits [8l+7:8l] of the word with Q[r][x+kx-1][2h + t mod 2]. So word j = 6g + t of kernel set S holds W[k][2-g][t/2][2h + t mod 2] for every lane. The two halves of channel *k* are added at the end of the group, which gives the contribution of one kernel row.
+A pass takes one input row *r* and adds its contributions to output rows r-1, r and r+1. For each quad the 12 weight words are issued in three groups of four, words 4g to 4g+3 forming group *g*. Group 0 serves output row r-1 with kernel row ky = 2, group 1 output row r with ky = 1, and group 2 output row r+1 with ky = 0. Lane *l* = 8p + k serves output channel *k* and kernel column kx = p (p = 0 to 2). At step *t* (0 to 3) of a group it multiplies the weight in bits [8l+7:8l] of the word with Q[r][x+p-1][t]. So word j = 4g + t of kernel set S holds W[k][2-g][p][t] in lane 8p + k. The three lanes of channel *k* are added at the end of the group, which gives the contribution of one kernel row.
 
-The weight store holds word j of set S at address 18S + j, so the seven sets take 126 of its 128 words.
+The weight store holds word j of set S at address 12S + j, so the seven sets take 84 of its 128 words.
 
 Partial sums
 ~~~~~~~~~~~~
@@ -118,7 +118,7 @@ The active kernel set stays protected until the frame's trailing pass has issued
 Timeline of a quad row
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At the line rate a quad row completes every 5,000 cycles. The row pass starts about 20 cycles after the last beat of the row (slice register, ``ctl_row_ready``, two top registers and the 8-cycle halo wait), runs 4,608 cycles and leaves about 370 idle cycles, in which weight writes are made. Pixel lines may arrive as 64 beats on consecutive cycles or spread over the line period.
+At the line rate a quad row completes every 5,000 cycles. The row pass starts about 20 cycles after the last beat of the row (slice register, ``ctl_row_ready``, two top registers and the 8-cycle halo wait), runs 3,072 cycles and leaves about 1,900 idle cycles, in which weight writes are made. Pixel lines may arrive as 64 beats on consecutive cycles or spread over the line period.
 
 Two holding memories per slice are enough at this rate: one is read by the running pass while the next row fills the other. A line is dropped only when it starts while one memory holds a complete row that waits for its pass and the other is read by the running pass, which needs the passes to fall more than one row period behind.
 
@@ -133,22 +133,22 @@ The pixel bus is registered at the top's pins and again at the slice's edge. A l
 Window
 ~~~~~~
 
-The window reads the row's holding memory ahead of the lanes. Beat *b* of both lines gives quads 4b to 4b+3, so two reads serve four quads. It keeps quads x-1, x and x+1 of the running quad and feeds each half of the lanes one channel per cycle. Columns -1 and 256 come from the halo entries of that row. Each side keeps a two-entry queue of halo quads, filled by ``halo_*_in_valid`` in row order and emptied when a row pass ends.
+The window reads the row's holding memory ahead of the lanes. Beat *b* of both lines gives quads 4b to 4b+3, so two reads serve four quads. It keeps quads x-1, x and x+1 of the running quad and feeds each third of the lanes one channel of its quad per cycle. Columns -1 and 256 come from the halo entries of that row. Each side keeps a two-entry queue of halo quads, filled by ``halo_*_in_valid`` in row order and emptied when a row pass ends.
 
 Lanes
 ~~~~~
 
-Sixteen lanes each multiply an 8-bit activation by a signed 8-bit weight. The product is registered, and the 24-bit accumulate completes in one cycle. The accumulator clears at the start of each group of six.
+Twenty-four lanes each multiply an 8-bit activation by a signed 8-bit weight. The product is registered, and the 24-bit accumulate completes in one cycle. The accumulator clears at the start of each group of four.
 
 Partial-sum read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One read and one write per quad, in different cycles of its 18, on the three memories together. The write of quad x and the read of quad x+1 never fall in the same cycle.
+One read and one write per quad, in different cycles of its 12, on the three memories together. The write of quad x and the read of quad x+1 never fall in the same cycle.
 
 Requantize, ReLU and pack
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each completed sum is multiplied by its channel's scale, rounded, shifted, clamped to 0 to 255 and packed into the feature word. The stage is pipelined over as many cycles as the clock needs; a quad's word is written to the feature buffer within its 18 cycles.
+Each completed sum is multiplied by its channel's scale, rounded, shifted, clamped to 0 to 255 and packed into the feature word. The stage is pipelined over as many cycles as the clock needs; a quad's word is written to the feature buffer within its 12 cycles.
 
 Feature buffer
 ~~~~~~~~~~~~~~
@@ -176,7 +176,7 @@ Staged, captured and active copies of ``KSET``, ``BORDER``, ``COMPAND*`` and ``R
 Weight store
 ~~~~~~~~~~~~
 
-Two ``fakeram7_128x64`` read together as one 128-bit word. During a pass the broadcast unit reads word 18S + j in every cycle, where S is the active set. A weight word from the parser is written in the first cycle in which no pass reads, unless its set is protected.
+Three ``fakeram7_128x64`` read together as one 192-bit word. During a pass the broadcast unit reads word 12S + j in every cycle, where S is the active set. A weight word from the parser is written in the first cycle in which no pass reads, unless its set is protected.
 
 Broadcast
 ~~~~~~~~~
@@ -191,7 +191,7 @@ Each of the six slice-to-slice links has one top register: in channel 0-1 for th
 Collector
 ~~~~~~~~~
 
-When a pass that writes features ends, its row waits in every slice's feature buffer. The collector reads the rows in order, slice 0 words 0 to 255 first, through its FIFO of two ``fakeram_256x64`` (256 beats of 128 bits), and sends them on the ISP link. A row's words may be read from 64 cycles after its pass's last weight word until the top starts the second feature pass after it, which writes the same buffer. At the row period the passes start 5,000 cycles apart, so the window is 2 x 5,000 - 4,608 - 64, about 5,300 cycles. The FIFO takes the first two slices' 512 words while the ISP stalls, and draining and reading the other 512 words takes about 600 cycles, so the ISP can hold ``isp_ready`` low for about 4,700 cycles after a row becomes readable without loss. Words still unread when the window closes are written into the FIFO as zero, the row's last beat carries ``isp_error`` and the overrun is counted. The next row is read as usual. After the last row of a frame the collector sends the status beat.
+When a pass that writes features ends, its row waits in every slice's feature buffer. The collector reads the rows in order, slice 0 words 0 to 255 first, through its FIFO of two ``fakeram_256x64`` (256 beats of 128 bits), and sends them on the ISP link. A row's words may be read from 64 cycles after its pass's last weight word until the top starts the second feature pass after it, which writes the same buffer. At the row period the passes start 5,000 cycles apart, so the window is 2 x 5,000 - 3,072 - 64, about 6,860 cycles. The FIFO takes the first two slices' 512 words while the ISP stalls, and draining and reading the other 512 words takes about 600 cycles, so the ISP can hold ``isp_ready`` low for about 6,200 cycles after a row becomes readable without loss. Words still unread when the window closes are written into the FIFO as zero, the row's last beat carries ``isp_error`` and the overrun is counted. The next row is read as usual. After the last row of a frame the collector sends the status beat.
 
 Reset and test control
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -251,7 +251,7 @@ Memories
    * - Weights
      - ``fakeram7_128x64``
      - 16.72 x 21.6
-     - 2 in the top
+     - 3 in the top
      - ``greip_mem_wgt``
    * - Collector
      - ``fakeram_256x64``
