@@ -379,7 +379,7 @@ Where requests meet
    * - Holding-memory write (ingest) and window read
      - Never on the same memory: ingest writes the free holding memory, the window reads the one of the current pass.
    * - Partial-sum read and write
-     - One read and one write per quad in different cycles of the quad's 18. The read of quad *x* always comes after the write of quad *x* in the previous pass.
+     - One read and one write per quad in different cycles of the quad's 12. The read of quad *x* always comes after the write of quad *x* in the previous pass.
    * - Feature write and collector read
      - The features of a pass are written to one buffer, chosen by the count of feature passes since reset (buffer 0 when the count is even). A read of the other buffer is always exact. A read of the buffer being written returns the old or the new word; the order is free, and the top never makes such a read.
    * - Two frame starts without a first pass between

@@ -1,10 +1,11 @@
 package greip_pkg;
 
   // array shape
-  localparam int LANES = 16;
+  localparam int LANES = 24;
   localparam int QUADS = 256;
   localparam int BEATS = 64;
   localparam int WORDS_PER_QUAD = 288 / LANES;
+  localparam int GROUP_STEPS = WORDS_PER_QUAD / 3;
   localparam int SETS = 7;
 
   // sequencer packet types

@@ -1,29 +1,30 @@
-module greip_lanes (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
+module greip_lanes
+  import greip_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
-  input  logic [127:0]     wgt_data,
-  input  logic [7:0]       activation_low,
-  input  logic [7:0]       activation_high,
+  input  logic [8*LANES-1:0]     wgt_data,
+  input  logic [2:0][7:0]        activation,
 
-  input  logic             word_valid,
-  input  logic [1:0]       word_group,
-  input  logic [2:0]       word_step,
-  input  logic [7:0]       word_quad,
-  input  logic             word_features,
-  input  logic             word_buffer,
+  input  logic                   word_valid,
+  input  logic [1:0]             word_group,
+  input  logic [1:0]             word_step,
+  input  logic [7:0]             word_quad,
+  input  logic                   word_features,
+  input  logic                   word_buffer,
 
-  output logic [15:0][23:0] accumulator,
-  output logic             sum_valid,
-  output logic [1:0]       sum_group,
-  output logic [2:0]       sum_step,
-  output logic [7:0]       sum_quad,
-  output logic             sum_features,
-  output logic             sum_buffer
+  output logic [LANES-1:0][23:0] accumulator,
+  output logic                   sum_valid,
+  output logic [1:0]             sum_group,
+  output logic [1:0]             sum_step,
+  output logic [7:0]             sum_quad,
+  output logic                   sum_features,
+  output logic                   sum_buffer
 );
 
-  logic [127:0] weight_word;
+  logic [8*LANES-1:0] weight_word;
 
   // port register
   always_ff @(posedge clk) begin
@@ -33,19 +34,19 @@ module greip_lanes (
   // word tags along the activation, multiply and accumulate stages
   logic       stage_valid;
   logic [1:0] stage_group;
-  logic [2:0] stage_step;
+  logic [1:0] stage_step;
   logic [7:0] stage_quad;
   logic       stage_features;
   logic       stage_buffer;
   logic       multiply_valid;
   logic [1:0] multiply_group;
-  logic [2:0] multiply_step;
+  logic [1:0] multiply_step;
   logic [7:0] multiply_quad;
   logic       multiply_features;
   logic       multiply_buffer;
   logic       product_valid;
   logic [1:0] product_group;
-  logic [2:0] product_step;
+  logic [1:0] product_step;
   logic [7:0] product_quad;
   logic       product_features;
   logic       product_buffer;
@@ -96,19 +97,19 @@ module greip_lanes (
   );
 
   // the activation register loads with the word, so the weight waits a cycle
-  logic [127:0] weight_stage;
+  logic [8*LANES-1:0] weight_stage;
 
   always_ff @(posedge lane_clk) begin
     weight_stage <= weight_word;
   end
 
-  // lane l = 8h + k serves output channel k with half h of the input channels
-  for (genvar l = 0; l < 16; l++) begin : g_lane
+  // lane l = 8p + k serves output channel k with kernel column p
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
     greip_lane u_lane (
       .clk         (lane_clk),
       .weight      (weight_stage[8*l +: 8]),
-      .activation  ((l < 8) ? activation_low : activation_high),
-      .clear       (multiply_step == 3'd0),
+      .activation  (activation[l / 8]),
+      .clear       (multiply_step == 2'd0),
       .accumulator (accumulator[l])
     );
   end

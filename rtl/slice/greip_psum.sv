@@ -1,34 +1,41 @@
-module greip_psum (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             test_mode,
+module greip_psum
+  import greip_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   test_mode,
 
-  input  logic             word_valid,
-  input  logic [1:0]       word_group,
-  input  logic [2:0]       word_step,
-  input  logic [7:0]       word_quad,
+  input  logic                   word_valid,
+  input  logic [1:0]             word_group,
+  input  logic [1:0]             word_step,
+  input  logic [7:0]             word_quad,
 
-  input  logic [15:0][23:0] accumulator,
-  input  logic             sum_valid,
-  input  logic [1:0]       sum_group,
-  input  logic [2:0]       sum_step,
-  input  logic [7:0]       sum_quad,
-  input  logic             sum_features,
-  input  logic             sum_buffer,
+  input  logic [LANES-1:0][23:0] accumulator,
+  input  logic                   sum_valid,
+  input  logic [1:0]             sum_group,
+  input  logic [1:0]             sum_step,
+  input  logic [7:0]             sum_quad,
+  input  logic                   sum_features,
+  input  logic                   sum_buffer,
 
-  output logic [7:0][23:0] completed,
-  output logic [7:0]       completed_quad,
-  output logic             completed_buffer,
-  output logic             completed_start
+  output logic [7:0][23:0]       completed,
+  output logic [7:0]             completed_quad,
+  output logic                   completed_buffer,
+  output logic                   completed_start
 );
+
+  localparam logic [1:0] LAST_STEP = 2'(GROUP_STEPS - 1);
 
   logic group_done;
   logic read_request;
   logic write_request;
 
-  assign group_done = sum_valid && sum_step == 3'd5;
-  assign read_request = word_valid && word_group == 2'd0 && word_step == 3'd4;
+  // a quad is read at its word 4, after the previous quad's write at word 3,
+  // so a gap between passes only delays the read; the read data reach the
+  // first group's sum at word 7 with no cycle to spare
+  assign group_done = sum_valid && sum_step == LAST_STEP;
+  assign read_request = word_valid && word_group == 2'd1 && word_step == 2'd0;
   assign write_request = group_done && sum_group == 2'd2;
 
   // one read and one write per quad
@@ -87,7 +94,7 @@ module greip_psum (
     read_newer <= read_word[383:192];
   end
 
-  // both halves of each channel and the pending row in one add
+  // the kernel columns of each channel and the pending row in one add
   logic [7:0][23:0] total;
 
   for (genvar k = 0; k < 8; k++) begin : g_channel
@@ -101,7 +108,12 @@ module greip_psum (
       endcase
     end
 
-    assign total[k] = accumulator[k] + accumulator[k + 8] + pending;
+    always_comb begin
+      total[k] = pending;
+      for (int p = 0; p < LANES / 8; p++) begin
+        total[k] = total[k] + accumulator[8*p + k];
+      end
+    end
   end
 
   logic completed_clk;

@@ -1,41 +1,43 @@
-module greip_slice (
-  input  logic         clk,
-  input  logic         rst_n,
+module greip_slice
+  import greip_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
 
-  input  logic         pix_valid,
-  input  logic         pix_first,
-  input  logic         pix_frame,
-  input  logic [79:0]  pix_data,
+  input  logic               pix_valid,
+  input  logic               pix_first,
+  input  logic               pix_frame,
+  input  logic [79:0]        pix_data,
 
-  output logic         halo_w_out_valid,
-  output logic [31:0]  halo_w_out_data,
-  output logic         halo_e_out_valid,
-  output logic [31:0]  halo_e_out_data,
-  input  logic         halo_w_in_valid,
-  input  logic [31:0]  halo_w_in_data,
-  input  logic         halo_e_in_valid,
-  input  logic [31:0]  halo_e_in_data,
+  output logic               halo_w_out_valid,
+  output logic [31:0]        halo_w_out_data,
+  output logic               halo_e_out_valid,
+  output logic [31:0]        halo_e_out_data,
+  input  logic               halo_w_in_valid,
+  input  logic [31:0]        halo_w_in_data,
+  input  logic               halo_e_in_valid,
+  input  logic [31:0]        halo_e_in_data,
 
-  input  logic         wgt_valid,
-  input  logic         wgt_first,
-  input  logic [127:0] wgt_data,
+  input  logic               wgt_valid,
+  input  logic               wgt_first,
+  input  logic [8*LANES-1:0] wgt_data,
 
-  input  logic         cfg_valid,
-  input  logic [7:0]   cfg_addr,
-  input  logic [31:0]  cfg_data,
+  input  logic               cfg_valid,
+  input  logic [7:0]         cfg_addr,
+  input  logic [31:0]        cfg_data,
 
-  input  logic         feat_rd_en,
-  input  logic         feat_rd_sel,
-  input  logic [7:0]   feat_rd_addr,
-  output logic [63:0]  feat_rd_data,
+  input  logic               feat_rd_en,
+  input  logic               feat_rd_sel,
+  input  logic [7:0]         feat_rd_addr,
+  output logic [63:0]        feat_rd_data,
 
-  output logic         ctl_row_ready,
-  output logic         ctl_error,
+  output logic               ctl_row_ready,
+  output logic               ctl_error,
 
-  input  logic         scan_en,
-  input  logic         test_mode,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out
+  input  logic               scan_en,
+  input  logic               test_mode,
+  input  logic [3:0]         scan_in,
+  output logic [3:0]         scan_out
 );
 
   assign scan_out = '0;
@@ -111,7 +113,7 @@ module greip_slice (
   // control
   logic       word_valid;
   logic [1:0] word_group;
-  logic [2:0] word_step;
+  logic [1:0] word_step;
   logic [7:0] word_quad;
   logic       word_border;
   logic       word_features;
@@ -188,8 +190,7 @@ module greip_slice (
   end
 
   // window
-  logic [7:0] activation_low;
-  logic [7:0] activation_high;
+  logic [2:0][7:0] activation;
 
   greip_window u_window (
     .clk               (clk),
@@ -214,26 +215,24 @@ module greip_slice (
     .hold_read         (hold_read),
     .hold_read_address (hold_read_address),
     .hold_read_data    (hold_read_data),
-    .activation_low    (activation_low),
-    .activation_high   (activation_high)
+    .activation        (activation)
   );
 
   // lanes
-  logic [15:0][23:0] accumulator;
-  logic              sum_valid;
-  logic [1:0]        sum_group;
-  logic [2:0]        sum_step;
-  logic [7:0]        sum_quad;
-  logic              sum_features;
-  logic              sum_buffer;
+  logic [LANES-1:0][23:0] accumulator;
+  logic                   sum_valid;
+  logic [1:0]             sum_group;
+  logic [1:0]             sum_step;
+  logic [7:0]             sum_quad;
+  logic                   sum_features;
+  logic                   sum_buffer;
 
   greip_lanes u_lanes (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .wgt_data        (wgt_data),
-    .activation_low  (activation_low),
-    .activation_high (activation_high),
+    .activation      (activation),
     .word_valid      (word_valid),
     .word_group      (word_group),
     .word_step       (word_step),

@@ -1,4 +1,6 @@
-module greip_slice_ctrl (
+module greip_slice_ctrl
+  import greip_pkg::*;
+(
   input  logic       clk,
   input  logic       rst_n,
 
@@ -19,7 +21,7 @@ module greip_slice_ctrl (
   // word in the weight port register
   output logic       word_valid,
   output logic [1:0] word_group,
-  output logic [2:0] word_step,
+  output logic [1:0] word_step,
   output logic [7:0] word_quad,
   output logic       word_border,
   output logic       word_features,
@@ -82,27 +84,29 @@ module greip_slice_ctrl (
   assign word_features = word_first ? pass_features : features_flag;
   assign word_buffer = word_first ? feature_count : buffer_flag;
 
-  // word position, group g, step t and quad x of word 18x + 6g + t
+  // word position, group g, step t and quad x of word 12x + 4g + t
+  localparam logic [1:0] LAST_STEP = 2'(GROUP_STEPS - 1);
+
   logic [1:0] position_group;
-  logic [2:0] position_step;
+  logic [1:0] position_step;
   logic [7:0] position_quad;
   logic       position_last;
   logic [1:0] next_group;
-  logic [2:0] next_step;
+  logic [1:0] next_step;
   logic [7:0] next_quad;
 
   assign word_group = word_first ? 2'd0 : position_group;
-  assign word_step = word_first ? 3'd0 : position_step;
+  assign word_step = word_first ? 2'd0 : position_step;
   assign word_quad = word_first ? 8'd0 : position_quad;
   assign word_last = position_last && !word_first;
 
   // the first word restarts the count at word 1
   always_comb begin
     next_group = position_group;
-    next_step = position_step + 3'd1;
+    next_step = position_step + 2'd1;
     next_quad = position_quad;
-    if (position_step == 3'd5) begin
-      next_step = 3'd0;
+    if (position_step == LAST_STEP) begin
+      next_step = 2'd0;
       if (position_group == 2'd2) begin
         next_group = 2'd0;
         next_quad = position_quad + 8'd1;
@@ -113,7 +117,7 @@ module greip_slice_ctrl (
     end
     if (word_first) begin
       next_group = 2'd0;
-      next_step = 3'd1;
+      next_step = 2'd1;
       next_quad = 8'd0;
     end
   end
@@ -129,7 +133,7 @@ module greip_slice_ctrl (
       position_group <= next_group;
       position_step <= next_step;
       position_quad <= next_quad;
-      position_last <= next_group == 2'd2 && next_step == 3'd5 && next_quad == 8'd255;
+      position_last <= next_group == 2'd2 && next_step == LAST_STEP && next_quad == 8'd255;
     end
   end
 

@@ -1,33 +1,35 @@
-module greip_window (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+module greip_window
+  import greip_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
 
-  input  logic        halo_w_in_valid,
-  input  logic [31:0] halo_w_in_data,
-  input  logic        halo_e_in_valid,
-  input  logic [31:0] halo_e_in_data,
+  input  logic            halo_w_in_valid,
+  input  logic [31:0]     halo_w_in_data,
+  input  logic            halo_e_in_valid,
+  input  logic [31:0]     halo_e_in_data,
 
-  input  logic [31:0] border,
+  input  logic [31:0]     border,
 
-  input  logic        word_border,
-  input  logic [1:0]  word_group,
-  input  logic [2:0]  word_step,
-  input  logic [7:0]  word_quad,
-  input  logic        word_last,
-  input  logic        row_running,
-  input  logic        pass_start_row,
-  input  logic        pass_end_row,
-  input  logic        pass_memory,
-  input  logic        candidate_valid,
-  input  logic        candidate,
+  input  logic            word_border,
+  input  logic [1:0]      word_group,
+  input  logic [1:0]      word_step,
+  input  logic [7:0]      word_quad,
+  input  logic            word_last,
+  input  logic            row_running,
+  input  logic            pass_start_row,
+  input  logic            pass_end_row,
+  input  logic            pass_memory,
+  input  logic            candidate_valid,
+  input  logic            candidate,
 
-  output logic [1:0]  hold_read,
-  output logic [6:0]  hold_read_address,
-  input  logic [63:0] hold_read_data [2],
+  output logic [1:0]      hold_read,
+  output logic [6:0]      hold_read_address,
+  input  logic [63:0]     hold_read_data [2],
 
-  output logic [7:0]  activation_low,
-  output logic [7:0]  activation_high
+  // one activation for each kernel column
+  output logic [2:0][7:0] activation
 );
 
   // halo quads of the complete rows, oldest at the head
@@ -53,6 +55,8 @@ module greip_window (
   );
 
   // pass schedule
+  localparam logic [1:0] LAST_STEP = 2'(GROUP_STEPS - 1);
+
   logic row_read;
   logic shift;
   logic last_shift;
@@ -60,9 +64,9 @@ module greip_window (
   logic window_busy;
 
   // beat b + 1 is read while the lanes are on quad 4b + 2
-  assign row_read = row_running && word_group == 2'd0 && word_step[2:1] == 2'd0
+  assign row_read = row_running && word_group == 2'd0 && !word_step[1]
                     && word_quad[1:0] == 2'd2 && word_quad[7:2] != 6'd63;
-  assign shift = row_running && word_group == 2'd2 && word_step == 3'd5;
+  assign shift = row_running && word_group == 2'd2 && word_step == LAST_STEP;
   assign last_shift = row_running && word_last;
   assign fetch_free = !row_running || word_quad[7:1] == 7'h7f;
   assign window_busy = row_running && !word_last;
@@ -198,33 +202,30 @@ module greip_window (
     window[2] <= prime_load ? fetch_quad[1] : fetch_quad[incoming];
   end
 
-  // activation select: step t takes quad x + t/2 - 1, channel t%2 and 2 + t%2
-  logic [31:0] source;
+  // step t takes channel t of quads x - 1, x and x + 1
+  logic [31:0] source [3];
 
   always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      source[p] = window[p];
+    end
+    if (word_quad == 8'd0) begin
+      source[0] = west_head;
+    end
+    if (word_quad == 8'd255) begin
+      source[2] = east_head;
+    end
     if (word_border) begin
-      source = border;
-    end
-    else if (word_step[2:1] == 2'd0 && word_quad == 8'd0) begin
-      source = west_head;
-    end
-    else if (word_step[2:1] == 2'd2 && word_quad == 8'd255) begin
-      source = east_head;
-    end
-    else if (word_step[2:1] == 2'd0) begin
-      source = window[0];
-    end
-    else if (word_step[2:1] == 2'd1) begin
-      source = window[1];
-    end
-    else begin
-      source = window[2];
+      for (int p = 0; p < 3; p++) begin
+        source[p] = border;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    activation_low <= word_step[0] ? source[15:8] : source[7:0];
-    activation_high <= word_step[0] ? source[31:24] : source[23:16];
+    for (int p = 0; p < 3; p++) begin
+      activation[p] <= source[p][8*word_step +: 8];
+    end
   end
 
 endmodule

@@ -44,6 +44,7 @@ module greip_broadcast
   localparam int PASS_SETTLE = 72;
   localparam int HALO_WAIT = 8;
   localparam int FRAME_SETTLE = 32;
+  localparam int WORD_BITS = $clog2(WORDS_PER_QUAD);
 
   localparam logic [3:0] STEP_FRAME_CLOSE = 4'd0;
   localparam logic [3:0] STEP_FRAME_OPEN = 4'd5;
@@ -64,62 +65,62 @@ module greip_broadcast
 
   // configuration writes
   cfg_state_t  cfg_state;
-  logic [3:0]  cfg_step;
-  logic        cfg_step_last;
-  logic        job_start;
-  logic        job_target_captured;
-  logic        marker_accept;
-  logic        frame_close_write;
-  logic        next_cfg_valid;
-  logic [7:0]  next_cfg_addr;
-  logic [31:0] next_cfg_data;
+  logic [3:0]           cfg_step;
+  logic                 cfg_step_last;
+  logic                 job_start;
+  logic                 job_target_captured;
+  logic                 marker_accept;
+  logic                 frame_close_write;
+  logic                 next_cfg_valid;
+  logic [7:0]           next_cfg_addr;
+  logic [31:0]          next_cfg_data;
 
   // frame records: the active frame and a captured frame waiting for its first pass
-  logic        active_valid;
-  logic        active_ended;
-  logic        active_closing;
-  logic        active_settled;
-  logic        active_had_row;
-  logic [4:0]  active_settle;
-  logic [1:0]  active_rows;
-  logic        captured_valid;
-  logic        captured_ended;
-  logic        captured_closing;
-  logic        captured_settled;
-  logic [4:0]  captured_settle;
-  logic [1:0]  captured_rows;
-  logic        active_settle_event;
-  logic        captured_settle_event;
+  logic                 active_valid;
+  logic                 active_ended;
+  logic                 active_closing;
+  logic                 active_settled;
+  logic                 active_had_row;
+  logic [4:0]           active_settle;
+  logic [1:0]           active_rows;
+  logic                 captured_valid;
+  logic                 captured_ended;
+  logic                 captured_closing;
+  logic                 captured_settled;
+  logic [4:0]           captured_settle;
+  logic [1:0]           captured_rows;
+  logic                 active_settle_event;
+  logic                 captured_settle_event;
 
   // complete rows not yet taken
-  logic [1:0]  row_count [4];
-  logic [1:0]  rows_available;
-  logic [3:0]  since_report;
-  logic        any_report;
-  logic        row_waiting;
+  logic [1:0]           row_count [4];
+  logic [1:0]           rows_available;
+  logic [3:0]           since_report;
+  logic                 any_report;
+  logic                 row_waiting;
 
   // pass sequencing
-  logic        decide;
-  logic        start_leading;
-  logic        start_row;
-  logic        start_trailing;
-  logic        skip_trailing;
-  logic        pass_begin;
+  logic                 decide;
+  logic                 start_leading;
+  logic                 start_row;
+  logic                 start_trailing;
+  logic                 skip_trailing;
+  logic                 pass_begin;
   pass_kind_t  pass_kind;
-  logic        pass_border;
-  logic        pass_features;
-  logic        pass_buffer;
-  logic        feature_buffer;
-  logic        running;
-  logic [4:0]  word;
-  logic [7:0]  quad;
-  logic [6:0]  base;
-  logic [2:0]  pass_kset;
-  logic        last_read;
-  logic [6:0]  since_pass_end;
-  logic        row_pending;
-  logic        row_pending_sel;
-  logic        row_pending_last;
+  logic                 pass_border;
+  logic                 pass_features;
+  logic                 pass_buffer;
+  logic                 feature_buffer;
+  logic                 running;
+  logic [WORD_BITS-1:0] word;
+  logic [7:0]           quad;
+  logic [6:0]           base;
+  logic [2:0]           pass_kset;
+  logic                 last_read;
+  logic [6:0]           since_pass_end;
+  logic                 row_pending;
+  logic                 row_pending_sel;
+  logic                 row_pending_last;
 
   // markers; a frame start also waits for the previous frame's first pass
   assign end_ready = cfg_state == CFG_IDLE;
@@ -368,15 +369,15 @@ module greip_broadcast
       pass_kind <= start_leading ? PASS_LEADING : start_row ? PASS_ROW : PASS_TRAILING;
       pass_border <= start_leading || start_trailing;
       pass_features <= start_trailing || (start_row && active_had_row);
-      base <= {pass_kset, 4'b0} + {3'b0, pass_kset, 1'b0};
+      base <= 7'(pass_kset) * 7'(WORDS_PER_QUAD);
     end
   end
 
   // weight reads, one word a cycle for 256 quads
-  assign last_read = running && word == 5'(WORDS_PER_QUAD - 1) && quad == 8'(QUADS - 1);
+  assign last_read = running && word == WORD_BITS'(WORDS_PER_QUAD - 1) && quad == 8'(QUADS - 1);
   assign read_valid = running;
-  assign read_first = running && word == 5'd0 && quad == 8'd0;
-  assign read_address = base + {2'b0, word};
+  assign read_first = running && word == '0 && quad == 8'd0;
+  assign read_address = base + 7'(word);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -400,11 +401,11 @@ module greip_broadcast
       quad <= '0;
       pass_buffer <= feature_buffer;
     end else if (running) begin
-      if (word == 5'(WORDS_PER_QUAD - 1)) begin
+      if (word == WORD_BITS'(WORDS_PER_QUAD - 1)) begin
         word <= '0;
         quad <= quad + 8'd1;
       end else begin
-        word <= word + 5'd1;
+        word <= word + 1'b1;
       end
     end
   end

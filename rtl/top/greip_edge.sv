@@ -1,49 +1,51 @@
-module greip_edge #(
+module greip_edge
+  import greip_pkg::*;
+#(
   parameter int OUTER_SLICE = 0
 ) (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
 
-  input  logic         wgt_valid,
-  input  logic         wgt_first,
-  input  logic [127:0] wgt_data,
-  input  logic         cfg_valid,
-  input  logic [7:0]   cfg_addr,
-  input  logic [31:0]  cfg_data,
-  input  logic         feat_rd_en,
-  input  logic         feat_rd_sel,
-  input  logic [7:0]   feat_rd_addr,
+  input  logic               wgt_valid,
+  input  logic               wgt_first,
+  input  logic [8*LANES-1:0] wgt_data,
+  input  logic               cfg_valid,
+  input  logic [7:0]         cfg_addr,
+  input  logic [31:0]        cfg_data,
+  input  logic               feat_rd_en,
+  input  logic               feat_rd_sel,
+  input  logic [7:0]         feat_rd_addr,
 
-  output logic         stage_wgt_valid,
-  output logic         stage_wgt_first,
-  output logic [127:0] stage_wgt_data,
-  output logic         stage_cfg_valid,
-  output logic [7:0]   stage_cfg_addr,
-  output logic [31:0]  stage_cfg_data,
-  output logic         stage_feat_rd_en,
-  output logic         stage_feat_rd_sel,
-  output logic [7:0]   stage_feat_rd_addr,
+  output logic               stage_wgt_valid,
+  output logic               stage_wgt_first,
+  output logic [8*LANES-1:0] stage_wgt_data,
+  output logic               stage_cfg_valid,
+  output logic [7:0]         stage_cfg_addr,
+  output logic [31:0]        stage_cfg_data,
+  output logic               stage_feat_rd_en,
+  output logic               stage_feat_rd_sel,
+  output logic [7:0]         stage_feat_rd_addr,
 
-  input  logic         return_valid,
-  input  logic [1:0]   return_slice,
-  input  logic [63:0]  outer_feat_rd_data,
-  input  logic [63:0]  inner_feat_rd_data,
-  input  logic         outer_row_ready,
-  input  logic         inner_row_ready,
-  input  logic         outer_error,
-  input  logic         inner_error,
+  input  logic               return_valid,
+  input  logic [1:0]         return_slice,
+  input  logic [63:0]        outer_feat_rd_data,
+  input  logic [63:0]        inner_feat_rd_data,
+  input  logic               outer_row_ready,
+  input  logic               inner_row_ready,
+  input  logic               outer_error,
+  input  logic               inner_error,
 
-  output logic [63:0]  return_data,
-  output logic         edge_outer_row_ready,
-  output logic         edge_inner_row_ready,
-  output logic         edge_outer_error,
-  output logic         edge_inner_error
+  output logic [63:0]        return_data,
+  output logic               edge_outer_row_ready,
+  output logic               edge_inner_row_ready,
+  output logic               edge_outer_error,
+  output logic               edge_inner_error
 );
 
   localparam logic SIDE = OUTER_SLICE >= 2;
 
-  logic select_outer;
+  logic  select_outer;
 
   assign select_outer = return_slice == 2'(OUTER_SLICE);
 
@@ -80,7 +82,7 @@ module greip_edge #(
   end
 
   // feature words, only while the collector reads
-  logic return_clk;
+  logic  return_clk;
 
   greip_clock_gate u_return_gate (
     .clk       (clk),

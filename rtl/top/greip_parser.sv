@@ -1,35 +1,35 @@
 module greip_parser
   import greip_pkg::*;
 (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         reset_pin_n,
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               reset_pin_n,
 
-  input  logic         seq_valid,
-  output logic         seq_ready,
-  input  logic [31:0]  seq_data,
-  input  logic         seq_first,
-  input  logic         seq_last,
+  input  logic               seq_valid,
+  output logic               seq_ready,
+  input  logic [31:0]        seq_data,
+  input  logic               seq_first,
+  input  logic               seq_last,
 
-  output logic         reg_write_valid,
-  output logic [7:0]   reg_write_address,
-  output logic [31:0]  reg_write_data,
+  output logic               reg_write_valid,
+  output logic [7:0]         reg_write_address,
+  output logic [31:0]        reg_write_data,
 
-  output logic         marker_valid,
-  output logic         marker_start,
-  output logic         marker_close,
-  input  logic         start_ready,
-  input  logic         end_ready,
-  input  logic         frame_open,
+  output logic               marker_valid,
+  output logic               marker_start,
+  output logic               marker_close,
+  input  logic               start_ready,
+  input  logic               end_ready,
+  input  logic               frame_open,
 
-  output logic         weight_write_valid,
-  output logic [6:0]   weight_write_address,
-  output logic [127:0] weight_write_data,
-  input  logic         weight_write_done,
-  input  logic [7:0]   set_in_use,
+  output logic               weight_write_valid,
+  output logic [6:0]         weight_write_address,
+  output logic [8*LANES-1:0] weight_write_data,
+  input  logic               weight_write_done,
+  input  logic [7:0]         set_in_use,
 
-  output logic         packet_rejected,
-  output logic         weight_discarded
+  output logic               packet_rejected,
+  output logic               weight_discarded
 );
 
   typedef enum logic [1:0] {
@@ -39,32 +39,35 @@ module greip_parser
   } parse_state_t;
 
   localparam int QUEUE_DEPTH = 3;
+  localparam int DATA_WORDS = LANES / 4;
+  localparam int INDEX_BITS = $clog2(DATA_WORDS);
+  localparam int WORD_BITS = $clog2(WORDS_PER_QUAD);
 
-  logic         in_valid;
-  logic [33:0]  in_word;
-  logic [33:0]  queue [QUEUE_DEPTH];
-  logic [1:0]   queue_count;
-  logic [1:0]   queue_count_next;
-  logic         push;
-  logic         pop;
+  logic                  in_valid;
+  logic [33:0]           in_word;
+  logic [33:0]           queue [QUEUE_DEPTH];
+  logic [1:0]            queue_count;
+  logic [1:0]            queue_count_next;
+  logic                  push;
+  logic                  pop;
 
-  logic         head_valid;
-  logic         head_first;
-  logic         head_last;
-  logic [31:0]  head_data;
-  logic [3:0]   head_type;
-  logic         address_known;
+  logic                  head_valid;
+  logic                  head_first;
+  logic                  head_last;
+  logic [31:0]           head_data;
+  logic [3:0]            head_type;
+  logic                  address_known;
 
   parse_state_t state;
   parse_state_t state_next;
-  logic [7:0]   packet_address;
-  logic [2:0]   weight_set;
-  logic [1:0]   weight_index;
-  logic         header_load;
-  logic         weight_word_load;
-  logic         weight_complete;
-  logic         reject;
-  logic         discard;
+  logic [7:0]            packet_address;
+  logic [2:0]            weight_set;
+  logic [INDEX_BITS-1:0] weight_index;
+  logic                  header_load;
+  logic                  weight_word_load;
+  logic                  weight_complete;
+  logic                  reject;
+  logic                  discard;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -159,7 +162,7 @@ module greip_parser
               end
               PKT_WGT_WRITE: begin
                 pop = 1'b1;
-                if (head_last || head_data[10:8] == 3'd7 || head_data[4:0] > 5'(WORDS_PER_QUAD - 1)) begin
+                if (head_last || head_data[10:8] == 3'd7 || head_data[WORD_BITS-1:0] > WORD_BITS'(WORDS_PER_QUAD - 1)) begin
                   reject = 1'b1;
                 end else begin
                   header_load = 1'b1;
@@ -195,12 +198,12 @@ module greip_parser
             state_next = HEADER;
           end else begin
             pop = 1'b1;
-            if (head_last != (weight_index == 2'd3)) begin
+            if (head_last != (weight_index == INDEX_BITS'(DATA_WORDS - 1))) begin
               reject = 1'b1;
               state_next = HEADER;
             end else begin
               weight_word_load = 1'b1;
-              if (weight_index == 2'd3) begin
+              if (weight_index == INDEX_BITS'(DATA_WORDS - 1)) begin
                 state_next = HEADER;
                 if (set_in_use[weight_set]) begin
                   discard = 1'b1;
@@ -255,10 +258,10 @@ module greip_parser
     if (header_load) begin
       packet_address <= head_data[7:0];
       weight_set <= head_data[10:8];
-      weight_write_address <= {head_data[10:8], 4'b0} + {3'b0, head_data[10:8], 1'b0} + {2'b0, head_data[4:0]};
+      weight_write_address <= 7'(head_data[10:8]) * 7'(WORDS_PER_QUAD) + 7'(head_data[WORD_BITS-1:0]);
       weight_index <= '0;
     end else if (weight_word_load) begin
-      weight_index <= weight_index + 2'd1;
+      weight_index <= weight_index + 1'b1;
     end
     if (weight_word_load) begin
       weight_write_data[32 * weight_index +: 32] <= head_data;

@@ -1,4 +1,6 @@
-module greip_top (
+module greip_top
+  import greip_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -39,120 +41,120 @@ module greip_top (
 );
 
   // reset
-  logic         top_rst_n;
-  logic         reset_stage_n;
+  logic               top_rst_n;
+  logic               reset_stage_n;
 
   // slice pins, index 0 to 3 west to east
-  logic         slice_rst_n [4];
-  logic         slice_pix_valid [4];
-  logic         slice_pix_first [4];
-  logic         slice_pix_frame [4];
-  logic [79:0]  slice_pix_data [4];
-  logic         halo_w_out_valid [4];
-  logic [31:0]  halo_w_out_data [4];
-  logic         halo_e_out_valid [4];
-  logic [31:0]  halo_e_out_data [4];
-  logic         halo_w_in_valid [4];
-  logic [31:0]  halo_w_in_data [4];
-  logic         halo_e_in_valid [4];
-  logic [31:0]  halo_e_in_data [4];
-  logic         slice_wgt_valid [4];
-  logic         slice_wgt_first [4];
-  logic [127:0] slice_wgt_data [4];
-  logic         slice_cfg_valid [4];
-  logic [7:0]   slice_cfg_addr [4];
-  logic [31:0]  slice_cfg_data [4];
-  logic         slice_feat_rd_en [4];
-  logic         slice_feat_rd_sel [4];
-  logic [7:0]   slice_feat_rd_addr [4];
-  logic [63:0]  slice_feat_rd_data [4];
-  logic         slice_row_ready [4];
-  logic         slice_error [4];
+  logic               slice_rst_n [4];
+  logic               slice_pix_valid [4];
+  logic               slice_pix_first [4];
+  logic               slice_pix_frame [4];
+  logic [79:0]        slice_pix_data [4];
+  logic               halo_w_out_valid [4];
+  logic [31:0]        halo_w_out_data [4];
+  logic               halo_e_out_valid [4];
+  logic [31:0]        halo_e_out_data [4];
+  logic               halo_w_in_valid [4];
+  logic [31:0]        halo_w_in_data [4];
+  logic               halo_e_in_valid [4];
+  logic [31:0]        halo_e_in_data [4];
+  logic               slice_wgt_valid [4];
+  logic               slice_wgt_first [4];
+  logic [8*LANES-1:0] slice_wgt_data [4];
+  logic               slice_cfg_valid [4];
+  logic [7:0]         slice_cfg_addr [4];
+  logic [31:0]        slice_cfg_data [4];
+  logic               slice_feat_rd_en [4];
+  logic               slice_feat_rd_sel [4];
+  logic [7:0]         slice_feat_rd_addr [4];
+  logic [63:0]        slice_feat_rd_data [4];
+  logic               slice_row_ready [4];
+  logic               slice_error [4];
 
   // slice stage outputs towards the edges
-  logic [63:0]  stage_feat_rd_data [4];
-  logic         stage_row_ready [4];
-  logic         stage_error [4];
+  logic [63:0]        stage_feat_rd_data [4];
+  logic               stage_row_ready [4];
+  logic               stage_error [4];
 
   // edge registers towards the stages, west feeds slices 0 and 1, east 2 and 3
-  logic         west_wgt_valid;
-  logic         west_wgt_first;
-  logic [127:0] west_wgt_data;
-  logic         west_cfg_valid;
-  logic [7:0]   west_cfg_addr;
-  logic [31:0]  west_cfg_data;
-  logic         west_feat_rd_en;
-  logic         west_feat_rd_sel;
-  logic [7:0]   west_feat_rd_addr;
-  logic         east_wgt_valid;
-  logic         east_wgt_first;
-  logic [127:0] east_wgt_data;
-  logic         east_cfg_valid;
-  logic [7:0]   east_cfg_addr;
-  logic [31:0]  east_cfg_data;
-  logic         east_feat_rd_en;
-  logic         east_feat_rd_sel;
-  logic [7:0]   east_feat_rd_addr;
+  logic               west_wgt_valid;
+  logic               west_wgt_first;
+  logic [8*LANES-1:0] west_wgt_data;
+  logic               west_cfg_valid;
+  logic [7:0]         west_cfg_addr;
+  logic [31:0]        west_cfg_data;
+  logic               west_feat_rd_en;
+  logic               west_feat_rd_sel;
+  logic [7:0]         west_feat_rd_addr;
+  logic               east_wgt_valid;
+  logic               east_wgt_first;
+  logic [8*LANES-1:0] east_wgt_data;
+  logic               east_cfg_valid;
+  logic [7:0]         east_cfg_addr;
+  logic [31:0]        east_cfg_data;
+  logic               east_feat_rd_en;
+  logic               east_feat_rd_sel;
+  logic [7:0]         east_feat_rd_addr;
 
   // edge registers towards the top's units
-  logic [63:0]  west_return_data;
-  logic [63:0]  east_return_data;
-  logic         edge_row_ready [4];
-  logic         edge_error [4];
+  logic [63:0]        west_return_data;
+  logic [63:0]        east_return_data;
+  logic               edge_row_ready [4];
+  logic               edge_error [4];
 
   // parser
-  logic         reg_write_valid;
-  logic [7:0]   reg_write_address;
-  logic [31:0]  reg_write_data;
-  logic         marker_valid;
-  logic         marker_start;
-  logic         marker_close;
-  logic         start_ready;
-  logic         end_ready;
-  logic         frame_open;
-  logic         weight_write_valid;
-  logic [6:0]   weight_write_address;
-  logic [127:0] weight_write_data;
-  logic         weight_write_done;
-  logic         packet_rejected;
-  logic         weight_discarded;
+  logic               reg_write_valid;
+  logic [7:0]         reg_write_address;
+  logic [31:0]        reg_write_data;
+  logic               marker_valid;
+  logic               marker_start;
+  logic               marker_close;
+  logic               start_ready;
+  logic               end_ready;
+  logic               frame_open;
+  logic               weight_write_valid;
+  logic [6:0]         weight_write_address;
+  logic [8*LANES-1:0] weight_write_data;
+  logic               weight_write_done;
+  logic               packet_rejected;
+  logic               weight_discarded;
 
   // configuration
-  logic         capture;
-  logic         activate;
-  logic         release_active;
-  logic [2:0]   captured_kset;
-  logic [31:0]  captured_border;
-  logic [10:0]  captured_compand [4];
-  logic [12:0]  captured_rq [8];
-  logic [2:0]   active_kset;
-  logic [7:0]   set_in_use;
+  logic               capture;
+  logic               activate;
+  logic               release_active;
+  logic [2:0]         captured_kset;
+  logic [31:0]        captured_border;
+  logic [10:0]        captured_compand [4];
+  logic [12:0]        captured_rq [8];
+  logic [2:0]         active_kset;
+  logic [7:0]         set_in_use;
 
   // broadcast
-  logic         read_valid;
-  logic         read_first;
-  logic [6:0]   read_address;
-  logic         origin_cfg_valid;
-  logic [7:0]   origin_cfg_addr;
-  logic [31:0]  origin_cfg_data;
-  logic         row_readable;
-  logic         row_sel;
-  logic         row_last;
-  logic         frame_done;
-  logic         window_close;
-  logic         window_sel;
+  logic               read_valid;
+  logic               read_first;
+  logic [6:0]         read_address;
+  logic               origin_cfg_valid;
+  logic [7:0]         origin_cfg_addr;
+  logic [31:0]        origin_cfg_data;
+  logic               row_readable;
+  logic               row_sel;
+  logic               row_last;
+  logic               frame_done;
+  logic               window_close;
+  logic               window_sel;
 
   // weight store
-  logic         store_wgt_valid;
-  logic         store_wgt_first;
-  logic [127:0] store_wgt_data;
+  logic               store_wgt_valid;
+  logic               store_wgt_first;
+  logic [8*LANES-1:0] store_wgt_data;
 
   // collector
-  logic         origin_feat_rd_en;
-  logic         origin_feat_rd_sel;
-  logic [7:0]   origin_feat_rd_addr;
-  logic         return_valid;
-  logic [1:0]   return_slice;
+  logic               origin_feat_rd_en;
+  logic               origin_feat_rd_sel;
+  logic [7:0]         origin_feat_rd_addr;
+  logic               return_valid;
+  logic [1:0]         return_slice;
 
   // scan chains are stitched in layout
   assign scan_out[19:16] = '0;

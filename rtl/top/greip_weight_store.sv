@@ -1,31 +1,35 @@
-module greip_weight_store (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         reset_pin_n,
-  input  logic         test_mode,
+module greip_weight_store
+  import greip_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               reset_pin_n,
+  input  logic               test_mode,
 
-  input  logic         read_valid,
-  input  logic         read_first,
-  input  logic [6:0]   read_address,
+  input  logic               read_valid,
+  input  logic               read_first,
+  input  logic [6:0]         read_address,
 
-  input  logic         write_valid,
-  input  logic [6:0]   write_address,
-  input  logic [127:0] write_data,
-  output logic         write_done,
+  input  logic               write_valid,
+  input  logic [6:0]         write_address,
+  input  logic [8*LANES-1:0] write_data,
+  output logic               write_done,
 
-  output logic         wgt_valid,
-  output logic         wgt_first,
-  output logic [127:0] wgt_data
+  output logic               wgt_valid,
+  output logic               wgt_first,
+  output logic [8*LANES-1:0] wgt_data
 );
 
-  logic         port_enable;
-  logic         port_write;
-  logic         port_read;
-  logic         port_first;
-  logic [6:0]   port_address;
-  logic         memory_valid;
-  logic         memory_first;
-  logic [127:0] memory_data;
+  localparam int BANKS = LANES / 8;
+
+  logic               port_enable;
+  logic               port_write;
+  logic               port_read;
+  logic               port_first;
+  logic [6:0]         port_address;
+  logic               memory_valid;
+  logic               memory_first;
+  logic [8*LANES-1:0] memory_data;
 
   // the broadcast has the port whenever it reads
   assign write_done = write_valid && !read_valid;
@@ -51,25 +55,17 @@ module greip_weight_store (
 
   // write data comes straight from the parser's packet register, which holds
   // until the parser takes the first data word of a later weight packet
-  greip_mem_wgt u_memory_low (
-    .clk        (clk),
-    .test_mode  (test_mode),
-    .enable     (port_enable),
-    .write      (port_write),
-    .address    (port_address),
-    .write_data (write_data[63:0]),
-    .read_data  (memory_data[63:0])
-  );
-
-  greip_mem_wgt u_memory_high (
-    .clk        (clk),
-    .test_mode  (test_mode),
-    .enable     (port_enable),
-    .write      (port_write),
-    .address    (port_address),
-    .write_data (write_data[127:64]),
-    .read_data  (memory_data[127:64])
-  );
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    greip_mem_wgt u_memory (
+      .clk        (clk),
+      .test_mode  (test_mode),
+      .enable     (port_enable),
+      .write      (port_write),
+      .address    (port_address),
+      .write_data (write_data[64 * b +: 64]),
+      .read_data  (memory_data[64 * b +: 64])
+    );
+  end
 
   // output register
   always_ff @(posedge clk) begin
