@@ -221,6 +221,38 @@ Errors
    * - ISP stall beyond the collector's window
      - Unread words sent as zero, ``isp_error`` on the row's last beat, counted.
 
+Cell count
+----------
+
+The cells were counted after synthesis at the slow corner with LVT and RVT cells, registers kept as written, clock gates instantiated and scan flops not yet swapped in. Memories count as one cell each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - LANES
+     - Slice cells
+     - Slice registers
+     - Top cells, slices aside
+     - Array cells
+   * - 16
+     - 13,639
+     - 3,731
+     - 9,788
+     - 64,344
+   * - 24
+     - 16,629
+     - 4,382
+     - 10,880
+     - 77,396
+   * - plan
+     - 26,000
+     -
+     - 13,000
+     - 117,000
+
+At 16 lanes the array came to 55% of the plan, so LANES was set to 24, the value nearest the plan. The array then has 66% of the planned cells. The rest of the plan's estimate is not reached by any accepted LANES, and no logic was added to reach it. The lanes are only a third of a slice: the partial-sum read-modify-write (about 2,750 cells), ingest (about 1,500), requantize (about 1,300) and the window (about 1,150) do not grow with LANES. At 24 lanes the weight store takes a third ``fakeram7_128x64``, so the array holds 33 memories instead of the 32 of the plan.
+
 Memories
 --------
 
