@@ -31,7 +31,7 @@ The link has a ready latency of two cycles, so the ISP must take up to two beats
 Test
 ----
 
-``scan_en`` and ``test_mode`` must be low in functional operation. In test, ``test_mode`` high bypasses the reset synchronizer and holds every memory idle. The block has 20 scan chains, four under each slice and four in the top, from ``scan_in[k]`` to ``scan_out[k]``; chains invert, because the kit's scan flip-flop has only an inverted output.
+``scan_en`` and ``test_mode`` must be low in functional operation. In test, ``test_mode`` high bypasses the reset synchronizer and holds every memory idle. The block has 25 scan chains, five under each slice and five in the top, from ``scan_in[k]`` to ``scan_out[k]``; chains invert, because the kit's scan flip-flop has only an inverted output.
 
 Hand-off views
 --------------

@@ -92,11 +92,11 @@ Top ports
      - Test mode. Not registered. Bypasses the reset synchronizer. Low in functional mode.
    * - ``scan_in``
      - in
-     - 20
-     - Scan chain inputs. Bits [4s+3:4s] feed the chains of slice s, bits [19:16] the top's chains.
+     - 25
+     - Scan chain inputs. Bits [5s+4:5s] feed the chains of slice s, bits [24:20] the top's chains.
    * - ``scan_out``
      - out
-     - 20
+     - 25
      - Scan chain outputs, in the same order.
 
 Slice ports
@@ -186,8 +186,8 @@ The slice ports are driven and read by the top only. Each slice gets the same si
      - As at the top. Not registered.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4, 4
-     - The slice's four scan chains.
+     - 5, 5
+     - The slice's five scan chains.
 
 The slice's outputs other than ``scan_out`` come from registers. Its inputs other than ``rst_n``, ``scan_en``, ``test_mode`` and ``scan_in`` go straight into registers.
 

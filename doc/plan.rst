@@ -349,4 +349,4 @@ The top's grid is an M8 and M9 mesh over the whole strip, with via stacks down t
 Test
 ----
 
-Full scan: four chains in each slice and four in the top, 20 in all, each under 1,000 flip-flops. Flops are swapped to scan flops after the floorplan and stitched by location after global placement. Scan flops have no asynchronous reset, so all logic uses a synchronous reset and only the reset synchronizer has an asynchronous clear; its two flops stay out of the chains. Clock gates are instantiated behind a wrapper around the ASAP7 integrated clock gate, with the test enable on ``scan_en``.
+Full scan: five chains in each slice and five in the top, 25 in all, each under 1,000 flip-flops. The plan had four chains a level, which served at LANES = 16 (3,731 flip-flops in a slice and 3,754 in the top). At LANES = 24 a slice has about 4,600 flip-flops and the top about 4,300, so four chains would exceed 1,000 flip-flops each, and each level takes a fifth chain. Flops are swapped to scan flops after the floorplan and stitched by location after global placement. Scan flops have no asynchronous reset, so all logic uses a synchronous reset and only the reset synchronizer has an asynchronous clear; its two flops stay out of the chains. Clock gates are instantiated behind a wrapper around the ASAP7 integrated clock gate, with the test enable on ``scan_en``.
