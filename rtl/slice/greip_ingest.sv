@@ -11,6 +11,7 @@ module greip_ingest (
   input  logic [3:0][7:0] compand_base,
   input  logic [3:0][2:0] compand_shift,
   input  logic            frame_open,
+  input  logic            frame_opening,
   input  logic            frame_closing,
 
   input  logic [1:0]      memory_free,
@@ -240,7 +241,10 @@ module greip_ingest (
       if (write_beat) begin
         beat_count <= write_index + 6'd1;
       end
-      if (frame_line) begin
+      if (frame_opening) begin
+        aligned <= 1'b0;
+      end
+      else if (frame_line) begin
         aligned <= 1'b1;
       end
       if (row_start) begin

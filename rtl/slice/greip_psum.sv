@@ -27,16 +27,21 @@ module greip_psum
 
   localparam logic [1:0] LAST_STEP = 2'(GROUP_STEPS - 1);
 
-  logic group_done;
-  logic read_request;
-  logic write_request;
+  logic       group_done;
+  logic       lanes_valid;
+  logic [1:0] lanes_group;
+  logic [7:0] lanes_quad;
+  logic       lanes_features;
+  logic       lanes_buffer;
+  logic       read_request;
+  logic       write_request;
 
-  // a quad is read at its word 4, after the previous quad's write at word 3,
+  // a quad is read at its word 5, after the previous quad's write at word 4,
   // so a gap between passes only delays the read; the read data reach the
-  // first group's sum at word 7 with no cycle to spare
+  // first group's sum at word 8 with no cycle to spare
   assign group_done = sum_valid && sum_step == LAST_STEP;
-  assign read_request = word_valid && word_group == 2'd1 && word_step == 2'd0;
-  assign write_request = group_done && sum_group == 2'd2;
+  assign read_request = word_valid && word_group == 2'd1 && word_step == 2'd1;
+  assign write_request = lanes_valid && lanes_group == 2'd2;
 
   // one read and one write per quad
   logic       memory_enable;
@@ -55,7 +60,7 @@ module greip_psum
       memory_write <= write_request;
       read_return <= memory_enable && !memory_write;
     end
-    memory_address <= write_request ? sum_quad : word_quad;
+    memory_address <= write_request ? lanes_quad : word_quad;
   end
 
   // two pending rows, older in [191:0] and newer in [383:192]
@@ -94,26 +99,55 @@ module greip_psum
     read_newer <= read_word[383:192];
   end
 
-  // the kernel columns of each channel and the pending row in one add
+  // the kernel columns of each channel, then the pending row a cycle later
+  logic [7:0][23:0] lanes_sum;
   logic [7:0][23:0] total;
+  logic             lanes_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lanes_valid <= 1'b0;
+    end
+    else begin
+      lanes_valid <= group_done;
+    end
+    lanes_group <= sum_group;
+    lanes_quad <= sum_quad;
+    lanes_features <= sum_features;
+    lanes_buffer <= sum_buffer;
+  end
+
+  greip_clock_gate u_lanes_gate (
+    .clk       (clk),
+    .enable    (group_done),
+    .scan_en   (scan_en),
+    .gated_clk (lanes_clk)
+  );
 
   for (genvar k = 0; k < 8; k++) begin : g_channel
+    logic [23:0] columns;
     logic [23:0] pending;
 
     always_comb begin
-      case (sum_group)
+      columns = '0;
+      for (int p = 0; p < LANES / 8; p++) begin
+        columns = columns + accumulator[8*p + k];
+      end
+    end
+
+    always_ff @(posedge lanes_clk) begin
+      lanes_sum[k] <= columns;
+    end
+
+    always_comb begin
+      case (lanes_group)
         2'd0: pending = read_older[k];
         2'd1: pending = read_newer[k];
         default: pending = 24'd0;
       endcase
     end
 
-    always_comb begin
-      total[k] = pending;
-      for (int p = 0; p < LANES / 8; p++) begin
-        total[k] = total[k] + accumulator[8*p + k];
-      end
-    end
+    assign total[k] = lanes_sum[k] + pending;
   end
 
   logic completed_clk;
@@ -122,14 +156,14 @@ module greip_psum
 
   greip_clock_gate u_completed_gate (
     .clk       (clk),
-    .enable    (group_done && sum_group == 2'd0),
+    .enable    (lanes_valid && lanes_group == 2'd0),
     .scan_en   (scan_en),
     .gated_clk (completed_clk)
   );
 
   greip_clock_gate u_older_gate (
     .clk       (clk),
-    .enable    (group_done && sum_group == 2'd1),
+    .enable    (lanes_valid && lanes_group == 2'd1),
     .scan_en   (scan_en),
     .gated_clk (older_clk)
   );
@@ -143,8 +177,8 @@ module greip_psum
 
   always_ff @(posedge completed_clk) begin
     completed <= total;
-    completed_quad <= sum_quad;
-    completed_buffer <= sum_buffer;
+    completed_quad <= lanes_quad;
+    completed_buffer <= lanes_buffer;
   end
 
   always_ff @(posedge older_clk) begin
@@ -160,7 +194,7 @@ module greip_psum
       completed_start <= 1'b0;
     end
     else begin
-      completed_start <= group_done && sum_group == 2'd0 && sum_features;
+      completed_start <= lanes_valid && lanes_group == 2'd0 && lanes_features;
     end
   end
 
@@ -173,10 +207,25 @@ module greip_psum
     end
   end
 
-  // the write of quad x and the read of quad x + 1 use different slots
+  // quad of the read data, for the checks only
+  logic [7:0] request_quad;
+  logic [7:0] read_quad;
+
+  always_ff @(posedge clk) begin
+    if (memory_enable && !memory_write) begin
+      request_quad <= memory_address;
+    end
+    if (read_return) begin
+      read_quad <= request_quad;
+    end
+  end
+
+  // the write of quad x and the read of quad x + 1 use different slots, and
+  // the first two groups add the pending rows read for their own quad
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n) begin
       assert (!(read_request && write_request));
+      assert (!(lanes_valid && lanes_group != 2'd2) || read_quad == lanes_quad);
     end
   end
 

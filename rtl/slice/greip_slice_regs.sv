@@ -11,6 +11,7 @@ module greip_slice_regs
   output logic            pass_border,
   output logic            pass_features,
   output logic            frame_open,
+  output logic            frame_opening,
   output logic            frame_closing,
   output logic [31:0]     border,
   output logic [3:0][7:0] compand_base,
@@ -83,13 +84,20 @@ module greip_slice_regs
   assign pass_border = pass_write ? write_data[PASS_BORDER] : pass_flags[PASS_BORDER];
   assign pass_features = pass_write ? write_data[PASS_FEATURES] : pass_flags[PASS_FEATURES];
 
+  // opening clears the alignment with the frame bit's own edge, so a line
+  // that starts before the bit is set never aligns the new frame
+  logic frame_write;
+
+  assign frame_write = write_valid && write_address == REG_FRAME;
+  assign frame_opening = !frame_flag && frame_write && write_data[0];
+
   // a cleared frame bit drops the half row one cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_closing <= 1'b0;
     end
     else begin
-      frame_closing <= frame_flag && write_valid && write_address == REG_FRAME && !write_data[0];
+      frame_closing <= frame_flag && frame_write && !write_data[0];
     end
   end
 

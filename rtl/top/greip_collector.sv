@@ -111,9 +111,10 @@ module greip_collector
   logic [15:0]  rejected_packets;
   logic [2:0]   line_error_count;
   logic         row_overrun;
-  logic [15:0]  rows_plus_one;
-  logic [15:0]  overruns_plus_one;
-  logic [15:0]  overruns_plus_none;
+  logic         rows_pending;
+  logic [1:0]   overruns_pending;
+  logic [15:0]  rows_total;
+  logic [15:0]  overruns_total;
 
   function automatic logic [15:0] saturate(logic [15:0] value, logic [2:0] increment);
     return value > 16'hFFFF - 16'(increment) ? 16'hFFFF : value + 16'(increment);
@@ -201,8 +202,9 @@ module greip_collector
     end
   end
 
-  assign return_valid = tag_valid[RETURN_LATENCY - 1] && !tag_zero[RETURN_LATENCY - 1];
-  assign return_slice = tag_slice[RETURN_LATENCY - 1];
+  // each edge registers its own select, so the tag leaves a cycle ahead of the data
+  assign return_valid = tag_valid[RETURN_LATENCY - 2] && !tag_zero[RETURN_LATENCY - 2];
+  assign return_slice = tag_slice[RETURN_LATENCY - 2];
 
   // fifo ports, writes first and reads in the free cycles
   always_comb begin
@@ -337,7 +339,7 @@ module greip_collector
   assign send_beat = ready_q && head_valid && !status_turn && queue_count[0] != 2'd0 && queue_count[1] != 2'd0;
   assign row_end = send_beat && beat_count == 9'(ROW_BEATS - 1);
 
-  assign status_word = {32'b0, rejected_packets, discarded_writes, line_errors, overruns, rows_sent, frame_number};
+  assign status_word = {32'b0, rejected_packets, discarded_writes, line_errors, overruns_total, rows_total, frame_number};
 
   always_ff @(posedge clk) begin
     ready_q <= isp_ready;
@@ -391,11 +393,22 @@ module greip_collector
     end
   end
 
-  // the row end arrives late in the cycle, so it only selects among sums formed ahead
+  // rows and overruns follow the row end, which settles late, so they are
+  // counted a cycle late and the status word adds the pending ones
   assign row_overrun = row_end && job_error[head_entry];
-  assign rows_plus_one = rows_sent == 16'hFFFF ? rows_sent : rows_sent + 16'd1;
-  assign overruns_plus_one = saturate(overruns, 3'(job_dropped) + 3'd1);
-  assign overruns_plus_none = saturate(overruns, 3'(job_dropped));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_pending <= 1'b0;
+      overruns_pending <= '0;
+    end else begin
+      rows_pending <= row_end;
+      overruns_pending <= 2'(row_overrun) + 2'(job_dropped);
+    end
+  end
+
+  assign rows_total = saturate(rows_sent, 3'(rows_pending));
+  assign overruns_total = saturate(overruns, 3'(overruns_pending));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -408,15 +421,13 @@ module greip_collector
     end else if (send_status) begin
       frame_number <= frame_number + 16'd1;
       rows_sent <= '0;
-      overruns <= 16'(job_dropped);
+      overruns <= '0;
       line_errors <= 16'(line_error_count);
       discarded_writes <= 16'(weight_discarded);
       rejected_packets <= 16'(packet_rejected);
     end else begin
-      if (row_end) begin
-        rows_sent <= rows_plus_one;
-      end
-      overruns <= row_overrun ? overruns_plus_one : overruns_plus_none;
+      rows_sent <= rows_total;
+      overruns <= overruns_total;
       line_errors <= saturate(line_errors, line_error_count);
       if (weight_discarded && discarded_writes != 16'hFFFF) begin
         discarded_writes <= discarded_writes + 16'd1;

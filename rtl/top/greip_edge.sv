@@ -45,10 +45,6 @@ module greip_edge
 
   localparam logic SIDE = OUTER_SLICE >= 2;
 
-  logic  select_outer;
-
-  assign select_outer = return_slice == 2'(OUTER_SLICE);
-
   // control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,18 +77,31 @@ module greip_edge
     stage_feat_rd_addr <= feat_rd_addr;
   end
 
+  // the select arrives a cycle ahead and is held here, next to the multiplexer
+  logic return_enable;
+  logic return_outer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_enable <= 1'b0;
+    end else begin
+      return_enable <= return_valid && return_slice[1] == SIDE;
+    end
+    return_outer <= return_slice == 2'(OUTER_SLICE);
+  end
+
   // feature words, only while the collector reads
-  logic  return_clk;
+  logic return_clk;
 
   greip_clock_gate u_return_gate (
     .clk       (clk),
-    .enable    (return_valid && return_slice[1] == SIDE),
+    .enable    (return_enable),
     .scan_en   (scan_en),
     .gated_clk (return_clk)
   );
 
   always_ff @(posedge return_clk) begin
-    return_data <= select_outer ? outer_feat_rd_data : inner_feat_rd_data;
+    return_data <= return_outer ? outer_feat_rd_data : inner_feat_rd_data;
   end
 
 endmodule
