@@ -36,8 +36,8 @@ module greip_slice
 
   input  logic               scan_en,
   input  logic               test_mode,
-  input  logic [3:0]         scan_in,
-  output logic [3:0]         scan_out
+  input  logic [4:0]         scan_in,
+  output logic [4:0]         scan_out
 );
 
   assign scan_out = '0;
@@ -46,6 +46,7 @@ module greip_slice
   logic            pass_border;
   logic            pass_features;
   logic            frame_open;
+  logic            frame_opening;
   logic            frame_closing;
   logic [31:0]     border;
   logic [3:0][7:0] compand_base;
@@ -62,6 +63,7 @@ module greip_slice
     .pass_border   (pass_border),
     .pass_features (pass_features),
     .frame_open    (frame_open),
+    .frame_opening (frame_opening),
     .frame_closing (frame_closing),
     .border        (border),
     .compand_base  (compand_base),
@@ -92,6 +94,7 @@ module greip_slice
     .compand_base       (compand_base),
     .compand_shift      (compand_shift),
     .frame_open         (frame_open),
+    .frame_opening      (frame_opening),
     .frame_closing      (frame_closing),
     .memory_free        (memory_free),
     .row_start          (row_start),

@@ -36,8 +36,8 @@ module greip_top
 
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out
+  input  logic [24:0]  scan_in,
+  output logic [24:0]  scan_out
 );
 
   // reset
@@ -157,7 +157,7 @@ module greip_top
   logic [1:0]         return_slice;
 
   // scan chains are stitched in layout
-  assign scan_out[19:16] = '0;
+  assign scan_out[24:20] = '0;
 
   greip_reset u_reset (
     .clk           (clk),
@@ -618,8 +618,8 @@ module greip_top
     .ctl_error        (slice_error[0]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[3:0]),
-    .scan_out         (scan_out[3:0])
+    .scan_in          (scan_in[4:0]),
+    .scan_out         (scan_out[4:0])
   );
 
   greip_slice u_slice1 (
@@ -651,8 +651,8 @@ module greip_top
     .ctl_error        (slice_error[1]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[7:4]),
-    .scan_out         (scan_out[7:4])
+    .scan_in          (scan_in[9:5]),
+    .scan_out         (scan_out[9:5])
   );
 
   greip_slice u_slice2 (
@@ -684,8 +684,8 @@ module greip_top
     .ctl_error        (slice_error[2]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[11:8]),
-    .scan_out         (scan_out[11:8])
+    .scan_in          (scan_in[14:10]),
+    .scan_out         (scan_out[14:10])
   );
 
   greip_slice u_slice3 (
@@ -717,8 +717,8 @@ module greip_top
     .ctl_error        (slice_error[3]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[15:12]),
-    .scan_out         (scan_out[15:12])
+    .scan_in          (scan_in[19:15]),
+    .scan_out         (scan_out[19:15])
   );
 
   // checks start once the reset pin has acted, as the logic reset is unknown before
