@@ -49,8 +49,14 @@ if {$timing_mode eq "shift"} {
 }
 
 # the far end of every port is clocked from another branch of the tree, up to
-# 115 ps later with variation, so the slice holds its ports against that
-set early -115
+# 115 ps later with variation at the slow corner, so the slice holds its ports
+# against that. The offset follows the clock insertion, which is about 0.7 of
+# the slow corner's at the typical corner and 0.55 at the fast one, where the
+# flow repairs hold.
+set early -90
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set early [dict get {slow -115 typical -100 fast -90} $::env(SIGNOFF_ROLE)]
+}
 
 # pixels
 set pixels [get_ports {pix_valid pix_first pix_frame pix_data[*]}]

@@ -43,7 +43,11 @@ The path figures below come from the kit's SS Liberty (RVT) and the platform's w
 Minimum delays
 --------------
 
-Every slice input and output has a minimum delay of -115 ps in both modes, the clock offset for hold. An input may therefore change 115 ps before the slice's own clock edge, and an output must hold for 115 ps after it, so the hold delay cells of every slice port path are placed inside the slice, at inputs and outputs alike. The top places none on these paths, and only its own hops between channel registers are repaired in the top.
+Every slice input and output has a minimum delay of -115 ps at the slow corner in both modes, the clock offset for hold. An input may therefore change 115 ps before the slice's own clock edge, and an output must hold for 115 ps after it, so the hold delay cells of every slice port path are placed inside the slice, at inputs and outputs alike. The top places none on these paths, and only its own hops between channel registers are repaired in the top.
+
+The offset follows the clock insertion. The slice's own insertion at FF is 0.55 of that at SS (127 to 150 ps against 234 to 261 ps in the first routed slice), so the insertion limit of 595 ps at SS corresponds to about 330 ps at FF. At FF the variation term is 0.05 x (330 + 330) = 33 ps, and with the 15 ps tap spread, the 30 ps skew below the taps and the 10 ps hold uncertainty the offset is 88 ps. The minimum delay is therefore -90 ps at the fast corner and -100 ps at the typical one, where the insertion is about 0.7 of that at SS. The constraints take the corner from sign-off's corner role; the flow, which repairs hold at FF, uses the fast corner's figure. A path that holds -90 ps at FF holds -115 ps at SS with room to spare, because its delay cells are about 2.7 times slower there.
+
+A single figure of -115 ps at every corner could not be met: in the first routed slice the hold delay that -115 ps needs at FF took the whole setup window of the port paths at SS, and hold repair stopped with 45 to 73 ps of hold still missing on those paths.
 
 An input needs about 130 ps between pin and register at FF (two or three delay cells, about 290 ps at SS). An output needs about 85 ps after its register's clock-to-output at FF (about 190 ps at SS). For the slice's 331 functional inputs and 132 outputs this is about 1,000 delay cells, about 100 um2, which is 3 to 4% of the slice's planned cell area against the 10% limit for hold buffers. The estimate assumes that hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``). With ``BUFx2_ASAP7_75t_R`` alone (14 ps at FF) the same delay takes about nine cells at each input and about 260 um2, close to the limit. The slice's own run applies its 10 ps hold uncertainty and its internal variation once more. That overlap is kept as margin, because flat timing reads hold inside a block a few ps worse than the block's own run.
 
@@ -59,7 +63,7 @@ Maximum delays
      - Dir
      - func (ps)
      - shift (ps)
-     - min (ps)
+     - min at SS (ps)
    * - pixels
      - ``pix_valid``, ``pix_first``, ``pix_frame``, ``pix_data``
      - in

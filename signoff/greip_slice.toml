@@ -39,37 +39,37 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[timing.port]]
 name = "pix_*"
 modes = ["func"]
-input_ns = [-0.115, 0.56]
+input_ns = [-0.090, 0.56]
 
 [[timing.port]]
 name = "halo_*"
 modes = ["func"]
-input_ns = [-0.115, 0.35]
-output_ns = [-0.115, 0.35]
+input_ns = [-0.090, 0.35]
+output_ns = [-0.090, 0.35]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-0.115, 0.66]
-output_ns = [-0.115, 0.66]
+input_ns = [-0.090, 0.66]
+output_ns = [-0.090, 0.66]
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [-0.115, 0.66]
+input_ns = [-0.090, 0.66]
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.115, 0.5]
-output_ns = [-0.115, 0.5]
+input_ns = [-0.090, 0.5]
+output_ns = [-0.090, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.115, 2.5]
-output_ns = [-0.115, 2.5]
+input_ns = [-0.090, 2.5]
+output_ns = [-0.090, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
