@@ -8,6 +8,9 @@ EQCHECK ?= eqcheck
 # the ORFS makefile runs every layout step in the place-and-route tool
 PNR_EXE := $(LAYPNR)
 
+# hook that keeps a list of nets to a range of routing layers
+PNR_NET_LAYERS_HOOK := $(TOOLS_DIR)/net_layers.tcl
+
 # $(call synthesize,TOP,RTL FILES,SDC,LIBERTY FILES,DONT USE,NETLIST,THREADS,BLACK BOXES)
 # Registers keep their names and polarity, the scan-ready DFFHQN flops are
 # the only ones left to the mapper, and instantiated clock gates stay.
@@ -63,3 +66,7 @@ comma := ,
 .PHONY: tool-names
 tool-names:
 	@echo $(firstword $(GATESYN)) $(firstword $(LAYPNR)) $(firstword $(POPPY)) $(firstword $(EQCHECK))
+
+# a netlist with the kit's cell models simulates without their timing checks,
+# given as the first line of its file list
+SIM_NETLIST_OPTIONS := +nospecify
