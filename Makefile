@@ -1,6 +1,7 @@
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include verify.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8

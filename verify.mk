@@ -1,0 +1,100 @@
+VERIFY_BUILD := $(PROJECT_ROOT)/build/verify
+VERIFY_THREADS ?= 4
+VERIFY_SEED ?= 1
+
+# the simulate call sets no thread count, so each run is held to a few cores
+VERIFY_CORES := taskset -c 0-$(shell expr $(VERIFY_THREADS) - 1)
+
+.PHONY: verify verify-cases scan-shift scan-shift-slice scan-shift-top scan-shift-cases reset-x reset-x-cases
+verify: scan-shift reset-x
+
+verify-cases: scan-shift-cases reset-x-cases
+
+# scan shift through every chain of a placed level
+SCAN_SHIFT_DIR := $(PROJECT_ROOT)/scripts/scan_shift
+SCAN_CELL_MODELS := $(sort $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v))
+SCAN_MACRO_MODELS := $(sort $(wildcard $(PROJECT_ROOT)/models/fakeram*.v $(PROJECT_ROOT)/models/fakeregfile*.v))
+SCAN_CLOCK_GATE := $(PROJECT_ROOT)/models/ICGx1_ASAP7_75t_R.v
+SCAN_SLICE_DEF := $(SLICE_RESULTS)/3_place.def
+SCAN_TOP_DEF := $(TOP_RESULTS)/3_place.def
+
+# $(call scan_shift,LAYOUT,BLOCK LAYOUTS,FOLDER): the chains traced, then
+# shifted, in a subshell whose status is the verdict. The project's clock
+# gate model comes after the kit's cell models, because the later of two
+# modules of one name stands. The cells' specify blocks are left out, which
+# makes the top's run 25 times faster, as the shift is checked without timing.
+define scan_shift
+( rm -rf $(3) && mkdir -p $(3); \
+  ( echo $(SIM_NETLIST_OPTIONS); echo +incdir+$(3); echo $(SCAN_SHIFT_DIR)/scan_shift_tb.sv; echo $(3)/netlist.v; \
+    for model in $(SCAN_CELL_MODELS) $(SCAN_MACRO_MODELS) $(SCAN_CLOCK_GATE); do echo $$model; done ) > $(3)/files.f; \
+  python3 $(SCAN_SHIFT_DIR)/scan_chains.py --def $(1) $(addprefix --block ,$(2)) --models $(SCAN_MACRO_MODELS) \
+    --out $(3) > $(3)/trace.log 2>&1; trace=$$?; \
+  cat $(3)/trace.log; \
+  $(VERIFY_CORES) $(call simulate,$(3)/files.f,scan_shift_tb,$(VERIFY_SEED)) > $(3)/simulation.log 2>&1; shift=$$?; \
+  grep -h '^scan shift' $(3)/simulation.log || tail -5 $(3)/simulation.log; \
+  [ $$trace -eq 0 ] && [ $$shift -eq 0 ] )
+endef
+
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice: $(SCAN_SLICE_DEF)
+	@$(call scan_shift,$(SCAN_SLICE_DEF),,$(VERIFY_BUILD)/scan_slice) || { echo "FAIL scan shift of the slice"; exit 1; }
+
+scan-shift-top: $(SCAN_TOP_DEF) $(SCAN_SLICE_DEF)
+	@$(call scan_shift,$(SCAN_TOP_DEF),$(SCAN_SLICE_DEF),$(VERIFY_BUILD)/scan_top) || { echo "FAIL scan shift of the top"; exit 1; }
+
+# faulty copies of the placed slice, each of which must fail
+SCAN_CASES := swapped_si crossed_chains cut_chain open_enable
+SCAN_CASE_BUILD := $(VERIFY_BUILD)/scan_cases
+
+scan-shift-cases: $(SCAN_SLICE_DEF)
+	@rm -rf $(SCAN_CASE_BUILD) && mkdir -p $(SCAN_CASE_BUILD)
+	python3 -B $(PROJECT_ROOT)/tests/cases/scan/make_cases.py --def $(SCAN_SLICE_DEF) --out $(SCAN_CASE_BUILD)
+	@for case in $(SCAN_CASES); do \
+	  if $(call scan_shift,$(SCAN_CASE_BUILD)/$$case.def,,$(SCAN_CASE_BUILD)/$$case) > $(SCAN_CASE_BUILD)/$$case.log 2>&1; then \
+	    echo "FAIL $$case: the check passed"; exit 1; \
+	  fi; \
+	  echo "ok   $$case, failed as it must:"; \
+	  grep -m1 -h 'FAIL trace' $(SCAN_CASE_BUILD)/$$case.log | sed 's/^/       /'; \
+	  grep -m1 -h 'MISS' $(SCAN_CASE_BUILD)/$$case.log | sed 's/^/       /'; \
+	done
+
+# four-state reset of the top and the slices from an unknown start
+RESET_X_DIR := $(PROJECT_ROOT)/scripts/reset_x
+RESET_X_RTL := $(RTL_COMMON) $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv) $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)
+RESET_X_MODELS := $(sort $(wildcard $(PROJECT_ROOT)/models/*.v))
+
+# $(call reset_x,RTL FILES,FOLDER): a subshell whose status is the verdict
+define reset_x
+( mkdir -p $(2); \
+  ( echo $(RESET_X_DIR)/reset_x_tb.sv; for file in $(1) $(RESET_X_MODELS); do echo $$file; done ) > $(2)/files.f; \
+  $(VERIFY_CORES) $(call simulate,$(2)/files.f,reset_x_tb,$(VERIFY_SEED)) > $(2)/simulation.log 2>&1; status=$$?; \
+  grep -h '^reset x' $(2)/simulation.log || tail -5 $(2)/simulation.log; \
+  [ $$status -eq 0 ] )
+endef
+
+reset-x: $(RESET_X_RTL)
+	@rm -rf $(VERIFY_BUILD)/reset_x
+	@$(call reset_x,$(RESET_X_RTL),$(VERIFY_BUILD)/reset_x) || { echo "FAIL reset x"; exit 1; }
+
+# each patch takes a reset off a copy of the RTL, and the check must fail
+RESET_X_CASES := $(wildcard $(PROJECT_ROOT)/tests/cases/reset_x/*.patch)
+RESET_X_CASE_BUILD := $(VERIFY_BUILD)/reset_x_cases
+
+reset-x-cases: $(RESET_X_RTL)
+	@rm -rf $(RESET_X_CASE_BUILD) && mkdir -p $(RESET_X_CASE_BUILD)
+	@[ -n "$(RESET_X_CASES)" ] || { echo "FAIL no cases in tests/cases/reset_x"; exit 1; }
+	@for patch in $(RESET_X_CASES); do \
+	  case=$$(basename $$patch .patch); \
+	  mkdir -p $(RESET_X_CASE_BUILD)/$$case; \
+	  cp -r $(PROJECT_ROOT)/rtl $(RESET_X_CASE_BUILD)/$$case/; \
+	  if ! patch -s -p1 -d $(RESET_X_CASE_BUILD)/$$case < $$patch; then \
+	    echo "FAIL $$case: the patch does not apply"; exit 1; \
+	  fi; \
+	  if $(call reset_x,$(patsubst $(PROJECT_ROOT)/%,$(RESET_X_CASE_BUILD)/$$case/%,$(RESET_X_RTL)),$(RESET_X_CASE_BUILD)/$$case) \
+	    > $(RESET_X_CASE_BUILD)/$$case.log 2>&1; then \
+	    echo "FAIL $$case: the check passed"; exit 1; \
+	  fi; \
+	  echo "ok   $$case, failed as it must:"; \
+	  grep -h 'MISS' $(RESET_X_CASE_BUILD)/$$case.log | sed 's/^/       /'; \
+	done
