@@ -5,8 +5,9 @@ package greip_model;
   localparam int COLUMNS = 1024;
   localparam int BEATS = 64;
   localparam int SETS = 7;
-  localparam int WORDS = 18;
+  localparam int WORDS = 12;
   localparam int ROW_BEATS = 512;
+  localparam int PASS_CYCLES = QUADS * WORDS;
 
   typedef bit [31:0] slice_row_t [QUADS];
   typedef bit [31:0] quad_row_t [COLUMNS];
@@ -89,7 +90,7 @@ package greip_model;
   class frame_record;
     int number;
     settings_t settings;
-    bit [127:0] weights [WORDS];
+    bit [191:0] weights [WORDS];
     int kernel [8][3][3][4];
     quad_row_t rows [$];
     longint row_cycle [$];
@@ -105,8 +106,8 @@ package greip_model;
               int word_index;
               int lane;
               bit [7:0] weight;
-              word_index = 6 * (2 - ky) + 2 * kx + (c % 2);
-              lane = 8 * (c / 2) + k;
+              word_index = 4 * (2 - ky) + c;
+              lane = 8 * kx + k;
               weight = weights[word_index][8*lane+:8];
               kernel[k][ky][kx][c] = int'($signed(weight));
             end
@@ -139,7 +140,7 @@ package greip_model;
   class model;
 
     // weight store, which reset does not clear
-    bit [127:0] store [SETS][WORDS];
+    bit [191:0] store [SETS][WORDS];
     bit store_known [SETS][WORDS];
 
     settings_t staged;
@@ -158,7 +159,7 @@ package greip_model;
     bit discarding;
     bit in_packet;
     bit [31:0] header;
-    bit [31:0] packet_data [4];
+    bit [31:0] packet_data [6];
     int data_count;
 
     // ingest of each slice
@@ -172,6 +173,7 @@ package greip_model;
     slice_row_t slice_rows [SLICES][$];
     longint slice_row_cycle [SLICES][$];
     bit hold_full [SLICES];
+    bit empty_frames;
 
     // output side
     int out_frame;
@@ -278,7 +280,7 @@ package greip_model;
     function int needed_words(bit [31:0] word);
       case (word[31:28])
         4'd3: return 1;
-        4'd4: return 4;
+        4'd4: return 6;
         default: return 0;
       endcase
     endfunction
@@ -287,7 +289,7 @@ package greip_model;
       case (word[31:28])
         4'd1, 4'd2: return 1;
         4'd3: return register_known(word[7:0]);
-        4'd4: return word[10:8] != 3'd7 && word[4:0] <= 5'd17;
+        4'd4: return word[10:8] != 3'd7 && word[3:0] <= 4'd11;
         default: return 0;
       endcase
     endfunction
@@ -324,7 +326,7 @@ package greip_model;
         4'd1: frame_start();
         4'd2: frame_end();
         4'd3: register_write(header[7:0], packet_data[0]);
-        4'd4: weight_write(int'(header[10:8]), int'(header[4:0]), {packet_data[3], packet_data[2], packet_data[1], packet_data[0]});
+        4'd4: weight_write(int'(header[10:8]), int'(header[3:0]), {packet_data[5], packet_data[4], packet_data[3], packet_data[2], packet_data[1], packet_data[0]});
         default: ;
       endcase
     endfunction
@@ -347,7 +349,7 @@ package greip_model;
       end
     endfunction
 
-    function void weight_write(int set, int word, bit [127:0] value);
+    function void weight_write(int set, int word, bit [191:0] value);
       if (set_in_use(set)) begin
         discarded++;
         return;
@@ -376,6 +378,7 @@ package greip_model;
       for (int s = 0; s < SLICES; s++) begin
         line_open[s] = 0;
         parity[s] = 0;
+        aligned[s] = 0;
       end
     endfunction
 
@@ -402,7 +405,7 @@ package greip_model;
         parity[s] = 0;
         if (slice_rows[s].size() != 0) note_problem($sformatf("slice %0d closes frame %0d with a row the others lack", s, open_frame.number));
       end
-      if (open_frame.rows.size() == 0) note_problem($sformatf("frame %0d closed without a row", open_frame.number));
+      if (open_frame.rows.size() == 0 && !empty_frames) note_problem($sformatf("frame %0d closed without a row", open_frame.number));
       open_frame.closed = 1;
       open_frame = null;
     endfunction

@@ -29,7 +29,7 @@ module greip_tb;
   logic isp_last;
   logic isp_error;
 
-  logic [19:0] scan_out;
+  logic [24:0] scan_out;
 
   greip_top dut (
     .clk(clk),
@@ -63,7 +63,7 @@ module greip_tb;
     .isp_error(isp_error),
     .scan_en(1'b0),
     .test_mode(1'b0),
-    .scan_in(20'd0),
+    .scan_in(25'd0),
     .scan_out(scan_out)
   );
 
@@ -119,6 +119,7 @@ module greip_tb;
   bit reset_seen = 1'b0;
   int reset_age = 0;
   int release_age = 0;
+  longint release_cycle = 0;
   bit seq_pause = 1'b0;
 
   always @(negedge clk) begin
@@ -150,6 +151,7 @@ module greip_tb;
     rst_n = 1'b1;
     in_reset = 1'b0;
     release_age = 0;
+    release_cycle = cycle;
     seq_pause = 1'b0;
   endtask
 
@@ -162,6 +164,8 @@ module greip_tb;
   } seq_item_t;
 
   seq_item_t seq_queue [$];
+  longint taken_cycle [$];
+  longint start_taken_cycle = -1;
 
   always @(negedge clk) begin
     if (seq_queue.size() == 0 || seq_pause) begin
@@ -178,6 +182,8 @@ module greip_tb;
         reference.cycle = cycle;
         reference.seq_word(seq_data, seq_first, seq_last);
         void'(seq_queue.pop_front());
+        taken_cycle.push_back(cycle);
+        if (seq_first && seq_last && seq_data[31:28] == 4'd1) start_taken_cycle = cycle;
       end
     end
   end
@@ -204,13 +210,13 @@ module greip_tb;
   endfunction
 
   function automatic bit [31:0] weight_header(int set, int word);
-    return {4'd4, 17'd0, 3'(set), 3'd0, 5'(word)};
+    return {4'd4, 17'd0, 3'(set), 4'd0, 4'(word)};
   endfunction
 
-  function automatic void send_weight(int set, int word, bit [127:0] value);
+  function automatic void send_weight(int set, int word, bit [191:0] value);
     push_word(weight_header(set, word), 1'b1, 1'b0);
-    for (int i = 0; i < 4; i++)
-      push_word(value[32*i+:32], 1'b0, i == 3);
+    for (int i = 0; i < 6; i++)
+      push_word(value[32*i+:32], 1'b0, i == 5);
   endfunction
 
   task automatic flush_sequencer(int limit = 30000);
@@ -224,9 +230,9 @@ module greip_tb;
 
   // weights and settings
 
-  function automatic bit [127:0] random_weights(int limit);
-    bit [127:0] value;
-    for (int lane = 0; lane < 16; lane++)
+  function automatic bit [191:0] random_weights(int limit);
+    bit [191:0] value;
+    for (int lane = 0; lane < 24; lane++)
       value[8*lane+:8] = 8'(stimulus.range(-limit, limit - 1));
     return value;
   endfunction
@@ -239,7 +245,7 @@ module greip_tb;
   // the weights of each output channel add up to 0 to 8, so a smooth image
   // gives mid-range features instead of saturating
   function automatic void load_balanced_set(int set, int limit);
-    bit [127:0] words [WORDS];
+    bit [191:0] words [WORDS];
     for (int j = 0; j < WORDS; j++)
       words[j] = random_weights(limit);
     for (int k = 0; k < 8; k++) begin
@@ -247,15 +253,15 @@ module greip_tb;
       int target;
       sum = 0;
       for (int j = 0; j < WORDS; j++)
-        for (int h = 0; h < 2; h++)
-          sum += int'($signed(words[j][8*(8*h+k)+:8]));
+        for (int p = 0; p < 3; p++)
+          sum += int'($signed(words[j][8*(8*p+k)+:8]));
       target = stimulus.range(0, 8);
       while (sum != target) begin
         int j;
         int lane;
         int weight;
         j = stimulus.range(0, WORDS - 1);
-        lane = 8 * stimulus.range(0, 1) + k;
+        lane = 8 * stimulus.range(0, 2) + k;
         weight = int'($signed(words[j][8*lane+:8]));
         if (sum > target && weight > -limit) begin
           words[j][8*lane+:8] = 8'(weight - 1);
@@ -293,6 +299,8 @@ module greip_tb;
   int pixel_style = 0;
   int line_count = 0;
   int slice_skew [SLICES] = '{default: 0};
+  int stagger = 0;
+  int late_slice = 0;
   longint last_row_cycle = 0;
 
   function automatic bit [79:0] make_beat(int s, int b);
@@ -375,6 +383,10 @@ module greip_tb;
     for (int r = 0; r < rows; r++) begin
       longint start;
       start = cycle;
+      if (stagger != 0) begin
+        for (int s = 0; s < SLICES; s++) slice_skew[s] = (s == late_slice) ? stagger : 0;
+        late_slice = (late_slice + 1) % SLICES;
+      end
       send_row(frame_flag && r == 0, spacing, line_period);
       if (r < rows - 1) wait_until(start + longint'(row_period));
     end
@@ -463,7 +475,9 @@ module greip_tb;
       if (isp_valid !== 1'b0) fail("isp_valid not low in reset");
       if (seq_ready !== 1'b0) fail("seq_ready not low in reset");
     end
-    if (!in_reset && reset_seen && release_age <= 2 && seq_ready !== 1'b0) fail("seq_ready high before the reset synchronizer releases");
+    // rst_n is first sampled high at edge release_cycle + 1, and seq_ready rises four edges later
+    if (!in_reset && reset_seen && cycle <= release_cycle + 4 && seq_ready !== 1'b0) fail("seq_ready high before the array leaves reset");
+    if (!in_reset && reset_seen && cycle == release_cycle + 5 && seq_ready !== 1'b1) fail("seq_ready not high in the first cycle out of reset");
     if (reset_seen && !in_reset && $isunknown({isp_valid, seq_ready})) fail("isp_valid or seq_ready unknown");
 
     if (reset_seen && isp_valid === 1'b1) begin
@@ -530,19 +544,21 @@ module greip_tb;
         push_word(32'h0505_0505, 1'b0, 1'b0);
         push_word(32'h0606_0606, 1'b0, 1'b0);
         push_word(32'h0707_0707, 1'b0, 1'b0);
-        push_word(32'h0808_0808, 1'b0, 1'b1);
+        push_word(32'h0808_0808, 1'b0, 1'b0);
+        push_word(32'h0909_0909, 1'b0, 1'b0);
+        push_word(32'h0A0A_0A0A, 1'b0, 1'b1);
       end
       6: begin
         push_word(weight_header(7, 0), 1'b1, 1'b0);
-        for (int i = 0; i < 4; i++) push_word(32'hA5A5_A5A5, 1'b0, i == 3);
+        for (int i = 0; i < 6; i++) push_word(32'hA5A5_A5A5, 1'b0, i == 5);
       end
       7: begin
-        push_word(weight_header(1, 18), 1'b1, 1'b0);
-        for (int i = 0; i < 4; i++) push_word(32'h5A5A_5A5A, 1'b0, i == 3);
+        push_word(weight_header(1, 12), 1'b1, 1'b0);
+        for (int i = 0; i < 6; i++) push_word(32'h5A5A_5A5A, 1'b0, i == 5);
       end
       8: begin
-        push_word(weight_header(0, 31), 1'b1, 1'b0);
-        for (int i = 0; i < 4; i++) push_word(32'h3C3C_3C3C, 1'b0, i == 3);
+        push_word(weight_header(0, 15), 1'b1, 1'b0);
+        for (int i = 0; i < 6; i++) push_word(32'h3C3C_3C3C, 1'b0, i == 5);
       end
       9: begin
         push_word({4'd3, 20'd0, 8'h01}, 1'b1, 1'b0);
@@ -583,9 +599,8 @@ module greip_tb;
   // the weight write is rejected and the register write is taken
   function automatic void send_interrupted_weight(bit [7:0] address, bit [31:0] value);
     push_word(weight_header(2, 1), 1'b1, 1'b0);
-    push_word(32'h0909_0909, 1'b0, 1'b0);
-    push_word(32'h0A0A_0A0A, 1'b0, 1'b0);
-    push_word(32'h0B0B_0B0B, 1'b0, 1'b0);
+    for (int i = 0; i < 5; i++)
+      push_word({4{8'(8'h09 + i)}}, 1'b0, 1'b0);
     send_register(address, value);
   endfunction
 
@@ -621,7 +636,7 @@ module greip_tb;
   endtask
 
   // reset while a line, a packet and an ISP row are in flight
-  task automatic reset_in_traffic(frame_record f, int output_row, bit cut_packet, int low_cycles, bit [127:0] new_word, int new_word_index);
+  task automatic reset_in_traffic(frame_record f, int output_row, bit cut_packet, int low_cycles, bit [191:0] new_word, int new_word_index);
     wait_row_start(f, output_row);
     fork
       begin
@@ -695,6 +710,7 @@ module greip_tb;
     // the first frame runs on the reset values of every register, with small
     // weights so that some features stay below saturation
     pixel_style = 0;
+    stagger = 200;
     load_balanced_set(0, 2);
     load_set(1);
     load_set(2);
@@ -710,7 +726,15 @@ module greip_tb;
     send_border(32'h10F0_E020);
     send_requantize(32, 127, 14, 16);
     begin_frame(old_frame);
-    idle_cycles(4700);
+
+    // a row before pix_frame is ignored, although the slices were aligned in the frame before
+    idle_cycles(200);
+    send_row(1'b0, 1, 300);
+    idle_cycles(4000);
+
+    // the ISP stalls on the old frame's second row while the new frame's first
+    // passes run, which must leave that row's feature buffer alone
+    plan_stall(old_frame.number, 1, 5000, 0);
     send_rows(3, 1'b1, 4900, 300, 1);
     boundary = last_row_cycle;
     end_frame();
@@ -723,7 +747,7 @@ module greip_tb;
     send_requantize(32, 127, 14, 16);
     send_compand();
     begin_frame(new_frame);
-    wait_until(boundary + 6500);
+    wait_until(boundary + 4500);
     send_weight(1, 4, random_weights(128));
     flush_sequencer();
     wait_until(boundary + 7000);
@@ -746,8 +770,10 @@ module greip_tb;
     frame_record third;
     frame_record fourth;
     frame_record fifth;
-    frame_record sixth;
-    longint boundary;
+    frame_record empty;
+    longint fourth_start;
+    longint earliest;
+    int first_behind;
     pixel_style = 0;
     load_set(3);
     load_set(5);
@@ -785,13 +811,14 @@ module greip_tb;
     send_weight(3, 2, random_weights(128));
     send_kset(3);
     begin_frame(fourth);
+    fourth_start = cycle;
     idle_cycles(200);
     send_rows(1, 1'b1, 4900, 300, 1);
-    boundary = last_row_cycle;
     end_frame();
 
-    // a frame start waits until the previous frame start has had its first pass,
-    // which follows the fourth frame's last row pass and trailing border pass
+    // the fifth frame's first pass waits for the fourth frame's three passes, and the
+    // sixth frame start comes before that pass, so its capture waits as well
+    earliest = fourth_start + 3 * PASS_CYCLES + 64;
     send_kset(5);
     send_border(stimulus.word());
     begin_frame(fifth);
@@ -801,11 +828,48 @@ module greip_tb;
     send_kset(3);
     send_border(stimulus.word());
     send_requantize(32, 127, 14, 16);
-    begin_frame(sixth);
-    if (cycle < boundary + 2 * 4608) fail($sformatf("frame start taken at cycle %0d, before the previous frame start had its first pass (last row of the frame before at %0d)", cycle, boundary));
+    flush_sequencer();
+
+    // seq_ready is registered, so the kset packet right behind the start still goes
+    // in; it must be held until the capture, and nothing after it may go in
+    first_behind = taken_cycle.size() + 1;
+    send_frame_start();
+    send_kset(5);
+    send_weight(3, 3, random_weights(128));
+    send_border(stimulus.word());
+    send_compand();
+    send_requantize(32, 127, 14, 16);
+    while (taken_cycle.size() < first_behind + 3) begin
+      if (cycle > earliest + 500) fail("words behind a waiting frame start are never taken");
+      @(negedge clk);
+    end
+    if (start_taken_cycle >= earliest) fail("bench: the sixth frame start comes too late to wait");
+    for (int i = first_behind; i < first_behind + 3; i++)
+      if (taken_cycle[i] > start_taken_cycle + 2 && taken_cycle[i] < earliest)
+        fail($sformatf("word taken at cycle %0d behind a frame start that waits (taken at %0d, first pass of the frame before it not before %0d)", taken_cycle[i], start_taken_cycle, earliest));
+    flush_sequencer();
+
+    // line 0 only once the capture is done
     idle_cycles(200);
     send_rows(1, 1'b1, 4900, 300, 1);
     end_frame();
+
+    // pairs of frames without rows: the first frame's end, once settled, lets the
+    // second frame's first pass start, and the second frame's end follows after a
+    // gap, so that for some gap it settles in the cycle in which that pass begins
+    // and for others just before or after
+    reference.empty_frames = 1'b1;
+    for (int gap = 0; gap <= 10; gap++) begin
+      wait_status(reference.frames[reference.frames.size() - 1]);
+      begin_frame(empty);
+      idle_cycles(PASS_CYCLES + 300);
+      send_frame_end();
+      flush_sequencer();
+      idle_cycles(gap);
+      send_frame_start();
+      send_frame_end();
+      flush_sequencer();
+    end
     finish_run();
   endtask
 
@@ -872,8 +936,8 @@ module greip_tb;
 
     begin_frame(f);
     // a stall inside the limit on a row whose window closes, then one far beyond it
-    plan_stall(f.number, 1, 4000, 0);
-    plan_stall(f.number, 3, 8000, 1);
+    plan_stall(f.number, 1, 5500, 0);
+    plan_stall(f.number, 3, 9500, 1);
     reference.expect_overrun(f.number, 3, 2);
     idle_cycles(4700);
     send_rows(6, 1'b1, 5000, 2500, 1);
@@ -1044,6 +1108,7 @@ module greip_tb;
     rst_n = 1'b1;
     in_reset = 1'b0;
     release_age = 0;
+    release_cycle = cycle;
 
     case (test_name)
       "workload": test_workload();
