@@ -247,7 +247,7 @@ A packet is rejected, and counted as a packet error, when its type is unknown, i
 
 After reset the parser discards words until one arrives with ``seq_first`` high, and decodes that word as a header. A word without ``seq_first`` where a header is expected is discarded and not counted. Header bits outside the listed fields are ignored, and ``KSET`` is judged on bits [2:0]. A weight write that still waits for the store when reset falls is lost. The sequencer is not reset with the array, so a packet cut by the reset is lost, while a complete packet sent after the reset takes effect.
 
-``seq_ready`` is low during reset and in the first cycle after it. It drops while the parser waits, which happens in three cases: a weight word is waiting for an idle cycle of the weight store, a frame start waits because the previous frame start has not yet begun its first pass, and a frame start or frame end waits for the slices' register writes of the previous marker. A word that waits has been transferred; what waits is its effect, and the words behind it take effect only after it. ``seq_ready`` is registered, so it falls in the second cycle after the waiting word's transfer at the latest, and a word transferred in between is held, not acted on. The parser never waits for a frame end.
+``seq_ready`` is low during reset and in the first cycle after it. It drops while the parser waits, which happens in three cases: a weight word is waiting for an idle cycle of the weight store, a frame start waits because the previous frame start has not yet begun its first pass, and a frame start or frame end waits for the slices' register writes of the previous marker. A word that waits has been transferred; what waits is its effect, and the words behind it take effect only after it. ``seq_ready`` is registered and follows the parser's decode, so up to three words can be transferred behind the waiting word before it falls; they are held, not acted on. The parser never waits for a frame end.
 
 Top registers
 -------------
@@ -387,7 +387,7 @@ Where requests meet
    * - Feature write and collector read
      - The features of a pass are written to one buffer, chosen by the count of feature passes since reset (buffer 0 when the count is even). A read of the other buffer is always exact. A read of the buffer being written returns the old or the new word; the order is free, and the top never makes such a read.
    * - Two frame starts without a first pass between
-     - The second is transferred, but its capture waits until the first frame's first pass has started. The words behind it wait too: ``seq_ready`` falls within two cycles, and a word transferred before it falls is held until the capture.
+     - The second is transferred, but its capture waits until the first frame's first pass has started. The words behind it wait too: up to three words transferred before ``seq_ready`` falls are held until the capture.
    * - Frame start while a frame is open
      - A frame is open from its frame start to its frame end. The open frame is ended as by a frame end, and the packet is counted as a rejected packet but still starts the new frame.
    * - Frame end while no frame is open

@@ -327,6 +327,9 @@ module greip_broadcast
         active_settle <= captured_settle + 5'(captured_closing && !captured_settled);
         active_rows <= captured_settle_event ? rows_available : captured_rows;
         captured_valid <= 1'b0;
+        captured_closing <= 1'b0;
+        captured_settled <= 1'b0;
+        captured_settle <= '0;
       end
     end
   end
@@ -451,6 +454,7 @@ module greip_broadcast
   assign checks_off = reset_pin_n !== 1'b1 || rst_n !== 1'b1;
 
   assert property (@(posedge clk) disable iff (checks_off) !(captured_settle_event && active_valid) || active_settled);
+  assert property (@(posedge clk) disable iff (checks_off) !(pass_begin && pass_kind == PASS_LEADING && frame_close_write && job_target_captured));
   assert property (@(posedge clk) disable iff (checks_off) !start_leading || (!active_valid && captured_valid));
   assert property (@(posedge clk) disable iff (checks_off) !pass_begin || (!running && cfg_state == CFG_PASS && cfg_step == STEP_PASS));
   assert property (@(posedge clk) disable iff (checks_off) !(row_readable && frame_done));

@@ -263,8 +263,12 @@ module greip_parser
     end else if (weight_word_load) begin
       weight_index <= weight_index + 1'b1;
     end
-    if (weight_word_load) begin
-      weight_write_data[32 * weight_index +: 32] <= head_data;
+    // constant slices: the variable part-select, as synthesis rewrites it, is
+    // read wrongly by the simulator of the mutant check
+    for (int word = 0; word < DATA_WORDS; word++) begin
+      if (weight_word_load && weight_index == INDEX_BITS'(word)) begin
+        weight_write_data[32 * word +: 32] <= head_data;
+      end
     end
   end
 
