@@ -25,7 +25,18 @@ SYNTH_TIE_LOW := TIELOx1_ASAP7_75t_L L
 # The platform's own list is repeated because a setting on make's command
 # line replaces it.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+# The layout keeps the platform's bar on the x1p and xp sizes. The stages
+# that repair hold (clock tree, global route) free the hold delay cells
+# (HB1xp67 to HB4xp67) that the bar catches; the others keep them barred,
+# because port buffering and slew repair would take them for plain buffers.
+# Both lists are written out cell by cell from the cell LEFs in use.
+FLOW_CELL_LEFS := $(foreach vt,$(FLOW_VT),$(ASAP7)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+FLOW_CELLS := $(shell awk '$$1 == "MACRO" { print $$2 }' $(FLOW_CELL_LEFS))
+HOLD_DELAY_CELLS := $(filter HB%,$(FLOW_CELLS))
+PLATFORM_BARRED := $(foreach cell,$(FLOW_CELLS),$(if $(findstring xp,$(cell))$(findstring x1p,$(cell)),$(cell)))
+FLOW_DONT_USE := $(PLATFORM_BARRED) DFFHQx4*
+HOLD_DONT_USE := $(filter-out $(HOLD_DELAY_CELLS),$(PLATFORM_BARRED)) DFFHQx4*
 
 # $(call layout_image,DEF,PNG,LEFS): a picture drawn by OpenROAD, which reads the DEF
 define layout_image
@@ -41,62 +52,187 @@ endef
 
 RTL_COMMON := $(PROJECT_ROOT)/rtl/common/greip_pkg.sv $(filter-out %/greip_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))
 
+# A stage runs again when the hash of the scripts, files and settings that
+# it reads changes, not when a file's date does. Each stage keeps its hash in
+# a stamp file that is rewritten only when the hash differs.
+STAGE_HASH := python3 $(FLOW_DIR)/scripts/stage_hash.py
+.PHONY: FORCE
+FORCE:
+
+# $(call def_file,ODB,DEF): the layout as DEF, for the checks and the pictures
+define def_file
+	ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(2:.def=_def.log) 2>&1
+endef
+
 # slice
 SLICE_WORK := $(FLOW_BUILD)/slice
+SLICE_CONFIG := $(FLOW_DIR)/slice/config.mk
 SLICE_NETLIST := $(SLICE_WORK)/synth/greip_slice.v
+SLICE_SIZE := $(SLICE_WORK)/size.mk
+SLICE_STAMPS := $(SLICE_WORK)/stamps
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/greip_slice/base
 SLICE_LOGS := $(SLICE_WORK)/logs/asap7/greip_slice/base
 SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/greip_slice/base
 SLICE_RTL := $(RTL_COMMON) $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv)
 SLICE_SDC := $(PROJECT_ROOT)/constraints/greip_slice.sdc
-SLICE_MEMORY_LIBERTY := $(foreach memory,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(ASAP7_LIBERTY)/$(memory).lib)
+SLICE_MEMORIES := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+SLICE_MEMORY_LIBERTY := $(foreach memory,$(SLICE_MEMORIES),$(ASAP7_LIBERTY)/$(memory).lib)
 
-SLICE_IMAGE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,$(FLOW_VT),$(ASAP7)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
-  $(foreach memory,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(ASAP7)/lef/$(memory).lef)
+# The layout reads the memories through copies whose M4 shapes keep clear
+# of the pin edge, because the router finds no access to the pins of the
+# turned memories in the kit's views (see the R90 memory trial).
+SLICE_MEMORY_VIEWS := $(SLICE_WORK)/memories
+SLICE_MEMORY_LEFS := $(foreach memory,$(SLICE_MEMORIES),$(SLICE_MEMORY_VIEWS)/$(memory).lef)
 
-ORFS_SLICE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_DIR)/slice/config.mk PROJECT_ROOT=$(PROJECT_ROOT) \
-  SLICE_NETLIST=$(SLICE_NETLIST) WORK_HOME=$(SLICE_WORK) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
-ORFS_SLICE_STAGE = $(ORFS_SLICE) -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+SLICE_IMAGE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS) \
+  $(foreach memory,$(SLICE_MEMORIES),$(ASAP7)/lef/$(memory).lef)
 
-$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) $(TOOLS_DIR)/synth.tcl
+# $(call orfs_slice,DONT USE): the ORFS makefile on the slice
+orfs_slice = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(SLICE_CONFIG) PROJECT_ROOT=$(PROJECT_ROOT) \
+  SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SIZE=$(SLICE_SIZE) MEMORY_VIEWS=$(SLICE_MEMORY_VIEWS) \
+  WORK_HOME=$(SLICE_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(1)'
+ORFS_SLICE = $(call orfs_slice,$(FLOW_DONT_USE))
+
+# settings of the slice's config.mk by the stage that first reads them
+SLICE_LIBRARY_SETTINGS := DESIGN_NAME PLATFORM SYNTH_NETLIST_FILES SDC_FILE GREIP_SDC ASAP7_USE_VT CORNER CORNERS \
+  MEMORIES ADDITIONAL_LEFS ADDITIONAL_LIBS SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES
+SLICE_FLOORPLAN_SETTINGS := DIE_AREA CORE_AREA FOOTPRINT_TCL POST_FLOORPLAN_TCL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
+  PDN_TCL POST_PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+SLICE_PLACE_SETTINGS := PLACE_DENSITY POST_GLOBAL_PLACE_TCL GREIP_SCAN_CHAINS
+SLICE_CTS_SETTINGS := HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL
+SLICE_ROUTE_SETTINGS := HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+SLICE_STAGE_INPUTS := --config $(SLICE_CONFIG) --values 'dont_use=$(FLOW_DONT_USE)' 'threads=$(FLOW_THREADS)'
+SLICE_HOLD_INPUTS := --config $(SLICE_CONFIG) --values 'dont_use=$(HOLD_DONT_USE)' 'threads=$(FLOW_THREADS)'
+SLICE_COMMON_FILES := $(SLICE_SDC) $(SLICE_MEMORY_LEFS)
+
+# synthesis
+$(SLICE_STAMPS)/synthesis: FORCE
+	@$(STAGE_HASH) $@ --files $(SLICE_RTL) $(SLICE_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \
+	  --values 'dont_use=$(SYNTH_DONT_USE)' 'liberty=$(SLOW_LIBERTY) $(SLICE_MEMORY_LIBERTY)'
+
+$(SLICE_NETLIST): $(SLICE_STAMPS)/synthesis
 	$(call synthesize,greip_slice,$(SLICE_RTL),$(SLICE_SDC),$(SLOW_LIBERTY) $(SLICE_MEMORY_LIBERTY),$(SYNTH_DONT_USE),$@,$(FLOW_THREADS))
 
-$(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST)
+# The core is 240 rows high, and its width follows the synthesized area so
+# that cells, taps and memories fill 52 % of it. The file is rewritten only
+# when the width changes.
+$(SLICE_SIZE): $(SLICE_NETLIST) $(FLOW_DIR)/scripts/core_width.py
+	python3 $(FLOW_DIR)/scripts/core_width.py --netlist $(SLICE_NETLIST) \
+	  --lef $(FLOW_CELL_LEFS) $(foreach memory,$(SLICE_MEMORIES),$(ASAP7)/lef/$(memory).lef) \
+	  --utilization 0.52 --rows 240 --margin 1.08 --tap TAPCELL_ASAP7_75t_L --prefix SLICE --output $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SLICE_MEMORY_VIEWS)/%.lef: $(ASAP7)/lef/%.lef $(FLOW_DIR)/scripts/memory_view.py
+	mkdir -p $(@D)
+	python3 $(FLOW_DIR)/scripts/memory_view.py $< $@
+
+$(SLICE_STAMPS)/netlist: $(SLICE_COMMON_FILES) FORCE
+	@$(STAGE_HASH) $@ --files $(SLICE_COMMON_FILES) $(SLICE_STAGE_INPUTS) --settings $(SLICE_LIBRARY_SETTINGS)
+
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) $(SLICE_SIZE) $(SLICE_MEMORY_LEFS) $(SLICE_STAMPS)/netlist
 	$(ORFS_SLICE) synth
 
-.PHONY: slice-synth slice-floorplan slice-place slice-report slice-image slice-check slice-equivalence check-floorplan-cases
+# floorplan, grid and scan swap
+$(SLICE_STAMPS)/floorplan: $(SLICE_COMMON_FILES) $(SLICE_SIZE) FORCE
+	@$(STAGE_HASH) $@ --files $(SLICE_COMMON_FILES) $(SLICE_SIZE) $(wildcard $(FLOW_DIR)/slice/*.tcl) \
+	  $(FLOW_DIR)/scripts/straps.tcl $(FLOW_DIR)/scripts/scan_swap.tcl \
+	  $(SLICE_STAGE_INPUTS) --settings $(SLICE_LIBRARY_SETTINGS) $(SLICE_FLOORPLAN_SETTINGS)
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_SIZE) $(SLICE_STAMPS)/floorplan
+	$(ORFS_SLICE) do-floorplan
+
+# placement and scan stitch
+$(SLICE_STAMPS)/place: $(SLICE_COMMON_FILES) FORCE
+	@$(STAGE_HASH) $@ --files $(SLICE_COMMON_FILES) $(FLOW_DIR)/scripts/scan_stitch.tcl \
+	  $(SLICE_STAGE_INPUTS) --settings $(SLICE_LIBRARY_SETTINGS) $(SLICE_PLACE_SETTINGS)
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_STAMPS)/place
+	$(ORFS_SLICE) do-place
+
+# clock tree, then setup and hold repair at both corners
+$(SLICE_STAMPS)/cts: $(SLICE_COMMON_FILES) FORCE
+	@$(STAGE_HASH) $@ --files $(SLICE_COMMON_FILES) $(FLOW_DIR)/scripts/pre_cts.tcl $(FLOW_DIR)/scripts/post_cts.tcl \
+	  $(SLICE_HOLD_INPUTS) --settings $(SLICE_LIBRARY_SETTINGS) $(SLICE_CTS_SETTINGS)
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/cts
+	$(call orfs_slice,$(HOLD_DONT_USE)) do-cts
+
+# global route, with repair on its parasitics
+$(SLICE_STAMPS)/grt: $(SLICE_COMMON_FILES) FORCE
+	@$(STAGE_HASH) $@ --files $(SLICE_COMMON_FILES) $(SLICE_HOLD_INPUTS) --settings $(SLICE_LIBRARY_SETTINGS) $(SLICE_ROUTE_SETTINGS)
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/grt
+	$(call orfs_slice,$(HOLD_DONT_USE)) do-5_1_grt
+
+# detailed route
+$(SLICE_STAMPS)/route: $(SLICE_COMMON_FILES) FORCE
+	@$(STAGE_HASH) $@ --files $(SLICE_COMMON_FILES) $(SLICE_STAGE_INPUTS) --settings $(SLICE_LIBRARY_SETTINGS) $(SLICE_ROUTE_SETTINGS)
+
+$(SLICE_RESULTS)/5_2_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/route
+	$(ORFS_SLICE) do-5_2_route
+
+$(SLICE_RESULTS)/%.def: $(SLICE_RESULTS)/%.odb
+	$(call def_file,$<,$@)
+
+# One report a corner: timing, clock, hold buffers, utilization, overflow.
+# Each corner's report reads the constraints as sign-off does at that
+# corner, with the corner's own minimum port budgets.
+define slice_report
+$(SLICE_REPORTS)/%_$(1).txt: $(SLICE_RESULTS)/%.odb $(FLOW_DIR)/scripts/stage_report.tcl
+	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/stage_report.tcl RUN_LOG_NAME_STEM=$$*_report_$(1) \
+	  CORNERS=$(1) SIGNOFF_ROLE=$(1) REPORT_STAGE=$$* REPORT_SUMMARY=$$@ \
+	  REPORT_PATHS=$(SLICE_REPORTS)/$$*_paths_$(1).txt REPORT_CHECKS=$(SLICE_REPORTS)/$$*_checks_$(1).txt > /dev/null
+endef
+$(foreach corner,slow fast,$(eval $(call slice_report,$(corner))))
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-check slice-image slice-equivalence \
+  check-floorplan-cases
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 
-slice-floorplan: slice-synth
-	$(ORFS_SLICE_STAGE) floorplan
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 
-slice-place: slice-synth
-	$(ORFS_SLICE_STAGE) place
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk slice-report slice-image slice-check
+slice-place: $(SLICE_RESULTS)/3_place.odb $(SLICE_REPORTS)/3_place_slow.txt slice-check slice-image
 
-# timing at the slow corner, utilization, overflow, and the placed DEF
-slice-report:
-	$(ORFS_SLICE_STAGE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_report \
-	  CORNERS=slow REPORT_STAGE=3_place REPORT_SUMMARY=$(SLICE_REPORTS)/3_place_summary.txt \
-	  REPORT_PATHS=$(SLICE_REPORTS)/3_place_paths.txt REPORT_CHECKS=$(SLICE_REPORTS)/3_place_checks.txt
+slice-cts: $(SLICE_RESULTS)/4_cts.odb $(SLICE_REPORTS)/4_cts_slow.txt $(SLICE_REPORTS)/4_cts_fast.txt
 
-slice-image:
-	$(call layout_image,$(SLICE_RESULTS)/3_place.def,$(SLICE_REPORTS)/greip_slice_placed.png,$(SLICE_IMAGE_LEFS))
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_REPORTS)/5_1_grt_slow.txt $(SLICE_REPORTS)/5_1_grt_fast.txt
 
-slice-check:
-	ODB_FILE=$(SLICE_RESULTS)/2_floorplan.odb DEF_FILE=$(SLICE_RESULTS)/2_floorplan.def \
-	  $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(SLICE_LOGS)/2_write_def.log 2>&1
-	$(call check_floorplan,$(FLOW_DIR)/slice/config.mk,greip_slice,$(SLICE_IMAGE_LEFS),$(SLICE_RESULTS)/2_floorplan.def,$(SLICE_RESULTS)/3_place.def)
+slice-route: $(SLICE_RESULTS)/5_2_route.odb $(SLICE_REPORTS)/5_2_route_slow.txt $(SLICE_REPORTS)/5_2_route_fast.txt
+
+slice-image: $(SLICE_RESULTS)/3_place.def
+	$(call layout_image,$<,$(SLICE_REPORTS)/greip_slice_placed.png,$(SLICE_IMAGE_LEFS))
+
+slice-check: $(SLICE_RESULTS)/2_floorplan.def $(SLICE_RESULTS)/3_place.def
+	$(call check_floorplan,$(SLICE_CONFIG) $(SLICE_SIZE),greip_slice,$(SLICE_IMAGE_LEFS),$(SLICE_RESULTS)/2_floorplan.def,$(SLICE_RESULTS)/3_place.def)
 
 # the placed, stitched netlist against the RTL
 SLICE_EQUIVALENCE := $(shell realpath -m $(FLOW_BUILD)/slice/equivalence)
-slice-equivalence:
+slice-equivalence: $(SLICE_RESULTS)/3_place.odb
 	ODB_FILE=$(SLICE_RESULTS)/3_place.odb NETLIST_FILE=$(SLICE_RESULTS)/3_place.v LEFT_OUT_PORTS='scan_out*' \
 	  $(PNR_EXE) -exit $(FLOW_DIR)/scripts/write_netlist.tcl > $(SLICE_LOGS)/3_write_netlist.log 2>&1
 	$(call prove_netlist,greip_slice,$(SLICE_RTL),$(ASAP7_LIBERTY)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(SLICE_MEMORY_LIBERTY),$(SLICE_RESULTS)/3_place.v,$(SLICE_NETLIST:.v=_stages),$(SLOW_LIBERTY) $(SLICE_MEMORY_LIBERTY),$(SLICE_EQUIVALENCE),scan_out)
+
+# Timing views for the top, each corner in a session of its own, from the
+# constraints without driving cells. The abstract and the views come from
+# the routed slice unless SLICE_VIEW_STAGE names an earlier stage.
+SLICE_VIEW_STAGE ?= 5_2_route
+SLICE_VIEWS := $(SLICE_WORK)/views
+SLICE_ABSTRACT := $(SLICE_VIEWS)/greip_slice.lef
+SLICE_VIEW_LIBERTY := $(foreach corner,slow typical fast,$(SLICE_VIEWS)/greip_slice_$(corner).lib)
+
+$(SLICE_ABSTRACT): $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb $(FLOW_DIR)/scripts/abstract.tcl
+	mkdir -p $(@D)
+	ODB_FILE=$< ABSTRACT_LEF=$@ $(PNR_EXE) -exit $(FLOW_DIR)/scripts/abstract.tcl > $(@:.lef=.log) 2>&1
+
+$(SLICE_VIEWS)/greip_slice_%.lib: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb $(FLOW_DIR)/scripts/timing_view.tcl \
+  $(PROJECT_ROOT)/constraints/greip_slice_views.sdc $(SLICE_SDC) $(SLICE_STAMPS)/netlist
+	mkdir -p $(@D)
+	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/timing_view.tcl RUN_LOG_NAME_STEM=view_$* CORNERS=$* \
+	  VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_SDC=$(PROJECT_ROOT)/constraints/greip_slice_views.sdc VIEW_LIBERTY=$@ > /dev/null
+
+.PHONY: slice-views
+slice-views: $(SLICE_ABSTRACT) $(SLICE_VIEW_LIBERTY)
 
 # the floorplan check passes the good case and fails each bad one
 FLOORPLAN_CASES := $(PROJECT_ROOT)/tests/cases/floorplan
@@ -115,55 +251,113 @@ check-floorplan-cases:
 
 # top
 TOP_WORK := $(FLOW_BUILD)/top
+TOP_CONFIG := $(FLOW_DIR)/top/config.mk
 TOP_NETLIST := $(TOP_WORK)/synth/greip_top.v
+TOP_SIZE := $(TOP_WORK)/size.mk
+TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_RESULTS := $(TOP_WORK)/results/asap7/greip_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/greip_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/greip_top/base
 TOP_RTL := $(RTL_COMMON) $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv) $(PROJECT_ROOT)/rtl/slice/greip_slice.sv
 TOP_SDC := $(PROJECT_ROOT)/constraints/greip_top.sdc
-TOP_MEMORY_LIBERTY := $(foreach memory,fakeram7_128x64 fakeram_256x64,$(ASAP7_LIBERTY)/$(memory).lib)
-SLICE_ABSTRACT := $(TOP_WORK)/slice/greip_slice.lef
+TOP_MEMORIES := fakeram7_128x64 fakeram_256x64
+TOP_END_MARGIN := 5.0
+TOP_MEMORY_LIBERTY := $(foreach memory,$(TOP_MEMORIES),$(ASAP7_LIBERTY)/$(memory).lib)
 
-TOP_IMAGE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,$(FLOW_VT),$(ASAP7)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
-  $(foreach memory,fakeram7_128x64 fakeram_256x64,$(ASAP7)/lef/$(memory).lef) $(SLICE_ABSTRACT)
+TOP_IMAGE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS) \
+  $(foreach memory,$(TOP_MEMORIES),$(ASAP7)/lef/$(memory).lef) $(SLICE_ABSTRACT)
 
 ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk PROJECT_ROOT=$(PROJECT_ROOT) \
-  TOP_NETLIST=$(TOP_NETLIST) SLICE_ABSTRACT=$(SLICE_ABSTRACT) WORK_HOME=$(TOP_WORK) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
-ORFS_TOP_STAGE = $(ORFS_TOP) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+  DESIGN_CONFIG=$(TOP_CONFIG) PROJECT_ROOT=$(PROJECT_ROOT) \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SIZE=$(TOP_SIZE) TOP_END_MARGIN=$(TOP_END_MARGIN) SLICE_ABSTRACT=$(SLICE_ABSTRACT) SLICE_VIEWS=$(SLICE_VIEWS) \
+  NET_LAYERS_HOOK=$(PNR_NET_LAYERS_HOOK) WORK_HOME=$(TOP_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl
+TOP_LIBRARY_SETTINGS := DESIGN_NAME PLATFORM SYNTH_NETLIST_FILES SDC_FILE GREIP_SDC ASAP7_USE_VT CORNER CORNERS \
+  MEMORIES ADDITIONAL_LEFS ADDITIONAL_LIBS SLOW_LIB_FILES FAST_LIB_FILES
+TOP_FLOORPLAN_SETTINGS := DIE_AREA CORE_AREA END_MARGIN FOOTPRINT_TCL POST_FLOORPLAN_TCL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
+  PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+TOP_PLACE_SETTINGS := PLACE_DENSITY POST_GLOBAL_PLACE_TCL GREIP_SCAN_CHAINS CROSSED_BLOCK CROSSING_LAYERS CROSSING_MIN_LENGTH \
+  GPL_TIMING_DRIVEN PRE_REPAIR_TIMING_POST_PLACE_TCL
+TOP_STAGE_INPUTS := --config $(TOP_CONFIG) --values 'dont_use=$(FLOW_DONT_USE)' 'threads=$(FLOW_THREADS)'
+TOP_COMMON_FILES := $(TOP_SDC) $(SLICE_ABSTRACT) $(SLICE_VIEW_LIBERTY)
+
+# synthesis, the slices left as black boxes
+$(TOP_STAMPS)/synthesis: FORCE
+	@$(STAGE_HASH) $@ --files $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \
+	  --values 'dont_use=$(SYNTH_DONT_USE)' 'liberty=$(SLOW_LIBERTY) $(TOP_MEMORY_LIBERTY)'
+
+$(TOP_NETLIST): $(TOP_STAMPS)/synthesis
 	$(call synthesize,greip_top,$(TOP_RTL),$(TOP_SDC),$(SLOW_LIBERTY) $(TOP_MEMORY_LIBERTY),$(SYNTH_DONT_USE),$@,$(FLOW_THREADS),greip_slice)
 
-# the slice's abstract, for now from its placed database
-$(SLICE_ABSTRACT): $(SLICE_RESULTS)/3_place.odb
-	mkdir -p $(dir $@)
-	ODB_FILE=$< ABSTRACT_LEF=$@ $(PNR_EXE) -exit $(FLOW_DIR)/scripts/abstract.tcl > $(@:.lef=.log) 2>&1
+# The die holds four slices with a 10 um channel after each of the western
+# two and before each of the eastern two, a 5 um end margin at each end for
+# the border sources, and the top region between them, whose width follows
+# the top's synthesized area at 52 %. Its taps count with those of the
+# channels, the end margins and the rows that the memories cut, seven row
+# pieces a row in all.
+$(TOP_SIZE): $(TOP_NETLIST) $(SLICE_ABSTRACT) $(FLOW_DIR)/scripts/core_width.py
+	python3 $(FLOW_DIR)/scripts/core_width.py --netlist $(TOP_NETLIST) \
+	  --lef $(FLOW_CELL_LEFS) $(foreach memory,$(TOP_MEMORIES),$(ASAP7)/lef/$(memory).lef) \
+	  --utilization 0.52 --rows 257 --margin 0.864 --tap TAPCELL_ASAP7_75t_L --segments 7 --prefix TOP \
+	  --fixed-width $$(awk '$$1 == "SIZE" { print 4 * $$2 + 4 * 10 + 2 * $(TOP_END_MARGIN); exit }' $(SLICE_ABSTRACT)) --output $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(SLICE_ABSTRACT)
+$(TOP_STAMPS)/netlist: $(TOP_COMMON_FILES) FORCE
+	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(TOP_STAGE_INPUTS) --settings $(TOP_LIBRARY_SETTINGS)
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SIZE) $(SLICE_ABSTRACT) $(SLICE_VIEW_LIBERTY) $(TOP_STAMPS)/netlist
 	$(ORFS_TOP) synth
 
-.PHONY: top-synth top-floorplan top-place top-report top-image top-check
+# floorplan, grid and scan swap
+$(TOP_STAMPS)/floorplan: $(TOP_COMMON_FILES) $(TOP_SIZE) FORCE
+	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(TOP_SIZE) $(wildcard $(FLOW_DIR)/top/*.tcl) \
+	  $(FLOW_DIR)/scripts/straps.tcl $(FLOW_DIR)/scripts/scan_swap.tcl \
+	  $(TOP_STAGE_INPUTS) --settings $(TOP_LIBRARY_SETTINGS) $(TOP_FLOORPLAN_SETTINGS)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_SIZE) $(TOP_STAMPS)/floorplan
+	$(ORFS_TOP) do-floorplan
+
+# placement, port buffers into their fences, scan stitch, the layers of
+# the nets over the slices, and timing repair on the placement
+$(TOP_STAMPS)/place: $(TOP_COMMON_FILES) FORCE
+	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(FLOW_DIR)/scripts/post_global_place.tcl $(FLOW_DIR)/scripts/port_buffers.tcl \
+	  $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/crossing_nets.tcl $(FLOW_DIR)/scripts/crossing_buffers.tcl $(FLOW_DIR)/scripts/repair_dont_use.tcl $(PNR_NET_LAYERS_HOOK) \
+	  $(TOP_STAGE_INPUTS) --settings $(TOP_LIBRARY_SETTINGS) $(TOP_PLACE_SETTINGS)
+
+# The placed top is the one after timing repair, which the ORFS makefile
+# leaves in a step of its own; later stages read 3_place.
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
+	$(ORFS_TOP) do-place do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $@
+
+# global route of the placed top, ideal clocks, timed on its parasitics
+$(TOP_REPORTS)/3_place_routed_slow.txt: $(TOP_RESULTS)/3_place.odb $(FLOW_DIR)/scripts/route_estimate.tcl
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_estimate.tcl RUN_LOG_NAME_STEM=3_place_routed_slow \
+	  CORNERS=slow REPORT_SUMMARY=$@ REPORT_PATHS=$(TOP_REPORTS)/3_place_routed_paths_slow.txt > /dev/null
+
+$(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
+	$(call def_file,$<,$@)
+
+define top_report
+$(TOP_REPORTS)/%_$(1).txt: $(TOP_RESULTS)/%.odb $(FLOW_DIR)/scripts/stage_report.tcl
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/stage_report.tcl RUN_LOG_NAME_STEM=$$*_report_$(1) \
+	  CORNERS=$(1) REPORT_STAGE=$$* REPORT_SUMMARY=$$@ \
+	  REPORT_PATHS=$(TOP_REPORTS)/$$*_paths_$(1).txt REPORT_CHECKS=$(TOP_REPORTS)/$$*_checks_$(1).txt > /dev/null
+endef
+$(foreach corner,slow fast,$(eval $(call top_report,$(corner))))
+
+.PHONY: top-synth top-floorplan top-place top-route-estimate top-image top-check
 top-synth: $(TOP_RESULTS)/1_synth.odb
 
-top-floorplan: top-synth
-	$(ORFS_TOP_STAGE) floorplan
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
-top-place: top-synth
-	$(ORFS_TOP_STAGE) place
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk top-report top-image top-check
+top-place: $(TOP_RESULTS)/3_place.odb $(TOP_REPORTS)/3_place_slow.txt top-check top-image
 
-top-report:
-	$(ORFS_TOP_STAGE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_report \
-	  CORNERS=slow REPORT_STAGE=3_place REPORT_SUMMARY=$(TOP_REPORTS)/3_place_summary.txt \
-	  REPORT_PATHS=$(TOP_REPORTS)/3_place_paths.txt REPORT_CHECKS=$(TOP_REPORTS)/3_place_checks.txt
+top-route-estimate: $(TOP_REPORTS)/3_place_routed_slow.txt
 
-top-image:
-	$(call layout_image,$(TOP_RESULTS)/3_place.def,$(TOP_REPORTS)/greip_top_placed.png,$(TOP_IMAGE_LEFS))
+top-image: $(TOP_RESULTS)/3_place.def
+	$(call layout_image,$<,$(TOP_REPORTS)/greip_top_placed.png,$(TOP_IMAGE_LEFS))
 
-top-check:
-	ODB_FILE=$(TOP_RESULTS)/2_floorplan.odb DEF_FILE=$(TOP_RESULTS)/2_floorplan.def \
-	  $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(TOP_LOGS)/2_write_def.log 2>&1
-	$(call check_floorplan,$(FLOW_DIR)/top/config.mk,greip_top,$(TOP_IMAGE_LEFS),$(TOP_RESULTS)/2_floorplan.def,$(TOP_RESULTS)/3_place.def)
+top-check: $(TOP_RESULTS)/2_floorplan.def $(TOP_RESULTS)/3_place.def
+	$(call check_floorplan,$(TOP_CONFIG) $(TOP_SIZE),greip_top,$(TOP_IMAGE_LEFS),$(TOP_RESULTS)/2_floorplan.def,$(TOP_RESULTS)/3_place.def)

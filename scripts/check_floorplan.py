@@ -13,6 +13,7 @@ ORIENTS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
 UTILIZATION = 52.0
 UTILIZATION_SLACK = 1.0
 LONGEST_CHAIN = 999
+CHAINS = 5
 
 # pin sides by name, first match wins
 PIN_SIDES = {
@@ -45,13 +46,14 @@ CHANNEL = 10.0
 TOP_MEMORY_ORIENTS = ("R0", "MY")
 
 
-def read_config(path):
+def read_config(paths):
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
-    # references to other settings of the same file
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    # references to other settings of these files
     for _ in range(4):
         for name, value in settings.items():
             settings[name] = re.sub(r"\$\((\w+)\)", lambda ref: settings.get(ref.group(1), ref.group(0)), value)
@@ -290,7 +292,7 @@ def check_pins(design, macros, findings, name):
             match = re.match(r"pix(\d)_", pin) or re.match(r"scan_(?:in|out)\[(\d+)\]", pin)
             if not match or "x" not in place:
                 continue
-            index = int(match.group(1)) if pin.startswith("pix") else int(match.group(1)) // 4
+            index = int(match.group(1)) if pin.startswith("pix") else int(match.group(1)) // CHAINS
             if index > 3:
                 continue
             outline = slices.get(f"u_slice{index}")
@@ -384,9 +386,9 @@ def check_scan(design, findings, name, chains):
                 findings.note("scan", f"scan_en reaches {len(loads)} pins through {len(nets)} nets, at most {fanout} on one")
 
     inputs = [f"scan_in[{index}]" for index in chains]
-    if len(inputs) != 4:
+    if len(inputs) != CHAINS:
         failed = True
-        findings.fail("scan", f"{len(inputs)} chains at this level, not 4")
+        findings.fail("scan", f"{len(inputs)} chains at this level, not {CHAINS}")
     chained = set()
     for port in inputs:
         out_port = "scan_out" + port[len("scan_in"):]
@@ -421,8 +423,8 @@ def check_scan(design, findings, name, chains):
         if component["master"] != SLICE_MASTER:
             continue
         index = int(re.search(r"(\d+)$", inst).group(1))
-        for chain in range(4):
-            port = 4 * index + chain
+        for chain in range(CHAINS):
+            port = CHAINS * index + chain
             entry = design["pins"].get(f"scan_in[{port}]", {}).get("net")
             if entry is None or (inst, f"scan_in[{chain}]") not in tree(entry)[1]:
                 failed = True
@@ -445,7 +447,7 @@ def check_scan(design, findings, name, chains):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", required=True, help="the flow's config.mk of the level")
+    parser.add_argument("--config", nargs="+", required=True, help="the flow's config.mk of the level and its generated settings")
     parser.add_argument("--limits", required=True, help="the level's limits file under signoff/")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, with taps and grid")
@@ -479,7 +481,7 @@ def main():
             return 1
         check_macros(placed, macros, settings, findings, name, True)
         check_pins(placed, macros, findings, name)
-        check_scan(placed, findings, name, [int(index) for index in settings.get("GREIP_SCAN_CHAINS", "0 1 2 3").split()])
+        check_scan(placed, findings, name, [int(index) for index in settings.get("GREIP_SCAN_CHAINS", " ".join(str(chain) for chain in range(CHAINS))).split()])
 
     print(f"{len(findings.failures)} failed")
     return 1 if findings.failures else 0

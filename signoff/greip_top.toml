@@ -2,9 +2,9 @@ include = "signoff/greip_top.limits.toml"
 design = "designs/greip_top.json"
 
 [files]
-synth = "build/top/synth/greip_top.v"
-def = "build/top/final/greip_top.def"
-gds = "build/top/final/greip_top.gds"
+synth = "build/flow/top/synth/greip_top.v"
+def = "build/flow/top/results/asap7/greip_top/base/6_final.def"
+gds = "build/flow/top/results/asap7/greip_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -32,9 +32,9 @@ model = ["models/fakeram_256x128.v"]
 
 [[macro]]
 name = "greip_slice"
-lef = "build/slice/views/greip_slice.lef"
-gds = "build/slice/final/greip_slice.gds"
-lib = { slow = "build/slice/views/greip_slice_slow.lib", typical = "build/slice/views/greip_slice_typical.lib", fast = "build/slice/views/greip_slice_fast.lib" }
+lef = "build/flow/slice/views/greip_slice.lef"
+gds = "build/flow/slice/results/asap7/greip_slice/base/6_final.gds"
+lib = { slow = "build/flow/slice/views/greip_slice_slow.lib", typical = "build/flow/slice/views/greip_slice_typical.lib", fast = "build/flow/slice/views/greip_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -15,6 +15,7 @@ foreach library [$db getLibs] {
 }
 set longest 1000
 set column_width 5.0
+set long_hop 50.0
 
 proc center { inst } {
   set box [$inst getBBox]
@@ -157,8 +158,24 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
 
   set previous [chain_input [$block findBTerm "scan_in\[$index\]"]]
   set last NULL
+  set hops 0
   foreach item $ordered {
     set inst [lindex $item 0]
+    # A long hop, as over a hardened block, gets a buffer at its start, so
+    # that the functional net of the flip-flop before it carries no long
+    # scan wire and the hop is buffered on its own net.
+    if { $last ne "NULL" } {
+      lassign [center $last] from_x from_y
+      lassign [center $inst] to_x to_y
+      if { abs($to_x - $from_x) + abs($to_y - $from_y) > $long_hop * $dbu } {
+        set buffer [odb::dbInst_create $block $buffer_master "scan_hop_[incr hops]_$index"]
+        $buffer setLocation {*}[$last getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        set previous [odb::dbNet_create $block "[$buffer getName]_out"]
+        [$buffer findITerm Y] connect $previous
+      }
+    }
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
     if { $previous eq "NULL" } {
@@ -168,5 +185,5 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     set last $inst
   }
   chain_output [$block findBTerm "scan_out\[$index\]"] $last
-  puts "scan_stitch.tcl: chain $index has [llength $ordered] flip-flops"
+  puts "scan_stitch.tcl: chain $index has [llength $ordered] flip-flops and $hops buffered hops"
 }

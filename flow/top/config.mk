@@ -14,24 +14,35 @@ export CORNERS = slow fast
 export MEMORIES = fakeram7_128x64 fakeram_256x64
 export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef) $(SLICE_ABSTRACT)
 export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/greip_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/greip_slice_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/greip_slice_typical.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan: slice 0, slice 1, top region, slice 2, slice 3 with 10 um channels
-# rows run up to the slices' north and south edges, where the pixel registers sit
-export DIE_AREA = 0 0 1186.704 70.2
-export CORE_AREA = 0.864 0.54 1185.84 69.66
+# Rows run up to the slices' north and south edges, where the pixel registers
+# and the scan port buffers sit. The core is 257 rows high, so that four rows
+# remain on either side of a slice: the tap insertion drops margins of three
+# rows or fewer.
+include $(TOP_SIZE)
+export END_MARGIN = $(TOP_END_MARGIN)
+export DIE_AREA = 0 0 $(TOP_DIE_WIDTH) 70.47
+export CORE_AREA = 0.864 0.54 $(TOP_CORE_RIGHT) 69.93
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/top/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.0
 export PDN_TCL = $(PROJECT_ROOT)/flow/top/pdn.tcl
 
-# placement
+# placement; nets that cross a slice run on M6 and M7, over the slices
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
-export GREIP_SCAN_CHAINS = 16 17 18 19
+export GREIP_SCAN_CHAINS = 20 21 22 23 24
+export CROSSED_BLOCK = greip_slice
+export CROSSING_LAYERS = M6-M7
+export CROSSING_MIN_LENGTH = 40
+export GPL_TIMING_DRIVEN = 0
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/repair_dont_use.tcl
 
 # clock tree and repair
 export HOLD_SLACK_MARGIN = 15

@@ -49,17 +49,19 @@ proc instance { name } {
 }
 
 # slices: 0 and 1 from the west edge, 2 and 3 from the east edge, all R0
-# and centred in height so that the top has rows above and below them
+# and centred in height so that the top has rows above and below them; the
+# end margins beyond slices 0 and 3 hold the border sources
+set end_margin $::env(END_MARGIN)
 set slices [lmap index {0 1 2 3} { instance u_slice$index }]
 lassign [size_of [lindex $slices 0]] slice_width slice_height
 set slice_y [snap [expr { ($core_bottom + $core_top - $slice_height) / 2 }] down]
-set x [snap $core_left up]
+set x [snap [expr { $core_left + $end_margin }] up]
 foreach inst [lrange $slices 0 1] {
   place_block $inst $x $slice_y R0
   set region_left [expr { $x + $slice_width + $channel }]
   set x [snap $region_left down]
 }
-set x [snap [expr { $core_right - $slice_width }] down]
+set x [snap [expr { $core_right - $end_margin - $slice_width }] down]
 foreach inst [lreverse [lrange $slices 2 3]] {
   place_block $inst $x $slice_y R0
   set region_right [expr { $x - $channel }]
@@ -67,7 +69,9 @@ foreach inst [lreverse [lrange $slices 2 3]] {
 }
 
 # top memories by master: the weight store in the middle of the region,
-# the collector against its south edge; each pair faces each other
+# the collector against its south edge. Each group is split into a western
+# half (MY, pins east) and an eastern half (R0, pins west) that face each
+# other across the middle; memories on one side stand a pin channel apart.
 set weights {}
 set collector {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
@@ -76,15 +80,27 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     fakeram_256x64 { lappend collector $inst }
   }
 }
-if { [llength $weights] != 2 || [llength $collector] != 2 } {
-  error "floorplan.tcl: expected two weight and two collector memories"
+if { [llength $weights] < 2 || [llength $collector] != 2 } {
+  error "floorplan.tcl: expected two or more weight and two collector memories"
 }
 set middle [expr { ($region_left + $region_right) / 2 }]
 set gap 24.0
-foreach { pair y } [list $collector $core_bottom $weights [expr { $core_bottom + 44.0 }]] {
-  lassign [size_of [lindex $pair 0]] width height
-  place_block [lindex $pair 0] [snap [expr { $middle - $gap / 2 - $width }] down] [snap $y up] MY
-  place_block [lindex $pair 1] [snap [expr { $middle + $gap / 2 }] up] [snap $y up] R0
+set pin_channel 8.0
+foreach { group y } [list $collector $core_bottom $weights [expr { $core_bottom + 44.0 }]] {
+  lassign [size_of [lindex $group 0]] width height
+  set half [expr { ([llength $group] + 1) / 2 }]
+  set x [expr { $middle - $gap / 2 }]
+  foreach inst [lrange $group 0 [expr { $half - 1 }]] {
+    set x [snap [expr { $x - $width }] down]
+    place_block $inst $x [snap $y up] MY
+    set x [expr { $x - $pin_channel }]
+  }
+  set x [expr { $middle + $gap / 2 }]
+  foreach inst [lrange $group $half end] {
+    set x [snap $x up]
+    place_block $inst $x [snap $y up] R0
+    set x [expr { $x + $width + $pin_channel }]
+  }
 }
 
 # pins sit on m5 tracks along north and south
@@ -150,15 +166,18 @@ set north [concat [bits seq_data 16] {seq_valid seq_first rst_n clk seq_last seq
 spread $north north [expr { $middle - 30.0 }] [expr { $middle + 30.0 }]
 
 # ISP link and test controls at the south centre, the top's own chains beside them
-set south [concat [lrange [bits scan_in 20] 16 end] [bits isp_data 64] {isp_valid isp_ready isp_first isp_last isp_error scan_en test_mode} \
-  [lrange [bits isp_data 128] 64 end] [lrange [bits scan_out 20] 16 end]]
+set own_chains $::env(GREIP_SCAN_CHAINS)
+set south [concat [lmap chain $own_chains { format {scan_in[%d]} $chain }] [bits isp_data 64] \
+  {isp_valid isp_ready isp_first isp_last isp_error scan_en test_mode} \
+  [lrange [bits isp_data 128] 64 end] [lmap chain $own_chains { format {scan_out[%d]} $chain }]]
 spread $south south [expr { $region_left + 2.0 }] [expr { $region_right - 2.0 }]
 
 # each slice's chains enter and leave straight under its own scan pins
 for { set index 0 } { $index < 4 } { incr index } {
   set inst [lindex $slices $index]
-  for { set chain 0 } { $chain < 4 } { incr chain } {
-    set port [expr { 4 * $index + $chain }]
+  set chains [llength [lsearch -all -glob [lmap mterm [[$inst getMaster] getMTerms] { $mterm getName }] {scan_in\[*}]]
+  for { set chain 0 } { $chain < $chains } { incr chain } {
+    set port [expr { $chains * $index + $chain }]
     pin_at "scan_in\[$port\]" south [slice_pin $inst "scan_in\[$chain\]"]
     pin_at "scan_out\[$port\]" south [slice_pin $inst "scan_out\[$chain\]"]
   }
@@ -194,3 +213,50 @@ set west_channel [list [expr { [[[lindex $slices 0] getBBox] xMax] / double($dbu
 set east_channel [list [expr { [[[lindex $slices 2] getBBox] xMax] / double($dbu) }] [expr { [[[lindex $slices 3] getBBox] xMin] / double($dbu) }]]
 fence channel01 [lindex $west_channel 0] $core_bottom [lindex $west_channel 1] $core_top u_channel01.
 fence channel23 [lindex $east_channel 0] $core_bottom [lindex $east_channel 1] $core_top u_channel23.
+# An inverter or buffer between a fenced register and a slice pin, such as
+# the one that restores the polarity of a scan flip-flop's QN, joins the
+# register's fence. Left free, global placement puts it anywhere along the
+# strip and the wire to the slice doubles back.
+proc block_pin_on { net } {
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getType] eq "BLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc adopt_pin_cells { group } {
+  set adopted {}
+  foreach inst [$group getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if { [$cell getGroup] ne "NULL" || ![regexp {^(INV|BUF)} [[$cell getMaster] getName]] } {
+          continue
+        }
+        set far [expr { [$other isInputSignal] ? [[$cell findITerm Y] getNet] : [[$cell findITerm A] getNet] }]
+        if { $far ne "NULL" && [block_pin_on $far] } {
+          lappend adopted $cell
+        }
+      }
+    }
+  }
+  foreach cell [lsort -unique $adopted] {
+    $group addInst $cell
+  }
+  return [llength [lsort -unique $adopted]]
+}
+
+fence border_west $core_left $core_bottom [expr { [[[lindex $slices 0] getBBox] xMin] / double($dbu) }] $core_top u_border_west.
+fence border_east [expr { [[[lindex $slices 3] getBBox] xMax] / double($dbu) }] $core_bottom $core_right $core_top u_border_east.
+
+set adopted 0
+foreach group [$block getGroups] {
+  incr adopted [adopt_pin_cells $group]
+}
+puts "floorplan.tcl: $adopted inverters and buffers at slice pins joined the fences of their registers"

@@ -18,6 +18,7 @@ SIZES = {
     "NAND2x1_ASAP7_75t_R": (0.324, 0.27),
     "TAPCELL_ASAP7_75t_R": (0.108, 0.27),
 }
+CHAINS = 5
 KEEPOUT_SIDE = 1.0
 KEEPOUT_PIN = 2.0
 BAND = 10.8
@@ -31,11 +32,11 @@ def layout(orient_north="W", flop_on_enable=False, cell_in_keepout=False, pixel_
            halo_apart=False, utilization=0.52, pin_layer="M5"):
     macro_w, macro_h = SIZES["fakeram_256x64"][1], SIZES["fakeram_256x64"][0]
     cells = []
-    flops = [f"u_chain{chain}_{index}" for chain in range(4) for index in range(2)]
+    flops = [f"u_chain{chain}_{index}" for chain in range(CHAINS) for index in range(2)]
     for name in flops:
         cells.append((name, "SDFHx1_ASAP7_75t_R"))
-    buffers = ["scan_buffer_en", "test_buffer"] + [f"scan_buffer_in{chain}" for chain in range(4)] + \
-        [f"scan_buffer_out{chain}" for chain in range(4)]
+    buffers = ["scan_buffer_en", "test_buffer"] + [f"scan_buffer_in{chain}" for chain in range(CHAINS)] + \
+        [f"scan_buffer_out{chain}" for chain in range(CHAINS)]
     for name in buffers:
         cells.append((name, "BUFx2_ASAP7_75t_R"))
     cells.append(("u_gate", "NAND2x1_ASAP7_75t_R"))
@@ -82,7 +83,7 @@ def layout(orient_north="W", flop_on_enable=False, cell_in_keepout=False, pixel_
     pins = []
     north = ["clk", "pix_valid", "pix_data[0]", "pix_data[1]"]
     south = ["wgt_valid", "rst_n", "scan_en", "test_mode"] + \
-        [name for chain in range(4) for name in (f"scan_in[{chain}]", f"scan_out[{chain}]")]
+        [name for chain in range(CHAINS) for name in (f"scan_in[{chain}]", f"scan_out[{chain}]")]
     if pixel_south:
         north.remove("pix_valid")
         south.insert(0, "pix_valid")
@@ -94,7 +95,7 @@ def layout(orient_north="W", flop_on_enable=False, cell_in_keepout=False, pixel_
     pins.append(("halo_w_in_valid", "M4", 0.0, halo_y))
     pins.append(("halo_e_out_valid", "M4", die_w, halo_y + (0.96 if halo_apart else 0.0)))
 
-    # nets: four chains of two, port buffers at their ends, scan_en through a buffer
+    # nets: five chains of two, port buffers at their ends, scan_en through a buffer
     nets = {"scan_en": [("PIN", "scan_en"), ("scan_buffer_en", "A")],
             "scan_en_tree": [("scan_buffer_en", "Y")] + [(name, "SE") for name in flops],
             "test_mode": [("PIN", "test_mode"), ("test_buffer", "A")],
@@ -102,7 +103,7 @@ def layout(orient_north="W", flop_on_enable=False, cell_in_keepout=False, pixel_
             "clk": [("PIN", "clk")] + [(name, "CLK") for name in flops]}
     if flop_on_enable:
         nets["test_mode_tree"].append((flops[0], "D"))
-    for chain in range(4):
+    for chain in range(CHAINS):
         first, second = f"u_chain{chain}_0", f"u_chain{chain}_1"
         nets[f"scan_in[{chain}]"] = [("PIN", f"scan_in[{chain}]"), (f"scan_buffer_in{chain}", "A")]
         nets[f"scan_head{chain}"] = [(f"scan_buffer_in{chain}", "Y"), (first, "SI")]

@@ -1,0 +1,130 @@
+# the flow sources its hooks inside a procedure
+global block dbu spans suffix
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Each far load of a net over the slices gets a chain of its own: a repeater
+# at the driver and one in every gap between slices that the wire passes
+# (channel or top region), each sized by the length that its wire runs over
+# the slices. The repeaters keep their size, and their wires are left whole
+# on M6 and M7. Buffers that repair puts along such a wire would stand over
+# a slice, where no row is, and be pushed into the margins beside it. Nets
+# of wide fanout (scan_en, test_mode, reset) keep their layers and are left
+# to the repair of trees.
+proc repeater_for { length } {
+  global suffix
+  if { $length < 120.0 } {
+    set name BUFx4f
+  } elseif { $length < 200.0 } {
+    set name BUFx8
+  } elseif { $length < 250.0 } {
+    set name BUFx12f
+  } else {
+    set name BUFx16f
+  }
+  return [[ord::get_db] findMaster "${name}_ASAP7_75t_$suffix"]
+}
+
+proc span_over_slices { west east } {
+  global spans dbu
+  set over 0
+  foreach span $spans {
+    lassign $span left right
+    set over [expr { $over + max(0, min($east, $right) - max($west, $left)) }]
+  }
+  return [expr { $over / double($dbu) }]
+}
+
+proc repeater { x y length group } {
+  global block
+  set master [repeater_for $length]
+  set core [$block getCoreArea]
+  set inst [odb::dbInst_create $block $master "repeater_[incr ::repeaters]"]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $inst setLocation [expr { round($x) }] [expr { round($y) }]
+  $inst setPlacementStatus PLACED
+  if { $group ne "NULL" } {
+    $group addInst $inst
+  }
+  return $inst
+}
+
+proc location { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# gaps between neighbouring slices, west to east, where repeaters may stand
+set gaps {}
+set sorted [lsort -integer -index 0 $spans]
+foreach left [lrange $sorted 0 end-1] right [lrange $sorted 1 end] {
+  lappend gaps [expr { ([lindex $left 1] + [lindex $right 0]) / 2 }]
+}
+
+set suffix [string index [lindex $::env(ASAP7_USE_VT) 0] 0]
+set ::repeated_nets {}
+set tree_nets {}
+set chains 0
+foreach name $::crossing_nets {
+  set net [$block findNet $name]
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "NULL" || [llength [$net getBTerms]] } {
+    continue
+  }
+  if { [llength $loads] > 4 } {
+    lappend tree_nets $name
+    continue
+  }
+  lassign [location $driver] driver_x driver_y
+  set group [[$driver getInst] getGroup]
+  foreach load $loads {
+    lassign [location $load] load_x load_y
+    set west [expr { min($driver_x, $load_x) }]
+    set east [expr { max($driver_x, $load_x) }]
+    if { [span_over_slices $west $east] < $::env(CROSSING_MIN_LENGTH) } {
+      continue
+    }
+    # stops: the driver, then each gap on the way, nearest first
+    set stops [list [list $driver_x $driver_y $group]]
+    set ordered [lsort -integer $gaps]
+    if { $load_x < $driver_x } {
+      set ordered [lreverse $ordered]
+    }
+    foreach gap $ordered {
+      if { $gap > $west && $gap < $east } {
+        lappend stops [list $gap [expr { ($driver_y + $load_y) / 2 }] NULL]
+      }
+    }
+    set source $net
+    set index 0
+    foreach stop $stops {
+      lassign $stop x y stop_group
+      set next_x [expr { $index + 1 < [llength $stops] ? [lindex $stops $index+1 0] : $load_x }]
+      set inst [repeater $x $y [span_over_slices [expr { min($x, $next_x) }] [expr { max($x, $next_x) }]] $stop_group]
+      [$inst findITerm A] connect $source
+      set source [odb::dbNet_create $block "[$inst getName]_wire"]
+      [$inst findITerm Y] connect $source
+      $inst setDoNotTouch 1
+      lappend ::repeated_nets [$source getName]
+      incr index
+    }
+    $load disconnect
+    $load connect $source
+    incr chains
+  }
+}
+puts "crossing_buffers.tcl: $chains far loads over the slices driven through [llength $::repeated_nets] repeaters"
+set ::crossing_nets [concat $::repeated_nets $tree_nets]
