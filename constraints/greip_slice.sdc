@@ -43,7 +43,7 @@ set_load 5 [all_outputs]
 # port budgets
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget {pixels 560 halo 350 south 500 test 660}
+set budget {pixels 350 halo 350 south 500 reset 300 test 660}
 if {$timing_mode eq "shift"} {
   set budget [dict map {group delay} $budget {expr 2500}]
 }
@@ -90,7 +90,7 @@ set_output_delay {*}$outside -max [dict get $budget south] $feature_data
 set_output_delay {*}$outside -min $early $feature_data
 
 # control
-set_input_delay {*}$outside -max [dict get $budget south] [get_ports rst_n]
+set_input_delay {*}$outside -max [dict get $budget reset] [get_ports rst_n]
 set_input_delay {*}$outside -min $early [get_ports rst_n]
 set control [get_ports {ctl_row_ready ctl_error}]
 set_output_delay {*}$outside -max [dict get $budget south] $control

@@ -67,7 +67,7 @@ Maximum delays
    * - pixels
      - ``pix_valid``, ``pix_first``, ``pix_frame``, ``pix_data``
      - in
-     - 560
+     - 350
      - 2,500
      - -115
    * - halo
@@ -109,7 +109,7 @@ Maximum delays
    * - control
      - ``rst_n``
      - in
-     - 500
+     - 300
      - 2,500
      - -115
    * - control
@@ -136,7 +136,7 @@ The slice's side of an input path needs about 355 ps at SS (290 ps of pin path w
 Pixels
 ~~~~~~
 
-The top's ``pixN_*`` pins stand right above the slice's pixel pins, so the top adds only its port buffer and a few um of wire (about 50 ps) to its own budget of 400 ps. That budget counts from the top's mean clock, which can be 105 ps later than the slice's. The slice therefore allows 400 + 50 + 105 = 555 ps, rounded up to 560 ps.
+The top registers each pixel bus at its pins, and those registers are fenced into the rows straight above the slice's pixel pins. A pixel input therefore takes the register's clock-to-output, a few um of wire and the clock offset outside the slice: 84 + 20 + 105 = 209 ps. The budget is 350 ps, which leaves the top about 140 ps and the slice 650 ps, enough to pad the pixel inputs for hold at FF. The first budget of 560 ps counted the top's own pin budget as if no top register stood between, and left 11 pixel inputs short of hold at FF.
 
 Halo links
 ~~~~~~~~~~
@@ -148,7 +148,7 @@ South edge
 
 Weights, configuration, feature reads and ``rst_n`` come from the top's last pipeline register, in the far channel for slices 0 and 3 and at the top's edge for slices 1 and 2. Because all four slices share one pin placement and these registers stand at the east end of slices 0 and 1 and the west end of slices 2 and 3, a pin can lie a whole slice width (265 um) from its register. An input then takes 84 + 230 + 105 = 419 ps outside and an output 230 + 33 + 30 + 105 = 398 ps. A budget of 500 ps leaves about 80 ps to the top for inputs and 100 ps for outputs, and 500 ps to the slice.
 
-``rst_n`` is a synchronous input from the top's reset pipeline and is timed like the other south inputs. It is not registered in the slice and fans out to every register that has a reset. The 500 ps left to the slice cover a buffer tree of about five levels (about 60 ps each at SS) with setup and uncertainty.
+``rst_n`` is a synchronous input from the top's reset pipeline. It is not registered in the slice and fans out to every register that has a reset, about 1,000 of them, so its buffer tree must hold the minimum budget at FF and still meet setup at SS. The top's last reset stage of each slice therefore stands in the margin straight below the slice's ``rst_n`` pin, which takes an input 84 + 20 + 105 = 209 ps outside. The budget is 300 ps, which leaves 700 ps to the slice's tree. With 500 ps, as for the other south inputs, the first routed slice left 194 reset endpoints short of hold at FF, with no setup slack at SS to pad them.
 
 Test
 ~~~~

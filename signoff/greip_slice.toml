@@ -39,7 +39,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[timing.port]]
 name = "pix_*"
 modes = ["func"]
-input_ns = [-0.090, 0.56]
+input_ns = [-0.090, 0.35]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.090, 0.30]
 
 [[timing.port]]
 name = "halo_*"
