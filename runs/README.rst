@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, on ideal clocks unless the stage is after the clock tree. Area is standard cells, taps and memories at the floorplan. Each run has a record of its own in this folder.
+One row per run that decided something. Timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, on ideal clocks unless the stage is after the clock tree. Area is standard cells, taps and memories at the floorplan. Each run has a record of its own in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +46,43 @@ One row per run that decided something. Timing is at the slow corner (SS, 0.63 V
      - 0.124
      - not routed
      - 4,047
+   * - slice_route (16 lanes)
+     - 77f6c8e
+     - slice
+     - detailed route
+     - -12.4
+     - n/a
+     - -67.2 (FF)
+     - 0 over tracks
+     - 0
+     - n/a
+   * - slice_route (24 lanes)
+     - 77f6c8e
+     - slice
+     - detailed route
+     - +7.3
+     - 0
+     - -37.1 (FF)
+     - 0 over tracks
+     - 0
+     - n/a
+   * - top_crossing
+     - 77f6c8e
+     - top
+     - global route
+     - +114.6
+     - 0
+     - not repaired
+     - n/a
+     - not routed
+     - n/a
+   * - scan_shift
+     - 1828400
+     - both
+     - placed netlists, 25 chains
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
