@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CI_OUT := $(PROJECT_ROOT)/build/ci
 
-.PHONY: help lint bench picture ci ci-bench ci-flow ci-equiv ci-early ci-floorplan signoff
+.PHONY: help lint bench picture ci ci-bench ci-flow ci-placed ci-placed-cases ci-equiv ci-early ci-floorplan signoff
 
 help:
 	@echo "make lint        lint both levels"
@@ -28,7 +28,7 @@ bench:
 	$(SIGNOFF) run signoff/greip_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_function
 
 # continuous integration
-ci: ci-bench ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-bench ci-flow ci-placed ci-equiv ci-early ci-floorplan
 
 ci-bench: bench
 
@@ -48,3 +48,22 @@ picture: $(TOP_RESULTS)/3_place.def
 	IMAGE_DEF=$< IMAGE_PNG=$(TOP_REPORTS)/greip_top_small.png IMAGE_LEFS='$(TOP_IMAGE_LEFS)' IMAGE_RESOLUTION=0.8 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/scripts/layout_image.tcl > $(TOP_REPORTS)/greip_top_small.log 2>&1
 	cp $(TOP_REPORTS)/greip_top_small.png doc/images/greip_top.png
+
+# the placed slice: legal macros, every supply pin on its net, every endpoint constrained
+PLACED_CHECK_LIBERTY := $(SLOW_LIBERTY) $(SLICE_MEMORY_LIBERTY)
+ci-placed: slice-place ci-placed-cases
+	mkdir -p $(CI_OUT)
+	ODB_FILE=$(SLICE_RESULTS)/3_place.odb CHECK_LIBERTY='$(PLACED_CHECK_LIBERTY)' CHECK_SDC=$(SLICE_SDC) \
+	  CHECK_REPORT=$(CI_OUT)/slice_placed_setup.txt $(PNR_EXE) -exit flow/scripts/placed_checks.tcl > $(CI_OUT)/slice_placed.log 2>&1 \
+	  || (grep -v '^read ' $(CI_OUT)/slice_placed.log | tail -15; false)
+	tail -1 $(CI_OUT)/slice_placed.log
+
+# the placed-design check fails on a slice with overlapping memories and a cell off its supply
+ci-placed-cases: slice-place
+	mkdir -p $(CI_OUT)
+	ODB_FILE=$(SLICE_RESULTS)/3_place.odb BAD_ODB_FILE=$(CI_OUT)/slice_placed_bad.odb \
+	  $(PNR_EXE) -exit tests/cases/placed/make_bad.tcl > $(CI_OUT)/slice_placed_bad_make.log 2>&1
+	if ODB_FILE=$(CI_OUT)/slice_placed_bad.odb CHECK_LIBERTY='$(PLACED_CHECK_LIBERTY)' CHECK_SDC=$(SLICE_SDC) \
+	  CHECK_REPORT=$(CI_OUT)/slice_placed_bad_setup.txt $(PNR_EXE) -exit flow/scripts/placed_checks.tcl > $(CI_OUT)/slice_placed_bad.log 2>&1; \
+	  then echo "the placed-design check passed a bad slice"; false; fi
+	grep '^FAIL' $(CI_OUT)/slice_placed_bad.log

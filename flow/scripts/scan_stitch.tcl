@@ -187,3 +187,6 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   chain_output [$block findBTerm "scan_out\[$index\]"] $last
   puts "scan_stitch.tcl: chain $index has [llength $ordered] flip-flops and $hops buffered hops"
 }
+
+# the port and hop buffers are new cells, so their supply pins join the grid here
+global_connect
