@@ -11,7 +11,7 @@ CI_OUT := $(PROJECT_ROOT)/build/ci
 
 help:
 	@echo "make lint        lint both levels"
-	@echo "make bench       sign-off's design, bench and mutant checks at both levels"
+	@echo "make bench       sign-off's design, bench, mutant and coverage checks at both levels"
 	@echo "make slice-place slice through global placement"
 	@echo "make top-place   top through global placement, on the slice's abstract"
 	@echo "make ci          what CI runs on every landing"
@@ -24,8 +24,8 @@ lint:
 
 # sign-off's function checks, each level in a folder of its own
 bench:
-	$(SIGNOFF) run signoff/greip_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/slice_function
-	$(SIGNOFF) run signoff/greip_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_function
+	$(SIGNOFF) run signoff/greip_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/slice_function
+	$(SIGNOFF) run signoff/greip_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_function
 
 # continuous integration
 ci: ci-bench ci-flow ci-placed ci-equiv ci-early ci-floorplan
