@@ -104,6 +104,16 @@ set test_out [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max [dict get $budget test] $test_out
 set_output_delay {*}$outside -min $early $test_out
 
+if {$timing_mode eq "func"} {
+  # scan_en is 0 here, so every scan flip-flop takes D: the scan inputs reach
+  # only SI pins and the scan outputs carry no function. The equivalence proof
+  # with scan_en at 0 shows that no functional output depends on them, and the
+  # shift mode times their setup at the shift period. Hold stays checked.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  # same reason as above, for the chain ends
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 if {$timing_mode eq "flow"} {
   # the test inputs only change while the clock runs at the 10 ns shift period,
   # so the flow gives their paths ten cycles rather than closing them at 1 ns

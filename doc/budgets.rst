@@ -153,7 +153,7 @@ Weights, configuration, feature reads and ``rst_n`` come from the top's last pip
 Test
 ~~~~
 
-``scan_in`` and ``scan_out`` go straight to the top's ports below the slice, and ``scan_en`` and ``test_mode`` come from buffer trees fed by the top's ports. In the functional mode the top's ports have 500 ps, so the slice allows 500 + 50 + 105 = 655 ps, rounded up to 660 ps. In the functional mode only ``scan_out`` is timed against its budget, because the sign-off modes hold ``scan_en`` and ``test_mode`` constant and a flip-flop checks its scan input only while ``scan_en`` is high. In the ``flow`` mode (see Modes) the test inputs get ten cycles.
+``scan_in`` and ``scan_out`` go straight to the top's ports below the slice, and ``scan_en`` and ``test_mode`` come from buffer trees fed by the top's ports. In the functional mode the top's ports have 500 ps, so the slice allows 500 + 50 + 105 = 655 ps, rounded up to 660 ps. In the functional mode ``scan_en`` is held at 0, but the timer still checks the scan input of every scan flip-flop, so the first whole sign-off of the slice found the paths from ``scan_in`` to the first flip-flop of each chain 243 ps short of setup at SS. Those paths carry no function with ``scan_en`` at 0: the equivalence proof with ``scan_en`` held at 0 shows that no functional output depends on ``scan_in``, and ``scan_out`` is a chain end. The functional mode therefore drops setup on the paths from ``scan_in`` and to ``scan_out`` and keeps their hold checks; the shift mode times them at 10 ns. In the ``flow`` mode (see Modes) the test inputs get ten cycles.
 
 Scan shift
 ~~~~~~~~~~
