@@ -120,4 +120,9 @@ if {$timing_mode eq "flow"} {
   set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode scan_in[*]}]
   # hold stays on the launching edge
   set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode scan_in[*]}]
+  # the chain ends likewise only matter at the shift period, so their hold can
+  # be padded without a setup window at 1 ns
+  set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
+  # hold stays on the launching edge
+  set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
 }
