@@ -2,6 +2,7 @@
 
 include flow/flow.mk
 include verify.mk
+include flat.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8

@@ -1,0 +1,121 @@
+FLAT_BUILD := $(PROJECT_ROOT)/build/flat
+FLAT_THREADS ?= 4
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
+FLAT_RULES := $(ASAP7)/rcx_patterns.rules
+
+# insertion and skew limits over all registers
+FLAT_INSERTION_LIMIT := 595
+FLAT_SKEW_LIMIT := 100
+
+# The slice is timed from its final database, the top from its latest stage
+# unless FLAT_TOP_STAGE names one. A stage counts only while its database is
+# no older than the one before it, so that a top being rebuilt from
+# placement is not timed on the routes of its previous build. An unrouted
+# top gets estimated parasitics.
+FLAT_SLICE_STAGE ?= 6_final
+FLAT_TOP_STAGES := 3_place 4_cts 5_1_grt 5_2_route 6_final
+ifndef FLAT_TOP_STAGE
+FLAT_TOP_STAGE := $(shell previous=; for stage in $(FLAT_TOP_STAGES); do \
+  odb=$(TOP_RESULTS)/$$stage.odb; [ -f $$odb ] || break; \
+  [ -z "$$previous" ] || [ ! $$odb -ot $$previous ] || break; \
+  previous=$$odb; echo $$stage; done | tail -1)
+endif
+
+FLAT_PHYSICAL_CELLS := $(foreach vt,$(patsubst %VT,%,$(FLOW_VT)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt) TAPCELL_ASAP7_75t_$(vt))
+FLAT_MEMORY_LIBERTY := $(sort $(SLICE_MEMORY_LIBERTY) $(TOP_MEMORY_LIBERTY))
+FLAT_LIBERTY_slow := $(SLOW_LIBERTY) $(FLAT_MEMORY_LIBERTY)
+FLAT_LIBERTY_fast := $(subst _SS_,_FF_,$(SLOW_LIBERTY)) $(FLAT_MEMORY_LIBERTY)
+
+FLAT_SLICE_NETLIST := $(FLAT_BUILD)/greip_slice_$(FLAT_SLICE_STAGE).v
+FLAT_SLICE_SPEF := $(FLAT_BUILD)/greip_slice_$(FLAT_SLICE_STAGE).spef
+FLAT_TOP_NETLIST := $(FLAT_BUILD)/greip_top_$(FLAT_TOP_STAGE).v
+FLAT_TOP_SPEF := $(FLAT_BUILD)/greip_top_$(FLAT_TOP_STAGE).spef
+
+# $(call flat_extract,ODB,NETLIST,SPEF,LIBERTY): netlist and parasitics of one level
+define flat_extract
+	@test -f $(1) || (echo "FAIL: no database $(1)"; false)
+	FLAT_ODB=$(1) FLAT_NETLIST=$(2) FLAT_SPEF=$(3) FLAT_SPEF_LABEL=$(3:.spef=.txt) FLAT_LIBERTY='$(4)' \
+	  FLAT_PHYSICAL_CELLS='$(FLAT_PHYSICAL_CELLS)' FLAT_RULES=$(FLAT_RULES) FLAT_WIRE_RC=$(ASAP7)/setRC.tcl \
+	  FLAT_THREADS=$(FLAT_THREADS) $(PNR_EXE) -exit $(PROJECT_ROOT)/scripts/flat_extract.tcl > $(3:.spef=.log) 2>&1 \
+	  || (tail -20 $(3:.spef=.log); false)
+	@grep -h '^parasitics of' $(3:.spef=.log)
+endef
+
+# Extraction takes seconds, so it runs on every call. The databases are
+# named as files, never as targets, so that this never starts a stage of
+# the layout.
+.PHONY: flat-extract
+flat-extract:
+	@test -n "$(FLAT_TOP_STAGE)" || (echo "FAIL: the top has no placed database in $(TOP_RESULTS)"; false)
+	mkdir -p $(FLAT_BUILD)
+	$(call flat_extract,$(SLICE_RESULTS)/$(FLAT_SLICE_STAGE).odb,$(FLAT_SLICE_NETLIST),$(FLAT_SLICE_SPEF),$(SLOW_LIBERTY) $(SLICE_MEMORY_LIBERTY))
+	$(call flat_extract,$(TOP_RESULTS)/$(FLAT_TOP_STAGE).odb,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(SLOW_LIBERTY) $(TOP_MEMORY_LIBERTY))
+
+# $(call flat_session,MODE,CORNER,LIBERTY,TOP NETLIST,SLICE NETLIST,SDC,REPORT): one mode and
+# corner, as a shell command whose arguments may be shell variables; REPORT
+# must be $$report, and $$top_spef may stand in for the top's parasitics
+define flat_session
+rm -f $(7); \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SLICES='$(FLAT_SLICES)' FLAT_LIBERTY="$(3)" \
+  FLAT_TOP_NETLIST=$(4) FLAT_SLICE_NETLIST=$(5) FLAT_SDC=$(6) \
+  FLAT_TOP_SPEF=$${top_spef:-$(FLAT_TOP_SPEF)} FLAT_TOP_SPEF_LABEL=$(FLAT_TOP_SPEF:.spef=.txt) \
+  FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SLICE_SPEF_LABEL=$(FLAT_SLICE_SPEF:.spef=.txt) \
+  FLAT_REPORT=$(7) FLAT_PATHS=$${report%.txt}_paths.txt FLAT_THREADS=$(FLAT_THREADS) \
+  FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+  $(PNR_EXE) -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl > $${report%.txt}.log 2>&1
+endef
+
+# The sessions run one after another on each call, each to its end, so that
+# a failing one leaves its report and the others still run.
+.PHONY: flat-timing check-flat-cases
+flat-timing: flat-extract
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  liberty=$$(if [ $$corner = slow ]; then echo '$(FLAT_LIBERTY_slow)'; else echo '$(FLAT_LIBERTY_fast)'; fi); \
+	  report=$(FLAT_BUILD)/$${mode}_$${corner}.txt; \
+	  $(call flat_session,$$mode,$$corner,$$liberty,$(FLAT_TOP_NETLIST),$(FLAT_SLICE_NETLIST),$(TOP_SDC),$$report); \
+	  echo "== $$mode $$corner"; \
+	  sed '1d; /^worst max paths/,/^registers in top/{/^registers in top/!d}' $$report 2> /dev/null; \
+	  grep -q '^RESULT' $$report 2> /dev/null || echo "FAIL $$mode $$corner: the session ended early, see $${report%.txt}.log"; \
+	done; done | tee $(FLAT_BUILD)/summary.txt
+	@! grep -q '^FAIL\|^RESULT FAIL' $(FLAT_BUILD)/summary.txt
+
+# Bad inputs, written at test time: a slice netlist without the hold delay
+# cells of its port paths, the top's constraints with the functional clock
+# period cut to 600 ps, and a missing SPEF. Each must fail its own part of
+# the run, the first two by more than the unchanged inputs do, which may
+# fail that part already.
+FLAT_CASES := $(FLAT_BUILD)/cases
+check-flat-cases: flat-extract
+	mkdir -p $(FLAT_CASES)
+	python3 $(PROJECT_ROOT)/tests/cases/flat/make_cases.py --sdc $(TOP_SDC) --period 600 \
+	  --netlist $(FLAT_SLICE_NETLIST) --output $(FLAT_CASES)
+	@status=0; \
+	figure() { sed -n "s/^FAIL $$2: [^-0-9]*\(-\{0,1\}[0-9.]*\).*/\1/p" $$1 2> /dev/null | head -1; }; \
+	for case in unchanged_fast unchanged_slow hold_cells_removed period_cut parasitics_missing; do \
+	  slice=$(FLAT_SLICE_NETLIST); sdc=$(TOP_SDC); corner=fast; liberty='$(FLAT_LIBERTY_fast)'; top_spef=; \
+	  case $$case in \
+	    *_slow) corner=slow; liberty='$(FLAT_LIBERTY_slow)' ;; \
+	    hold_cells_removed) slice=$(FLAT_CASES)/greip_slice_hold_cells_removed.v ;; \
+	    period_cut) sdc=$(FLAT_CASES)/greip_top_period_cut.sdc; corner=slow; liberty='$(FLAT_LIBERTY_slow)' ;; \
+	    parasitics_missing) top_spef=$(FLAT_CASES)/greip_top_missing.spef ;; \
+	  esac; \
+	  report=$(FLAT_CASES)/$$case.txt; \
+	  $(call flat_session,func,$$corner,$$liberty,$(FLAT_TOP_NETLIST),$$slice,$$sdc,$$report); \
+	  result=$$?; \
+	  case $$case in \
+	    unchanged_*) echo "     $$case: exited $$result"; continue ;; \
+	    hold_cells_removed) part=cross_slice; base=$(FLAT_CASES)/unchanged_fast.txt; worse='$$2 == "" || $$1 < $$2' ;; \
+	    period_cut) part=setup; base=$(FLAT_CASES)/unchanged_slow.txt; worse='$$2 == "" || $$1 < $$2' ;; \
+	    parasitics_missing) part=inputs; base=/dev/null; worse=1 ;; \
+	  esac; \
+	  found=$$(figure $$report $$part); before=$$(figure $$base $$part); \
+	  if [ $$result -ne 0 ] && grep -q "^FAIL $$part" $$report && \
+	    awk -v a="$$found" -v b="$$before" "BEGIN { \$$1 = a; \$$2 = b; exit !($$worse) }"; then \
+	    echo "ok   $$case: exited $$result, $$(grep -m1 "^FAIL $$part" $$report) (unchanged: $${before:-passes})"; \
+	  else \
+	    echo "FAIL $$case: exited $$result, $$part at $${found:-none} against $${before:-none} unchanged"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
