@@ -86,3 +86,33 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - n/a
      - n/a
      - n/a
+   * - slice_signoff (first whole run)
+     - 834d797
+     - slice
+     - GDS, sign-off
+     - -243.5 (scan_in, func)
+     - n/a
+     - -4.2 (FF)
+     - 0 over tracks
+     - 3,552 (kit views)
+     - 18,491 (die)
+   * - slice_signoff_2
+     - this commit
+     - slice
+     - GDS, sign-off
+     - +11.2
+     - 0
+     - +3.7 (FF)
+     - 0 over tracks
+     - 3,563 (kit views)
+     - 18,491 (die)
+   * - flat_timing
+     - 5103b7f
+     - both
+     - routed top, flat
+     - -33.6
+     - -536
+     - -7.2 (FF)
+     - n/a
+     - n/a
+     - n/a
