@@ -5,7 +5,7 @@ The second whole sign-off of ``greip_slice`` ran on the slice rebuilt after two 
 
 ::
 
-    signoff run signoff/greip_slice.toml -j 8 --record --out build/lead/slice_signoff2
+    signoff run signoff/greip_slice.toml -j 8 --record
 
 Verdict
 -------
