@@ -102,6 +102,8 @@ SLICE_FLOORPLAN_SETTINGS := DIE_AREA CORE_AREA FOOTPRINT_TCL POST_FLOORPLAN_TCL 
 SLICE_PLACE_SETTINGS := PLACE_DENSITY POST_GLOBAL_PLACE_TCL GREIP_SCAN_CHAINS
 SLICE_CTS_SETTINGS := HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL
 SLICE_ROUTE_SETTINGS := HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+SLICE_ECO_SETTINGS := HOLD_SLACK_MARGIN
+SLICE_FINAL_SETTINGS := GDS_ALLOW_EMPTY
 SLICE_STAGE_INPUTS := --config $(SLICE_CONFIG) --values 'dont_use=$(FLOW_DONT_USE)' 'threads=$(FLOW_THREADS)'
 SLICE_HOLD_INPUTS := --config $(SLICE_CONFIG) --values 'dont_use=$(HOLD_DONT_USE)' 'threads=$(FLOW_THREADS)'
 SLICE_COMMON_FILES := $(SLICE_SDC) $(SLICE_MEMORY_LEFS)
@@ -172,6 +174,35 @@ $(SLICE_STAMPS)/route: $(SLICE_COMMON_FILES) FORCE
 $(SLICE_RESULTS)/5_2_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/route
 	$(ORFS_SLICE) do-5_2_route
 
+# ECO on the routed slice for the electrical limits, timed on its own
+# extraction at both corners. A hold delay cell over the slew limit trades
+# places with the buffer that feeds it, and only those cells are legalized
+# and their nets routed again. The stage places the filler cells too,
+# because the ORFS fill step reads 5_2_route.odb by name. The fill is
+# filler cells alone: the platform's list adds decap cells, whose M1 shapes,
+# placed after detailed routing, can break spacing to the router's M1.
+SLICE_FILL_CELLS := $(foreach vt,$(patsubst %VT,%,$(FLOW_VT)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+$(SLICE_STAMPS)/eco: $(SLICE_COMMON_FILES) FORCE
+	@$(STAGE_HASH) $@ --files $(SLICE_COMMON_FILES) $(FLOW_DIR)/scripts/slice_eco.tcl $(SLICE_STAGE_INPUTS) \
+	  'fill_cells=$(SLICE_FILL_CELLS)' --settings $(SLICE_LIBRARY_SETTINGS) $(SLICE_ECO_SETTINGS)
+
+$(SLICE_RESULTS)/5_3_eco.odb: $(SLICE_RESULTS)/5_2_route.odb $(SLICE_STAMPS)/eco
+	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=5_3_eco \
+	  ECO_REPORT=$(SLICE_REPORTS)/5_3_eco.txt FILL_CELLS='$(SLICE_FILL_CELLS)' > /dev/null
+
+# The final database and its GDS. The memories have no GDS in the kit and
+# stay empty cells there.
+$(SLICE_STAMPS)/final: $(SLICE_COMMON_FILES) FORCE
+	@$(STAGE_HASH) $@ --files $(SLICE_COMMON_FILES) $(SLICE_STAGE_INPUTS) --settings $(SLICE_LIBRARY_SETTINGS) $(SLICE_FINAL_SETTINGS)
+
+$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.def &: $(SLICE_RESULTS)/5_3_eco.odb $(SLICE_STAMPS)/final
+	cp $(SLICE_RESULTS)/5_3_eco.odb $(SLICE_RESULTS)/5_route.odb
+	$(ORFS_SLICE) do-5_route.sdc do-finish
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def
+	$(ORFS_SLICE) do-gds
+
 $(SLICE_RESULTS)/%.def: $(SLICE_RESULTS)/%.odb
 	$(call def_file,$<,$@)
 
@@ -186,8 +217,8 @@ $(SLICE_REPORTS)/%_$(1).txt: $(SLICE_RESULTS)/%.odb $(FLOW_DIR)/scripts/stage_re
 endef
 $(foreach corner,slow fast,$(eval $(call slice_report,$(corner))))
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-check slice-image slice-equivalence \
-  check-floorplan-cases
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-check slice-image \
+  slice-route-image slice-equivalence check-floorplan-cases
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
@@ -200,8 +231,15 @@ slice-grt: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_REPORTS)/5_1_grt_slow.txt $(SLIC
 
 slice-route: $(SLICE_RESULTS)/5_2_route.odb $(SLICE_REPORTS)/5_2_route_slow.txt $(SLICE_REPORTS)/5_2_route_fast.txt
 
+slice-eco: $(SLICE_RESULTS)/5_3_eco.odb
+
+slice-final: $(SLICE_RESULTS)/6_final.gds $(SLICE_REPORTS)/6_final_slow.txt $(SLICE_REPORTS)/6_final_fast.txt slice-route-image
+
 slice-image: $(SLICE_RESULTS)/3_place.def
 	$(call layout_image,$<,$(SLICE_REPORTS)/greip_slice_placed.png,$(SLICE_IMAGE_LEFS))
+
+slice-route-image: $(SLICE_RESULTS)/6_final.def
+	$(call layout_image,$<,$(SLICE_REPORTS)/greip_slice_routed.png,$(SLICE_IMAGE_LEFS))
 
 slice-check: $(SLICE_RESULTS)/2_floorplan.def $(SLICE_RESULTS)/3_place.def
 	$(call check_floorplan,$(SLICE_CONFIG) $(SLICE_SIZE),greip_slice,$(SLICE_IMAGE_LEFS),$(SLICE_RESULTS)/2_floorplan.def,$(SLICE_RESULTS)/3_place.def)
@@ -215,8 +253,8 @@ slice-equivalence: $(SLICE_RESULTS)/3_place.odb
 
 # Timing views for the top, each corner in a session of its own, from the
 # constraints without driving cells. The abstract and the views come from
-# the routed slice unless SLICE_VIEW_STAGE names an earlier stage.
-SLICE_VIEW_STAGE ?= 5_2_route
+# the final slice unless SLICE_VIEW_STAGE names an earlier stage.
+SLICE_VIEW_STAGE ?= 6_final
 SLICE_VIEWS := $(SLICE_WORK)/views
 SLICE_ABSTRACT := $(SLICE_VIEWS)/greip_slice.lef
 SLICE_VIEW_LIBERTY := $(foreach corner,slow typical fast,$(SLICE_VIEWS)/greip_slice_$(corner).lib)
@@ -267,11 +305,18 @@ TOP_MEMORY_LIBERTY := $(foreach memory,$(TOP_MEMORIES),$(ASAP7_LIBERTY)/$(memory
 TOP_IMAGE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS) \
   $(foreach memory,$(TOP_MEMORIES),$(ASAP7)/lef/$(memory).lef) $(SLICE_ABSTRACT)
 
-ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The top's subtrees are matched to the slice's own register latency, which
+# its report at the slow corner gives for the stage that the views come from.
+SLICE_LATENCY_REPORT := $(SLICE_REPORTS)/$(SLICE_VIEW_STAGE)_slow.txt
+TOP_NET_LENGTHS_HOOK := $(TOOLS_DIR)/net_lengths.tcl
+
+# $(call orfs_top,DONT USE): the ORFS makefile on the top
+orfs_top = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) PROJECT_ROOT=$(PROJECT_ROOT) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SIZE=$(TOP_SIZE) TOP_END_MARGIN=$(TOP_END_MARGIN) SLICE_ABSTRACT=$(SLICE_ABSTRACT) SLICE_VIEWS=$(SLICE_VIEWS) \
-  NET_LAYERS_HOOK=$(PNR_NET_LAYERS_HOOK) WORK_HOME=$(TOP_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  NET_LAYERS_HOOK=$(PNR_NET_LAYERS_HOOK) NET_LENGTHS_HOOK=$(TOP_NET_LENGTHS_HOOK) SLICE_LATENCY_REPORT=$(SLICE_LATENCY_REPORT) \
+  WORK_HOME=$(TOP_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(1)'
+ORFS_TOP = $(call orfs_top,$(FLOW_DONT_USE))
 
 TOP_LIBRARY_SETTINGS := DESIGN_NAME PLATFORM SYNTH_NETLIST_FILES SDC_FILE GREIP_SDC ASAP7_USE_VT CORNER CORNERS \
   MEMORIES ADDITIONAL_LEFS ADDITIONAL_LIBS SLOW_LIB_FILES FAST_LIB_FILES
@@ -279,7 +324,11 @@ TOP_FLOORPLAN_SETTINGS := DIE_AREA CORE_AREA END_MARGIN FOOTPRINT_TCL POST_FLOOR
   PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 TOP_PLACE_SETTINGS := PLACE_DENSITY POST_GLOBAL_PLACE_TCL GREIP_SCAN_CHAINS CROSSED_BLOCK CROSSING_LAYERS CROSSING_MIN_LENGTH \
   GPL_TIMING_DRIVEN PRE_REPAIR_TIMING_POST_PLACE_TCL
+TOP_CTS_SETTINGS := HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL \
+  HTREE_ROOT_CELL HTREE_LEAF_CELL HTREE_TAP_CELL HTREE_LAYERS HTREE_WIDTH HTREE_CENTER_FOLD
+TOP_ROUTE_SETTINGS := HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 TOP_STAGE_INPUTS := --config $(TOP_CONFIG) --values 'dont_use=$(FLOW_DONT_USE)' 'threads=$(FLOW_THREADS)'
+TOP_HOLD_INPUTS := --config $(TOP_CONFIG) --values 'dont_use=$(HOLD_DONT_USE)' 'threads=$(FLOW_THREADS)'
 TOP_COMMON_FILES := $(TOP_SDC) $(SLICE_ABSTRACT) $(SLICE_VIEW_LIBERTY)
 
 # synthesis, the slices left as black boxes
@@ -321,7 +370,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_SIZE) $(TOP_STA
 # placement, port buffers into their fences, scan stitch, the layers of
 # the nets over the slices, and timing repair on the placement
 $(TOP_STAMPS)/place: $(TOP_COMMON_FILES) FORCE
-	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(FLOW_DIR)/scripts/post_global_place.tcl $(FLOW_DIR)/scripts/port_buffers.tcl \
+	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(FLOW_DIR)/scripts/post_global_place.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(FLOW_DIR)/scripts/top_pin_stages.tcl \
 	  $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/crossing_nets.tcl $(FLOW_DIR)/scripts/crossing_buffers.tcl $(FLOW_DIR)/scripts/repair_dont_use.tcl $(PNR_NET_LAYERS_HOOK) \
 	  $(TOP_STAGE_INPUTS) --settings $(TOP_LIBRARY_SETTINGS) $(TOP_PLACE_SETTINGS)
 
@@ -336,8 +385,47 @@ $(TOP_REPORTS)/3_place_routed_slow.txt: $(TOP_RESULTS)/3_place.odb $(FLOW_DIR)/s
 	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_estimate.tcl RUN_LOG_NAME_STEM=3_place_routed_slow \
 	  CORNERS=slow REPORT_SUMMARY=$@ REPORT_PATHS=$(TOP_REPORTS)/3_place_routed_paths_slow.txt > /dev/null
 
+# H-tree, trees below the top's taps, then setup and hold repair at both corners
+$(TOP_STAMPS)/cts: $(TOP_COMMON_FILES) FORCE
+	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(SLICE_LATENCY_REPORT) $(TOP_NET_LENGTHS_HOOK) \
+	  $(foreach script,pre_cts post_cts top_pre_cts top_post_cts htree_build htree_insertion,$(FLOW_DIR)/scripts/$(script).tcl) \
+	  $(TOP_HOLD_INPUTS) --settings $(TOP_LIBRARY_SETTINGS) $(TOP_CTS_SETTINGS)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
+	$(call orfs_top,$(HOLD_DONT_USE)) do-cts
+
+# global route, with repair on its parasitics
+$(TOP_STAMPS)/grt: $(TOP_COMMON_FILES) FORCE
+	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(TOP_HOLD_INPUTS) --settings $(TOP_LIBRARY_SETTINGS) $(TOP_ROUTE_SETTINGS)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt
+	$(call orfs_top,$(HOLD_DONT_USE)) do-5_1_grt
+
+# detailed route, M1 to M7
+$(TOP_STAMPS)/route: $(TOP_COMMON_FILES) FORCE
+	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(TOP_STAGE_INPUTS) --settings $(TOP_LIBRARY_SETTINGS) $(TOP_ROUTE_SETTINGS)
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route
+	$(ORFS_TOP) do-5_2_route
+
 $(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
 	$(call def_file,$<,$@)
+
+# Clock arrivals at the H-tree's taps and the top's registers, one corner a
+# session, and the report that adds the slice's own latency to its taps
+TOP_CLOCK_STAGE ?= 5_2_route
+define top_clock_arrivals
+$(TOP_REPORTS)/%_clock_$(1).txt: $(TOP_RESULTS)/%.odb $(FLOW_DIR)/scripts/htree_arrivals.tcl
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/htree_arrivals.tcl RUN_LOG_NAME_STEM=$$*_clock_$(1) \
+	  CORNERS=$(1) REPORT_STAGE=$$* CLOCK_ARRIVALS=$$@ > /dev/null
+endef
+$(foreach corner,slow fast,$(eval $(call top_clock_arrivals,$(corner))))
+
+CLOCK_REPORT = python3 $(PROJECT_ROOT)/scripts/clock_report.py
+
+# the registers that drive slice pins: how far each stands from its pin, and on which side of the slice
+$(TOP_REPORTS)/%_pin_registers.txt: $(TOP_RESULTS)/%.odb $(FLOW_DIR)/scripts/top_pin_registers.tcl
+	ODB_FILE=$< PIN_REGISTERS=$@ $(PNR_EXE) -exit $(FLOW_DIR)/scripts/top_pin_registers.tcl > $(@:.txt=.log) 2>&1
 
 define top_report
 $(TOP_REPORTS)/%_$(1).txt: $(TOP_RESULTS)/%.odb $(FLOW_DIR)/scripts/stage_report.tcl
@@ -347,7 +435,8 @@ $(TOP_REPORTS)/%_$(1).txt: $(TOP_RESULTS)/%.odb $(FLOW_DIR)/scripts/stage_report
 endef
 $(foreach corner,slow fast,$(eval $(call top_report,$(corner))))
 
-.PHONY: top-synth top-floorplan top-place top-route-estimate top-image top-check
+.PHONY: top-synth top-floorplan top-place top-route-estimate top-image top-check top-cts top-grt top-route \
+  top-clock-report check-clock-cases
 top-synth: $(TOP_RESULTS)/1_synth.odb
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -361,3 +450,29 @@ top-image: $(TOP_RESULTS)/3_place.def
 
 top-check: $(TOP_RESULTS)/2_floorplan.def $(TOP_RESULTS)/3_place.def
 	$(call check_floorplan,$(TOP_CONFIG) $(TOP_SIZE),greip_top,$(TOP_IMAGE_LEFS),$(TOP_RESULTS)/2_floorplan.def,$(TOP_RESULTS)/3_place.def)
+
+top-cts: $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/4_cts_slow.txt $(TOP_REPORTS)/4_cts_fast.txt
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/5_1_grt_slow.txt $(TOP_REPORTS)/5_1_grt_fast.txt
+
+top-route: $(TOP_RESULTS)/5_2_route.odb $(TOP_REPORTS)/5_2_route_slow.txt $(TOP_REPORTS)/5_2_route_fast.txt top-clock-report \
+  $(TOP_REPORTS)/5_2_route_pin_registers.txt
+
+top-clock-report: $(foreach corner,slow fast,$(TOP_REPORTS)/$(TOP_CLOCK_STAGE)_clock_$(corner).txt)
+	$(CLOCK_REPORT) --arrivals $^ --slice $(foreach corner,slow fast,$(SLICE_REPORTS)/$(SLICE_VIEW_STAGE)_$(corner).txt) \
+	  | tee $(TOP_REPORTS)/$(TOP_CLOCK_STAGE)_clock_report.txt
+
+# the clock report passes the good case, and fails each bad one on the check in its name
+CLOCK_CASES := $(PROJECT_ROOT)/tests/cases/clock
+check-clock-cases:
+	@for case in $(CLOCK_CASES)/*_arrivals_slow.txt; do \
+	  name=$$(basename $$case _arrivals_slow.txt); \
+	  verdict=$$($(CLOCK_REPORT) --arrivals $$case $(CLOCK_CASES)/$${name}_arrivals_fast.txt \
+	    --slice $(CLOCK_CASES)/slice_slow.txt $(CLOCK_CASES)/slice_fast.txt | tail -1); \
+	  case $$name in \
+	    good) want="PASS" ;; \
+	    *) want="FAIL $$(echo $${name#bad_} | tr _ ' ') at slow" ;; \
+	  esac; \
+	  if [ "$$verdict" != "$$want" ]; then echo "FAIL $$name: $$verdict"; exit 1; fi; \
+	  echo "ok   $$name: $$verdict"; \
+	done

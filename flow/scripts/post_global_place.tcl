@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] port_buffers.tcl]
+source [file join [file dirname [info script]] top_pin_stages.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] crossing_nets.tcl]
 pull_far_gates

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 set stage $::env(REPORT_STAGE)
-set routed [string match 5_2_* $stage]
+set routed [regexp {^(5_2|6)_} $stage]
 set global_routes [string match 5_1_* $stage]
 set tree_built [expr { ![string match {[23]_*} $stage] }]
 

@@ -19,7 +19,7 @@ if { $::clock_tree_built } {
   set_wire_rc -clock -layer M5
 }
 
-if { [string match 5_2_* $stage] } {
+if { [regexp {^(5_2|6)_} $stage] } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$stage.spef

@@ -44,10 +44,18 @@ export CROSSING_MIN_LENGTH = 40
 export GPL_TIMING_DRIVEN = 0
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/repair_dont_use.tcl
 
-# clock tree and repair
+# clock tree: the H-tree from the clock port to the slices and to the top's
+# own taps, trees below those taps, then repair
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_cts.tcl
+export HTREE_ROOT_CELL = BUFx24_ASAP7_75t_R
+export HTREE_LEAF_CELL = BUFx16f_ASAP7_75t_R
+export HTREE_TAP_CELL = BUFx12_ASAP7_75t_R
+export HTREE_LAYERS = M6-M7
+export HTREE_WIDTH = 0.16
+export HTREE_CENTER_FOLD = 0.85
 
 # routing: M6 and M7 over the slices, M8 and M9 for the supply only
 export MIN_ROUTING_LAYER = M2

@@ -185,13 +185,18 @@ for { set index 0 } { $index < 4 } { incr index } {
 
 # the top's registers next to what they serve: each slice's pixel registers
 # in the margin over it, the far-channel stages in their channels
-proc fence { name left bottom right top prefix } {
+proc fence_area { name left bottom right top } {
   global block dbu
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr { round($left * $dbu) }] [expr { round($bottom * $dbu) }] \
     [expr { round($right * $dbu) }] [expr { round($top * $dbu) }]
-  set group [odb::dbGroup_create $region $name]
+  return [odb::dbGroup_create $region $name]
+}
+
+proc fence { name left bottom right top prefix } {
+  global block
+  set group [fence_area $name $left $bottom $right $top]
   set count 0
   foreach inst [$block getInsts] {
     if { [string match "$prefix*" [$inst getName]] } {
@@ -250,6 +255,47 @@ proc adopt_pin_cells { group } {
     $group addInst $cell
   }
   return [llength [lsort -unique $adopted]]
+}
+
+# each slice's last reset stage in the margin straight under its rst_n pin
+proc driving_register { net } {
+  while { $net ne "NULL" } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" } {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match *DF* $master] } {
+      return $driver
+    }
+    if { ![regexp {^(BUF|INV)} $master] } {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
+set reset_width 5.184
+for { set index 0 } { $index < 4 } { incr index } {
+  set inst [lindex $slices $index]
+  set register [driving_register [[$inst findITerm rst_n] getNet]]
+  if { $register eq "NULL" } {
+    error "floorplan.tcl: no register drives [$inst getName]/rst_n through buffers and inverters"
+  }
+  set pin_x [slice_pin $inst rst_n]
+  set group [fence_area reset$index [expr { $pin_x - $reset_width / 2 }] $core_bottom \
+    [expr { $pin_x + $reset_width / 2 }] [expr { [[$inst getBBox] yMin] / double($dbu) }]]
+  if { [$register getGroup] ne "NULL" } {
+    [$register getGroup] removeInst $register
+  }
+  $group addInst $register
+  puts "floorplan.tcl: [$register getName] fenced under [$inst getName]/rst_n"
 }
 
 fence border_west $core_left $core_bottom [expr { [[[lindex $slices 0] getBBox] xMin] / double($dbu) }] $core_top u_border_west.

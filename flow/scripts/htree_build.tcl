@@ -1,0 +1,245 @@
+# the flow sources its hooks inside a procedure
+global block dbu taps region_left region_right
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc htree_cell { name } {
+  set master [[ord::get_db] findMaster $name]
+  if { $master eq "NULL" } {
+    error "htree_build.tcl: no cell $name"
+  }
+  return $master
+}
+
+proc htree_buffer { name master x y } {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr { round($x - [$master getWidth] / 2.0) }] [expr { round($y) }]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc htree_net { name driver } {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  return $net
+}
+
+# clock port and the sinks that it drives
+set clock_port NULL
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set clock_port [$block findBTerm [get_full_name $source]]
+  }
+}
+if { $clock_port eq "NULL" || [$clock_port getNet] eq "NULL" } {
+  error "htree_build.tcl: the clock has no port net"
+}
+set clock_net [$clock_port getNet]
+
+# The slices' clock pins left the clock net with the memories' before the
+# tree (pre_cts.tcl); they take their leaves here, and the memories join
+# the register tree afterwards.
+set slices {}
+set memories {}
+foreach entry $::memory_clocks {
+  set inst [lindex $entry 0]
+  if { [[$inst getMaster] getName] eq $::env(CROSSED_BLOCK) } {
+    lappend slices $inst
+  } else {
+    lappend memories $entry
+  }
+}
+set ::memory_clocks $memories
+set sinks [$clock_net getITerms]
+set slices [lsort -command {apply {{a b} {expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] }}}} $slices]
+if { [llength $slices] != 4 } {
+  error "htree_build.tcl: expected four $::env(CROSSED_BLOCK) on the clock, found [llength $slices]"
+}
+
+# geometry: nodes in the channels 0-1 and 2-3, the root at the centre of the region between slices 1 and 2
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set north [expr { [$core yMax] - 2 * $row_height }]
+lassign [lmap inst $slices { list [[$inst getBBox] xMin] [[$inst getBBox] xMax] }] slice0 slice1 slice2 slice3
+set west_node [expr { ([lindex $slice0 1] + [lindex $slice1 0]) / 2.0 }]
+set east_node [expr { ([lindex $slice2 1] + [lindex $slice3 0]) / 2.0 }]
+set region_left [lindex $slice1 1]
+set region_right [lindex $slice2 0]
+set root [expr { ($region_left + $region_right) / 2.0 }]
+
+proc pin_center { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+set trunk_length 0
+foreach node [list $west_node $east_node] {
+  set trunk_length [expr { max($trunk_length, abs($node - $root)) }]
+}
+set leaf_length 0
+foreach inst $slices node [list $west_node $west_node $east_node $east_node] {
+  lassign [pin_center [$inst findITerm clk]] x y
+  set leaf_length [expr { max($leaf_length, abs($x - $node) + abs($y - $north)) }]
+}
+
+# Every tap passes a root buffer, a trunk, a leaf buffer and a leaf. The
+# centre's trunk and leaves fold inside the region, and each channel's own
+# leaf (its stub) folds inside the channel, so that their wire matches the
+# slices' at every corner, where delay cells would match one corner only.
+set root_master [htree_cell $::env(HTREE_ROOT_CELL)]
+set leaf_master [htree_cell $::env(HTREE_LEAF_CELL)]
+set tap_master [htree_cell $::env(HTREE_TAP_CELL)]
+
+set trunks {}
+set leaves {}
+set taps {}
+set htree_cells {}
+set region_width [expr { $region_right - $region_left }]
+set middle_y [expr { ([$core yMin] + [$core yMax]) / 2.0 }]
+# The router adds turns to a short net only within reach of its plain
+# route, so the far ends of the folded wires stand well apart: the centre's
+# leaf buffers in the south-west corner of the region, the channels' taps
+# halfway down their channels. The centre's taps stand low enough that no
+# leaf of theirs is longer than a slice's, to which the others are matched. At the south end of a channel, where the
+# wires to the slices' south pins crowd, the wide stub did not route.
+set south [expr { [$core yMin] + $row_height }]
+set center_tap_y [expr { $south + 20.0 * $dbu }]
+set center_node [expr { $region_left + 2 * [$leaf_master getWidth] }]
+set branches [list \
+  west $west_node [list [list slice [lindex $slices 0]] [list slice [lindex $slices 1]] [list tap channel01 $west_node $middle_y]] \
+  center $center_node [list \
+    [list tap center_west [expr { $region_left + $region_width / 6.0 }] $center_tap_y] \
+    [list tap center [expr { $region_left + $region_width / 2.0 }] $center_tap_y] \
+    [list tap center_east [expr { $region_right - $region_width / 6.0 }] $center_tap_y]] \
+  east $east_node [list [list slice [lindex $slices 2]] [list slice [lindex $slices 3]] [list tap channel23 $east_node $middle_y]]]
+
+set offset [expr { -[$root_master getWidth] }]
+foreach { branch node_x ends } $branches {
+  set root_buffer [htree_buffer htree_root_$branch $root_master [expr { $root + $offset }] $north]
+  set offset [expr { $offset + [$root_master getWidth] }]
+  [$root_buffer findITerm A] connect $clock_net
+  set trunk [htree_net htree_trunk_$branch $root_buffer]
+  lappend trunks [$trunk getName]
+  lappend htree_cells $root_buffer
+
+  set leaf_y [expr { $branch eq "center" ? $south : $north }]
+  set index 0
+  foreach end $ends {
+    set leaf_x [expr { $node_x + ($index - 1) * [$leaf_master getWidth] }]
+    set leaf_buffer [htree_buffer htree_leaf_${branch}_$index $leaf_master $leaf_x $leaf_y]
+    [$leaf_buffer findITerm A] connect $trunk
+    set leaf [htree_net htree_leaf_${branch}_$index $leaf_buffer]
+    lappend leaves [$leaf getName]
+    lappend htree_cells $leaf_buffer
+    if { [lindex $end 0] eq "slice" } {
+      set slice [lindex $end 1]
+      set pin [$slice findITerm clk]
+      $pin disconnect
+      $pin connect $leaf
+      lassign [pin_center $pin] tap_x
+      set end [list tap [string map {u_ ""} [$slice getName]] $tap_x $north]
+    }
+    lassign $end kind name tap_x tap_y
+    set tap_buffer [htree_buffer htree_tap_$name $tap_master $tap_x $tap_y]
+    [$tap_buffer findITerm A] connect $leaf
+    lappend htree_cells $tap_buffer
+    lappend taps [list $name $tap_buffer [htree_net clk_tap_$name $tap_buffer] $tap_x]
+    incr index
+  }
+}
+
+# Registers and clock gates go to the nearest tap of their part of the
+# strip: west of the region, inside it or east of it. The top's registers
+# over a slice, in margins a few rows high, have a tap of their own beside
+# the slice's clock pin at the end of the slice's leaf; clocked from the
+# channel, the far ones came 300 ps late.
+proc part_of_strip { x } {
+  global region_left region_right
+  return [expr { $x < $region_left ? -1 : ($x > $region_right ? 1 : 0) }]
+}
+
+proc nearest_tap { x } {
+  global taps
+  set best NULL
+  set best_distance inf
+  foreach tap $taps {
+    lassign $tap name inst net tap_x
+    if { [part_of_strip $x] != [part_of_strip $tap_x] } {
+      continue
+    }
+    set distance [expr { abs($x - $tap_x) }]
+    if { $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set counts {}
+foreach iterm $sinks {
+  lassign [pin_center $iterm] x y
+  set net [nearest_tap $x]
+  $iterm disconnect
+  $iterm connect $net
+  dict incr counts [$net getName]
+}
+dict for { name count } $counts {
+  puts "htree_build.tcl: $name drives $count clock pins"
+}
+
+# the taps and every clock gate below them get trees of their own
+set tree_nets {}
+foreach tap $taps {
+  set net [lindex $tap 2]
+  lappend tree_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      set gated [[$inst findITerm GCLK] getNet]
+      if { $gated ne "NULL" } {
+        lappend tree_nets [$gated getName]
+      }
+    }
+  }
+}
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets]
+set ::htree_taps [lmap tap $taps { [lindex $tap 1] getName }]
+set ::htree_slices [lmap inst $slices { $inst getName }]
+
+# Wide wires and double spacing on the tree's own nets, which stay on m6 and
+# m7. The layers' width tables allow 0.032 um and then 0.16 um, so a rule of
+# twice the width (0.064 um) was routed at the least width, as a taper.
+create_ndr -name htree -width "M6:M7 $::env(HTREE_WIDTH)" -spacing {M6:M7 *2}
+foreach name [concat $trunks $leaves] {
+  assign_ndr -ndr htree -net $name
+}
+set ::matched_layers $::env(HTREE_LAYERS)
+set ::matched_tolerance 1.0
+# The centre's trunk folds with some hundred turns, whose vias add about a
+# third to its resistance, so it is laid a little shorter than the straight
+# trunks to the same resistance and capacitance; a wire, unlike a delay
+# cell, keeps that match at every corner.
+set center_trunk [lsearch -inline $trunks *center]
+set straight_trunks [lsearch -all -inline -not $trunks *center]
+set trunk_um [expr { $trunk_length / double($dbu) }]
+set ::matched_nets [list $trunk_um $straight_trunks [expr { $trunk_um * $::env(HTREE_CENTER_FOLD) }] [list $center_trunk] \
+  [expr { $leaf_length / double($dbu) }] $leaves]
+source $::env(NET_LENGTHS_HOOK)
+
+# legalized once and then held where they stand
+detailed_placement
+foreach inst $htree_cells {
+  $inst setDoNotTouch 1
+  $inst setPlacementStatus FIRM
+}
+foreach name [concat $trunks $leaves] {
+  [$block findNet $name] setDoNotTouch 1
+}
+puts [format "htree_build.tcl: trunks of %.1f um, leaves of %.1f um, %d taps of the top, %d trees below them" \
+  [expr { $trunk_length / double($dbu) }] [expr { $leaf_length / double($dbu) }] [llength $taps] [llength $tree_nets]]

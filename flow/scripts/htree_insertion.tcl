@@ -1,0 +1,183 @@
+# the flow sources its hooks inside a procedure
+global block stage_count
+
+set block [ord::get_db_block]
+
+# the slice's own register latency at the slow corner, middle of its range
+set target ""
+set report [open $::env(SLICE_LATENCY_REPORT)]
+foreach line [split [read $report] \n] {
+  regexp {^register_latency_ps ([-0-9.]+) ([-0-9.]+)} $line -> earliest latest
+}
+close $report
+if { ![info exists latest] } {
+  error "htree_insertion.tcl: no register latency in $::env(SLICE_LATENCY_REPORT)"
+}
+set target [expr { ($earliest + $latest) / 2.0 }]
+
+# registers below a net through the tree's buffers, and through the clock
+# gates unless told otherwise; the gates met are kept in ::gates_met
+proc registers_below { net { through_gates 1 } } {
+  set registers {}
+  set ::gates_met {}
+  set nets [list $net]
+  for { set index 0 } { $index < [llength $nets] } { incr index } {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output NULL
+      if { [regexp {^(BUF|INV|CKINV)} $master] } {
+        set output [[$inst findITerm Y] getNet]
+      } elseif { [string match ICG* $master] } {
+        lappend ::gates_met $inst
+        if { $through_gates } {
+          set output [[$inst findITerm GCLK] getNet]
+        }
+      } elseif { [string match *DF* $master] } {
+        lappend registers $iterm
+      }
+      if { $output ne "NULL" } {
+        lappend nets $output
+      }
+    }
+  }
+  return $registers
+}
+
+proc arrival { iterm } {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+
+proc mean_arrival { iterms } {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr { $total + [arrival $iterm] }]
+  }
+  return [expr { $total / [llength $iterms] }]
+}
+
+proc subtree_latency { first registers } {
+  estimate_parasitics -placement
+  return [expr { [mean_arrival $registers] - [arrival [$first findITerm A]] }]
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# the net a buffer, or a pair of inverters, above a net of the tree
+proc net_above { net tap } {
+  set driver [net_driver $net]
+  if { $driver eq "NULL" || $driver eq $tap } {
+    return NULL
+  }
+  set master [[$driver getMaster] getName]
+  if { [string match BUF* $master] } {
+    return [[$driver findITerm A] getNet]
+  }
+  if { ![regexp {^(INV|CKINV)} $master] } {
+    return NULL
+  }
+  set upper [net_driver [[$driver findITerm A] getNet]]
+  if { $upper eq "NULL" || $upper eq $tap || ![regexp {^(INV|CKINV)} [[$upper getMaster] getName]] } {
+    return NULL
+  }
+  return [[$upper findITerm A] getNet]
+}
+
+# A clock gate's registers hang a whole gate and its own tree below the
+# leaf that the gate sits on, so they came 100 to 250 ps after the free
+# registers of the same tap. Each gate climbs the tree, a buffer or a pair
+# of inverters at a time, while that brings its registers nearer to the
+# free ones.
+proc raise_gate { gate tap free } {
+  set gated [registers_below [[$gate findITerm GCLK] getNet]]
+  set clock [$gate findITerm CLK]
+  set climbs 0
+  estimate_parasitics -placement
+  set late [expr { [mean_arrival $gated] - [mean_arrival $free] }]
+  while { $climbs < 8 } {
+    set below [$clock getNet]
+    set above [net_above $below $tap]
+    if { $above eq "NULL" } {
+      break
+    }
+    $clock disconnect
+    $clock connect $above
+    estimate_parasitics -placement
+    set now [expr { [mean_arrival $gated] - [mean_arrival $free] }]
+    if { abs($now) >= abs($late) } {
+      $clock disconnect
+      $clock connect $below
+      break
+    }
+    set late $now
+    incr climbs
+  }
+  return [list $climbs $late]
+}
+
+# a buffer of the tap's own cell ahead of the tap, on the end of its leaf
+proc delay_stage { first } {
+  global block stage_count
+  set leaf [[$first findITerm A] getNet]
+  set stage [odb::dbInst_create $block [$first getMaster] "htree_delay_[incr stage_count]"]
+  set net [odb::dbNet_create $block "[$stage getName]_out"]
+  $net setSigType CLOCK
+  $leaf setDoNotTouch 0
+  $first setDoNotTouch 0
+  [$first findITerm A] disconnect
+  [$stage findITerm A] connect $leaf
+  [$stage findITerm Y] connect $net
+  [$first findITerm A] connect $net
+  $stage setLocation {*}[$first getLocation]
+  $stage setPlacementStatus PLACED
+  foreach object [list $leaf $first $stage] {
+    $object setDoNotTouch 1
+  }
+  return $stage
+}
+
+# The subtrees below the top's taps are shorter than the slice's own tree,
+# so each gets buffer stages ahead of it until the mean latency of its
+# registers meets the slice's. Buffers scale with the corner as the slice's
+# tree does.
+set stage_count 0
+foreach name $::htree_taps {
+  set tap [$block findInst $name]
+  set free [registers_below [[$tap findITerm Y] getNet] 0]
+  foreach gate $::gates_met {
+    if { [llength $free] == 0 } {
+      break
+    }
+    lassign [raise_gate $gate $tap $free] climbs late
+    puts [format "htree_insertion.tcl: %s climbs %d levels, its registers now %.1f ps after the free ones of %s" \
+      [$gate getName] $climbs $late $name]
+  }
+  set registers [registers_below [[$tap findITerm Y] getNet]]
+  if { [llength $registers] == 0 } {
+    error "htree_insertion.tcl: no register below $name"
+  }
+  set first $tap
+  set latency [subtree_latency $first $registers]
+  set before $latency
+  set step 15.0
+  set stages 0
+  while { $target - $latency > $step / 2 && $stages < 30 } {
+    set first [delay_stage $first]
+    set previous $latency
+    set latency [subtree_latency $first $registers]
+    set step [expr { max($latency - $previous, 1.0) }]
+    incr stages
+  }
+  puts [format "htree_insertion.tcl: %s, %d registers, latency %.1f ps, %d stages, now %.1f ps against %.1f ps" \
+    $name [llength $registers] $before $stages $latency $target]
+}

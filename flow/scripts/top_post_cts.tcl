@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] htree_insertion.tcl]
+source [file join [file dirname [info script]] post_cts.tcl]
