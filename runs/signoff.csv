@@ -1,7 +1,7 @@
 name,figure,value
 greip_slice,bench_dropped_lines,0
 greip_slice,bench_row_cycles,3178
-greip_slice,cell_area_um2,3475.8
+greip_slice,cell_area_um2,3475.89
 greip_slice,core_area_um2,17754.9
 greip_slice,die_area_um2,18491.4
 greip_slice,excepted_endpoints,10
