@@ -97,7 +97,7 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - 3,552 (kit views)
      - 18,491 (die)
    * - slice_signoff_2
-     - this commit
+     - 248c7c4
      - slice
      - GDS, sign-off
      - +11.2
@@ -116,3 +116,13 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - n/a
      - n/a
      - n/a
+   * - slice_eco and third sign-off
+     - b3cb08a
+     - slice
+     - GDS after ECO, sign-off OPEN
+     - +11.2
+     - 0
+     - +3.7 (FF)
+     - 0 over tracks
+     - 3,563 (kit views)
+     - 18,491 (die)

@@ -40,6 +40,9 @@ Routing fails as in the first run, on the metal that the run-time memory views a
    * - clock latency and skew at SS (ps)
      - 252, 26
      - 252, 26
+   * - hold buffers, flow's final report
+     - 3,693, 7.8% of cell area
+     - 4,059, 300.4 um2, 8.5% of cell area
    * - power (mW) and IR drop
      - 67.2, 0.31%
      - 67.3, 0.34%
