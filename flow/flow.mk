@@ -458,9 +458,11 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/5_1_grt_slow.txt $(TOP_REPORT
 top-route: $(TOP_RESULTS)/5_2_route.odb $(TOP_REPORTS)/5_2_route_slow.txt $(TOP_REPORTS)/5_2_route_fast.txt top-clock-report \
   $(TOP_REPORTS)/5_2_route_pin_registers.txt
 
+# fails when a figure breaks its limit, after writing the report
 top-clock-report: $(foreach corner,slow fast,$(TOP_REPORTS)/$(TOP_CLOCK_STAGE)_clock_$(corner).txt)
 	$(CLOCK_REPORT) --arrivals $^ --slice $(foreach corner,slow fast,$(SLICE_REPORTS)/$(SLICE_VIEW_STAGE)_$(corner).txt) \
-	  | tee $(TOP_REPORTS)/$(TOP_CLOCK_STAGE)_clock_report.txt
+	  > $(TOP_REPORTS)/$(TOP_CLOCK_STAGE)_clock_report.txt; \
+	  status=$$?; cat $(TOP_REPORTS)/$(TOP_CLOCK_STAGE)_clock_report.txt; exit $$status
 
 # the clock report passes the good case, and fails each bad one on the check in its name
 CLOCK_CASES := $(PROJECT_ROOT)/tests/cases/clock

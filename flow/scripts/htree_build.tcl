@@ -61,7 +61,7 @@ if { [llength $slices] != 4 } {
   error "htree_build.tcl: expected four $::env(CROSSED_BLOCK) on the clock, found [llength $slices]"
 }
 
-# geometry: nodes in the channels 0-1 and 2-3, the root at the centre of the region between slices 1 and 2
+# nodes in the channels, root at the centre of the region
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set north [expr { [$core yMax] - 2 * $row_height }]
@@ -101,12 +101,13 @@ set taps {}
 set htree_cells {}
 set region_width [expr { $region_right - $region_left }]
 set middle_y [expr { ([$core yMin] + [$core yMax]) / 2.0 }]
+
 # The router adds turns to a short net only within reach of its plain
 # route, so the far ends of the folded wires stand well apart: the centre's
 # leaf buffers in the south-west corner of the region, the channels' taps
-# halfway down their channels. The centre's taps stand low enough that no
-# leaf of theirs is longer than a slice's, to which the others are matched. At the south end of a channel, where the
-# wires to the slices' south pins crowd, the wide stub did not route.
+# halfway down their channels, away from the wires that crowd the channels'
+# south ends. The centre's taps stand low enough that no leaf of theirs is
+# longer than a slice's, since each group is matched to its longest net.
 set south [expr { [$core yMin] + $row_height }]
 set center_tap_y [expr { $south + 20.0 * $dbu }]
 set center_node [expr { $region_left + 2 * [$leaf_master getWidth] }]
@@ -157,7 +158,7 @@ foreach { branch node_x ends } $branches {
 # strip: west of the region, inside it or east of it. The top's registers
 # over a slice, in margins a few rows high, have a tap of their own beside
 # the slice's clock pin at the end of the slice's leaf; clocked from the
-# channel, the far ones came 300 ps late.
+# channel, the far ones came several hundred ps late.
 proc part_of_strip { x } {
   global region_left region_right
   return [expr { $x < $region_left ? -1 : ($x > $region_right ? 1 : 0) }]
