@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CI_OUT := $(PROJECT_ROOT)/build/ci
 
-.PHONY: help lint bench picture ci ci-bench ci-flow ci-placed ci-placed-cases ci-equiv ci-early ci-floorplan signoff
+.PHONY: help lint bench picture signoff ci ci-bench ci-flow ci-placed ci-placed-cases ci-equiv ci-early ci-floorplan
 
 help:
 	@echo "make lint        lint both levels"
@@ -16,6 +16,7 @@ help:
 	@echo "make slice-place slice through global placement"
 	@echo "make top-place   top through global placement, on the slice's abstract"
 	@echo "make ci          what CI runs on every landing"
+	@echo "make signoff     every level to GDS, its sign-off and the own checks"
 
 # lint
 LINT_FILES := $(RTL_COMMON) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
@@ -68,3 +69,11 @@ ci-placed-cases: slice-place
 	  CHECK_REPORT=$(CI_OUT)/slice_placed_bad_setup.txt $(PNR_EXE) -exit flow/scripts/placed_checks.tcl > $(CI_OUT)/slice_placed_bad.log 2>&1; \
 	  then echo "the placed-design check passed a bad slice"; false; fi
 	grep '^FAIL' $(CI_OUT)/slice_placed_bad.log
+
+# every level from its sources to GDS, then the sign-off of each level and the
+# project's own checks; it stops at the first level that cannot be built
+SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff
+signoff: slice-final slice-views top-final
+	$(SIGNOFF) run signoff/greip_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/greip_slice
+	$(SIGNOFF) run signoff/greip_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/greip_top
+	$(MAKE) --no-print-directory scan-shift reset-x flat-timing top-clock-report

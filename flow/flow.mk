@@ -408,6 +408,24 @@ $(TOP_STAMPS)/route: $(TOP_COMMON_FILES) FORCE
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route
 	$(ORFS_TOP) do-5_2_route
 
+# Filler cells, the final database and its GDS, with the slice's GDS merged
+# into its four instances
+TOP_FILL_CELLS := $(SLICE_FILL_CELLS)
+TOP_FINAL_SETTINGS := GDS_ALLOW_EMPTY PRE_FINAL_REPORT_TCL
+
+$(TOP_STAMPS)/final: $(TOP_COMMON_FILES) $(FLOW_DIR)/scripts/top_final_rc.tcl FORCE
+	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(FLOW_DIR)/scripts/top_final_rc.tcl $(SLICE_RESULTS)/6_final.gds $(TOP_STAGE_INPUTS) \
+	  'fill_cells=$(TOP_FILL_CELLS)' --settings $(TOP_LIBRARY_SETTINGS) $(TOP_FINAL_SETTINGS)
+
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def &: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/final
+	$(ORFS_TOP) FILL_CELLS='$(TOP_FILL_CELLS)' do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.gds
+	$(ORFS_TOP) ADDITIONAL_GDS=$(SLICE_RESULTS)/6_final.gds do-gds
+
+.PHONY: top-final
+top-final: $(TOP_RESULTS)/6_final.gds
+
 $(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
 	$(call def_file,$<,$@)
 
