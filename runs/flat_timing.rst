@@ -359,3 +359,44 @@ adders), which drive no load. The clock tree counts as built when the clock
 port feeds at most eight pins and none of them a register or a slice's clock
 pin. The top is still being closed, so these figures hold for the build
 timed here only.
+
+Final top
+---------
+
+The same run on the top's final database (``6_final``, filler cells in, after the H-tree work recorded in runs/top_clock.rst) and the slice after its ECO, both extracted from routed metal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS / TNS (ps)
+     - Hold WNS (ps)
+     - Cross-slice hold, worst hop (ps)
+     - Insertion (ps)
+     - Skew (ps)
+   * - func SS
+     - -29.1 / -335.5
+     - +25.2
+     - met on every pair
+     - 589.1
+     - 187.8
+   * - func FF
+     - +277.1
+     - +13.2
+     - met on every pair
+     - 334.4
+     - 105.4
+   * - shift SS
+     - +750.0
+     - +25.2
+     - met on every pair
+     - 589.1
+     - 187.8
+   * - shift FF
+     - +877.9
+     - +13.2
+     - met on every pair
+     - 334.4
+     - 105.4
+
+At FF the slices' registers lie between 250 and 276 ps and the top's between 229 and 334 ps, so the skew comes from the top's own subtrees, as in the clock report. Slice to slice through one top register, the worst hop holds +63.7 ps into the register and +98.9 ps out of it at FF. The annotation check found 77 top drivers without parasitics, which were not examined.
