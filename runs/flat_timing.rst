@@ -399,4 +399,4 @@ The same run on the top's final database (``6_final``, filler cells in, after th
      - 334.4
      - 105.4
 
-At FF the slices' registers lie between 250 and 276 ps and the top's between 229 and 334 ps, so the skew comes from the top's own subtrees, as in the clock report. Slice to slice through one top register, the worst hop holds +63.7 ps into the register and +98.9 ps out of it at FF. The annotation check found 77 top drivers without parasitics, which were not examined.
+At FF the slices' registers lie between 250 and 276 ps and the top's between 229 and 334 ps, so the skew comes from the top's own subtrees, as in the clock report. At FF the worst slice-to-top hold slack is +63.7 ps (slice 2 into the centre stage), and slice to slice through one top register the worst hop holds +98.9 ps into that register and +120.7 ps out of it. The annotation check found 77 top drivers without parasitics, which were not examined.
