@@ -221,6 +221,8 @@ Errors
    * - ISP stall beyond the collector's window
      - Unread words sent as zero, ``isp_error`` on the row's last beat, counted.
 
+A line error is local to one slice. If the slices drop different lines, one slice can hold a complete row that the others lack; the top starts a row pass only when every slice has one, so such a row stays in its holding memory, and that slice's rows stay one behind the others until reset. The status beat counts the line errors, which is how the ISP learns of it.
+
 Cell count
 ----------
 
