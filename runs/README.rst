@@ -126,3 +126,13 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - 0 over tracks
      - 3,563 (kit views)
      - 18,491 (die)
+   * - top_clock (run 8)
+     - b3cb08a
+     - top
+     - detailed route
+     - -22.0
+     - -104
+     - +13.3 (FF)
+     - 1,168 over derated capacity, 0 over tracks
+     - 8
+     - n/a
