@@ -21,6 +21,8 @@ proc htree_buffer { name master x y } {
   return $inst
 }
 
+# nets and cells take names of their own, so that a netlist written from the
+# database keeps them apart
 proc htree_net { name driver } {
   global block
   set net [odb::dbNet_create $block $name]
@@ -132,7 +134,7 @@ foreach { branch node_x ends } $branches {
   set index 0
   foreach end $ends {
     set leaf_x [expr { $node_x + ($index - 1) * [$leaf_master getWidth] }]
-    set leaf_buffer [htree_buffer htree_leaf_${branch}_$index $leaf_master $leaf_x $leaf_y]
+    set leaf_buffer [htree_buffer htree_node_${branch}_$index $leaf_master $leaf_x $leaf_y]
     [$leaf_buffer findITerm A] connect $trunk
     set leaf [htree_net htree_leaf_${branch}_$index $leaf_buffer]
     lappend leaves [$leaf getName]
