@@ -53,3 +53,10 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizer, so in shift the reset pin drives the reset pipeline directly"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "in the functional mode scan_en is 0, so the scan inputs reach only scan inputs that no flip-flop takes; the functional mode drops their setup check, which makes them look asynchronous"
