@@ -136,3 +136,13 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - 1,168 over derated capacity, 0 over tracks
      - 8
      - n/a
+   * - top_signoff
+     - b3cb08a, H-tree names of the next commits
+     - top
+     - GDS, sign-off (DRC unfinished)
+     - met at SS
+     - 0
+     - -5.0 (FF)
+     - n/a
+     - routing check passes
+     - n/a
