@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The top's IR-drop check, run on slice abstracts, has no current for the slices, so the mesh passes with most of the load missing.
      - high
      - Each slice's M5 supply pins are loaded with the slice's whole power in the top's IR run, which fails if a slice has no power value.
-     - Top IR run (planned). Sign-off's drop check takes a hardened block's power from the block's own run unless the configuration gives another figure.
+     - The top's whole sign-off (runs/top_signoff.rst): 303 of its 318 mW are in macros, the four slices' own runs among them, so the drop check carries the slices' current. The drop itself still fails.
    * - S4
      - The cross-slice hold budget leaves out clock skew below the taps: a top register at 500 ps launching into a slice register at 595 ps needs about 160 ps.
      - high

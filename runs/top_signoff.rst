@@ -10,7 +10,7 @@ The first whole sign-off of ``greip_top`` ran on the final top (6_final, after t
 Results
 -------
 
-The lines below are the failing items as the run printed them. DRC, the levels check and the record check were still running when this record was written, so the run has no verdict here.
+The run took 39 minutes on 10 threads, most of it in DRC. Its verdict and the failing items as it printed them:
 
 ::
 
@@ -25,6 +25,14 @@ The lines below are the failing items as the run printed them. DRC, the levels c
     FAIL  ir           0 of 2 items passed, 851 s
             fail drop/VDD: 78.432 % (at most 2), 549 mV at _13230_ (439.101, 0.81)
             fail drop/VSS: 2.3271 % (at most 2), 16.3 mV at repeater_1027 (725.166, 1.08)
+    FAIL  drc          3 of 7 items passed, 2336 s
+            fail rule/M4.W.2: 260 of 'Max. vertical width of M4 : 480nm' at (295.52, 11.15) in greip_top, ...
+            fail rule/M6.W.2: 909 of 'Max. vertical width of M6 : 640nm' at (638.22, 2.54) in greip_top, ...
+            fail rule/M8.S.5: 4 of 'Min. spacing between two M8' edges ... : 80nm' at (143.44, 69.64) in greip_top, ...
+            fail rule/V6.S.1-2-3: 59264 of 'Min. spacing between V6 : 45nm' at (642.83, 2.57) in greip_top, ...
+    OPEN  levels       0 of 1 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL greip_top (not signed off): 22 passed; failed: crossings, ir, drc, slack, clocks, electrical, record; open: levels; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
@@ -57,4 +65,14 @@ The lines below are the failing items as the run printed them. DRC, the levels c
      - fail
      - VDD drops 78% at one cell of the south margin under the top region (439.1, 0.8 um), which points to a rail segment with no via to the grid; VSS drops 2.3% at a repeater, against 2%.
 
-Not run or not finished: DRC, levels (the slice's own run is OPEN, so this check cannot pass), record (no figures of the top in runs/signoff.csv yet), and the top's typical-corner slews beyond what the electrical check reads.
+   * - drc
+     - fail
+     - Almost all markers are V6 spacing in the grid's via arrays between M6 and M7, which need a wider cut pitch in add_pdn_connect; the wide-shape markers on M4 and M6 were not read yet. The deck ran on 207 of the die's 1,032 windows.
+   * - levels
+     - open
+     - The slice's own run is OPEN.
+   * - record
+     - error
+     - No figures of the top in runs/signoff.csv yet.
+
+The run's power is 318 mW, of which 303 mW is in macros: the four slices' own runs (67 mW each) and the top's memories, so the top's drop check carries the slices' current. The die is 1,285.8 x 70.47 um, 18.2 to 1, with 77,521 cells at all levels.
