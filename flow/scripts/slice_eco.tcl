@@ -86,7 +86,47 @@ foreach pin $over {
   lappend changed $driver $buffer
 }
 
+# A setup miss at the slow corner whose path runs through hold delay cells
+# had more delay put in for hold than the path can spare. The largest delay
+# cell on it steps down one size, and the hold behind it is checked below.
+set steps {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  set largest ""
+  set largest_size 0
+  foreach point [get_property $path_end points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if { $cell eq "" } {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    if { [regexp {^HB(\d)xp67} $master -> size] && $size > 1 && $size > $largest_size } {
+      set largest [get_full_name $cell]
+      set largest_size $size
+    }
+  }
+  if { $largest eq "" } {
+    error "slice_eco.tcl: no rule for the setup miss at [get_full_name [get_property $path_end endpoint]]"
+  }
+  if { [lsearch -exact $steps $largest] < 0 } {
+    lappend steps $largest
+  }
+}
+foreach name $steps {
+  set inst [$block findInst $name]
+  set hold_before($name) [record_driver before $inst]
+  lappend changed $inst
+}
+
 global_route -start_incremental
+
+foreach name $steps {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  regexp {^HB(\d)xp67(.*)$} $master -> size flavor
+  set smaller HB[expr { $size - 1 }]xp67$flavor
+  record "resized $name" "$master to $smaller"
+  replace_cell [get_cells $name] [get_lib_cells $smaller]
+}
 
 foreach pair $pairs {
   lassign $pair driver buffer
@@ -133,9 +173,8 @@ set over [record_timing after]
 if { [llength $over] > 0 } {
   error "slice_eco.tcl: limits still broken at $over"
 }
-foreach pair $pairs {
-  set driver [lindex $pair 0]
-  set name [$driver getName]
+foreach name [concat [lmap pair $pairs { [lindex $pair 0] getName }] $steps] {
+  set driver [$block findInst $name]
   set hold [record_driver after $driver]
   if { $hold < min($hold_before($name), $::env(HOLD_SLACK_MARGIN)) } {
     error "slice_eco.tcl: hold behind $name fell to [format %.1f $hold] ps"
