@@ -184,6 +184,73 @@ proc nearest_tap { x } {
   return $best
 }
 
+# A clock gate stands by its registers. Placement puts a gate by the logic
+# of its enable, and some gates' registers lie far from it: those of
+# u_center.u_stage2's return gate were placed 150 to 330 um east of the
+# gate, so the gate's own tree carried the clock back across that span and
+# its registers came 189 ps after the free ones of the same tap. Such a
+# gate moves to the register nearest the middle of its registers, and is
+# legalized with the tree's buffers below.
+proc gated_registers { gate } {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  for { set index 0 } { $index < [llength $nets] } { incr index } {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|INV|CKINV)} $master] } {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif { [string match *DF* $master] } {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+set moved 0
+foreach iterm $sinks {
+  set gate [$iterm getInst]
+  if { ![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm GCLK] getNet] eq "NULL" } {
+    continue
+  }
+  set registers [gated_registers $gate]
+  if { [llength $registers] == 0 } {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  set mid_x [expr { $sum_x / [llength $registers] }]
+  set mid_y [expr { $sum_y / [llength $registers] }]
+  set nearest NULL
+  set best inf
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    set distance [expr { abs($x - $mid_x) + abs($y - $mid_y) }]
+    if { $distance < $best } {
+      set nearest $register
+      set best $distance
+    }
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [$nearest getLocation] x y
+  if { abs($x - $gate_x) + abs($y - $gate_y) > 20.0 * $dbu } {
+    $gate setLocation $x $y
+    incr moved
+    puts [format "htree_build.tcl: %s moves from (%.1f, %.1f) to its registers at (%.1f, %.1f)" [$gate getName] \
+      [expr { $gate_x / double($dbu) }] [expr { $gate_y / double($dbu) }] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+  }
+}
+puts "htree_build.tcl: $moved clock gates moved to their registers"
+
 set counts {}
 foreach iterm $sinks {
   lassign [pin_center $iterm] x y

@@ -1,5 +1,5 @@
 # the flow sources its hooks inside a procedure
-global block stage_count
+global block stage_count target
 
 set block [ord::get_db_block]
 
@@ -73,11 +73,24 @@ proc net_driver { net } {
   return NULL
 }
 
-# the net a buffer, or a pair of inverters, above a net of the tree
-proc net_above { net tap } {
+# the net a buffer, or a pair of inverters, above a net of the tree; with
+# through_chain, also the net above the tap and above each of its delay
+# stages, but never the H-tree's leaf, whose length is matched
+proc net_above { net tap { through_chain 0 } } {
   set driver [net_driver $net]
-  if { $driver eq "NULL" || $driver eq $tap } {
+  if { $driver eq "NULL" } {
     return NULL
+  }
+  if { $driver eq $tap || [string match htree_delay_* [$driver getName]] } {
+    if { !$through_chain } {
+      return NULL
+    }
+    set above [[$driver findITerm A] getNet]
+    set upper [net_driver $above]
+    if { $upper eq "NULL" || ![string match htree_delay_* [$upper getName]] } {
+      return NULL
+    }
+    return $above
   }
   set master [[$driver getMaster] getName]
   if { [string match BUF* $master] } {
@@ -98,15 +111,15 @@ proc net_above { net tap } {
 # registers of the same tap. Each gate climbs the tree, a buffer or a pair
 # of inverters at a time, while that brings its registers nearer to the
 # free ones.
-proc raise_gate { gate tap free } {
+proc raise_gate { gate tap free { through_chain 0 } } {
   set gated [registers_below [[$gate findITerm GCLK] getNet]]
   set clock [$gate findITerm CLK]
   set climbs 0
   estimate_parasitics -placement
   set late [expr { [mean_arrival $gated] - [mean_arrival $free] }]
-  while { $climbs < 8 } {
+  while { $climbs < 16 } {
     set below [$clock getNet]
-    set above [net_above $below $tap]
+    set above [net_above $below $tap $through_chain]
     if { $above eq "NULL" } {
       break
     }
@@ -146,15 +159,35 @@ proc delay_stage { first } {
   return $stage
 }
 
+# buffer stages ahead of a subtree until the mean latency of its registers
+# meets the slice's; returns the new head of the chain and the latency
+proc add_stages { first registers } {
+  global target
+  set latency [subtree_latency $first $registers]
+  set step 15.0
+  set stages 0
+  while { $target - $latency > $step / 2 && $stages < 30 } {
+    set first [delay_stage $first]
+    set previous $latency
+    set latency [subtree_latency $first $registers]
+    set step [expr { max($latency - $previous, 1.0) }]
+    incr stages
+  }
+  return [list $first $latency $stages]
+}
+
 # The subtrees below the top's taps are shorter than the slice's own tree,
 # so each gets buffer stages ahead of it until the mean latency of its
 # registers meets the slice's. Buffers scale with the corner as the slice's
-# tree does.
+# tree does. A gate whose registers are still late after climbing its
+# tap's tree then climbs on through the tap and the stages, and the
+# subtree gets more stages if that leaves it early.
 set stage_count 0
 foreach name $::htree_taps {
   set tap [$block findInst $name]
   set free [registers_below [[$tap findITerm Y] getNet] 0]
-  foreach gate $::gates_met {
+  set gates $::gates_met
+  foreach gate $gates {
     if { [llength $free] == 0 } {
       break
     }
@@ -166,17 +199,23 @@ foreach name $::htree_taps {
   if { [llength $registers] == 0 } {
     error "htree_insertion.tcl: no register below $name"
   }
-  set first $tap
-  set latency [subtree_latency $first $registers]
-  set before $latency
-  set step 15.0
-  set stages 0
-  while { $target - $latency > $step / 2 && $stages < 30 } {
-    set first [delay_stage $first]
-    set previous $latency
-    set latency [subtree_latency $first $registers]
-    set step [expr { max($latency - $previous, 1.0) }]
-    incr stages
+  set before [subtree_latency $tap $registers]
+  lassign [add_stages $tap $registers] first latency stages
+  set raised 0
+  foreach gate $gates {
+    if { [llength $free] == 0 } {
+      break
+    }
+    lassign [raise_gate $gate $tap $free 1] climbs late
+    if { $climbs > 0 } {
+      incr raised
+      puts [format "htree_insertion.tcl: %s climbs %d stages above %s, its registers now %.1f ps after the free ones" \
+        [$gate getName] $climbs $name $late]
+    }
+  }
+  if { $raised > 0 } {
+    lassign [add_stages $first $registers] first latency more
+    incr stages $more
   }
   puts [format "htree_insertion.tcl: %s, %d registers, latency %.1f ps, %d stages, now %.1f ps against %.1f ps" \
     $name [llength $registers] $before $stages $latency $target]
