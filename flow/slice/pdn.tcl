@@ -28,7 +28,8 @@ foreach inst [$block getInsts] {
 }
 
 # core grid: rails, m5 straps over everything, and a ring that ties the straps' ends;
-# the offset locates the first strap's centre line
+# the offset locates the first strap's centre line. The straps run on to the
+# die's edge, so that the top can feed the rows beside the slice from them.
 set offset [expr { fmod($strap_phase - $core_left, $strap_pitch) }]
 if { $offset < 0 } {
   set offset [expr { $offset + $strap_pitch }]
@@ -38,11 +39,14 @@ add_pdn_ring -grid core -layers {M4 M5} -widths {0.216 0.216} -spacings {0.2 0.2
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing [expr { $strap_pair - $strap_width }] \
-  -pitch $strap_pitch -offset $offset -starts_with POWER -extend_to_core_ring
+  -pitch $strap_pitch -offset $offset -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M4 M5}
 
 # memories: their m4 supply stripes meet the straps that cross them
+# A turned memory's stripes run along the straps. One via array over the
+# whole overlap leaves an upright M4 shape taller than the deck's 0.48 um
+# (M4.W.2), so each overlap gets a short array.
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M4 M5} -max_rows 4
