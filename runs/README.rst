@@ -146,3 +146,13 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - n/a
      - routing check passes
      - n/a
+   * - slice_signoff_4
+     - b91f94c
+     - slice
+     - GDS, sign-off OPEN
+     - +7.3
+     - 0
+     - +2.2 (FF)
+     - 0 over tracks
+     - 3,538 (kit views)
+     - 18,491 (die)
