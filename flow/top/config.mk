@@ -33,6 +33,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.0
 export PDN_TCL = $(PROJECT_ROOT)/flow/top/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/top/pdn_done.tcl
 
 # placement; nets that cross a slice run on M6 and M7, over the slices
 export PLACE_DENSITY = 0.45

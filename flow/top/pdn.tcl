@@ -16,22 +16,33 @@ set m5_offset [expr { fmod($strap_phase - $core_left + 10 * $strap_pitch, $strap
 # M8 and M9 carry the supply over the whole strip; M6 and M7 stay free for
 # the clock tree and the wires over the slices, crossed only by via stacks.
 # The M9 straps follow the 40 um bump pitch, VDD and VSS 20 um apart.
+# Vias of the stacks onto M8 stand 0.08 um apart, as the deck's 45 nm V6
+# spacing needs, in at most seven rows, which keeps their M6 pads below the
+# deck's 0.64 um for upright M6 (M6.W.2).
+set ::m8_strap_width 1.6
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing [expr { $strap_pair - $strap_width }] \
   -pitch $strap_pitch -offset $m5_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $::m8_strap_width -spacing 3.4 -pitch 10.0 -offset 2.0 -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # slices: via stacks from the M8 straps onto their M5 supply pins
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells greip_slice -halo {0 0 0 0}
-add_pdn_connect -grid slices -layers {M5 M8}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
 
-# memories: their M4 supply stripes meet the M5 straps
+# memories: M5 straps four times as dense as the core's cross their M4
+# supply stripes and rise to the M8 straps. With the core's straps alone, a
+# 0.12 um strap carried each memory's current for up to 5 um from the
+# nearest M8 crossing, and the weight store's memories dropped 2.36% (VDD)
+# and 2.08% (VSS) against the top's 2%.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.*} -halo {1.0 0.0 1.0 0.0}
+add_pdn_stripe -grid memories -layer M5 -width $strap_width -spacing [expr { $strap_pair / 2 - $strap_width }] \
+  -pitch $strap_pair -offset [expr { $strap_pair / 4 }] -starts_with POWER
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
