@@ -346,9 +346,14 @@ The H-tree is one-dimensional, because an 18:1 strip has no room for a two-dimen
 Power
 -----
 
-The top's grid is an M8 and M9 mesh over the whole strip, with via stacks down to the slices' M5 straps and to the top's own grid. M6 and M7 carry no power straps, so the H-tree and the cross-slice wires keep their tracks. The feed points are the stack's power micro-bumps on M9, VDD along one row and VSS along another at a 40 um pitch, which the first IR run confirms or tightens. Each 256x128 memory draws 6 mW and every other memory 4 mW. The static IR limit of 3% per rail is shared as 2% for the top and 1% for a slice, because the drops of the two levels add. The top's IR run loads each slice's supply pins with the slice's whole power, memories and cells together.
+The top's grid is an M8 and M9 mesh over the whole strip, with via stacks down to the slices' M5 straps and to the top's own grid. M6 and M7 carry no power straps, so the H-tree and the cross-slice wires keep their tracks. The M8 straps are 1.6 um wide at a 10 um pitch. A stack from M5 onto them has at most seven rows of cuts 0.08 um apart, because the deck allows upright M6 shapes 0.64 um tall at most and V6 cuts 45 nm apart at least. The rows in the narrow margins north and south of a slice have no room for a strap pair of their own, since two long M8 straps must stand 1 um apart. The slice's M5 straps therefore run to its edge, and the top continues each of them across the margin with a via stack onto every rail of its net, so that those rows draw their current through the slice's grid. Over the top's memories the M5 straps are four times as dense as elsewhere (1.152 um apart, VDD and VSS alternating) and rise to the M8 straps, because a memory's current otherwise ran up to 5 um along one 0.12 um strap to the nearest M8 crossing. The feed points are the stack's power micro-bumps on M9, VDD along one row and VSS along another at a 40 um pitch, which the first IR run confirms or tightens. Each 256x128 memory draws 6 mW and every other memory 4 mW. The static IR limit of 3% per rail is shared as 2% for the top and 1% for a slice, because the drops of the two levels add. The top's IR run loads each slice's supply pins with the slice's whole power, memories and cells together.
 
 Test
 ----
 
 Full scan: five chains in each slice and five in the top, 25 in all, each under 1,000 flip-flops. The plan had four chains a level, which served at LANES = 16 (3,731 flip-flops in a slice and 3,754 in the top). At LANES = 24 a slice has about 4,600 flip-flops and the top about 4,300, so four chains would exceed 1,000 flip-flops each, and each level takes a fifth chain. Flops are swapped to scan flops after the floorplan and stitched by location after global placement. Scan flops have no asynchronous reset, so all logic uses a synchronous reset and only the reset synchronizer has an asynchronous clear; its two flops stay out of the chains. Clock gates are instantiated behind a wrapper around the ASAP7 integrated clock gate, with the test enable on ``scan_en``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 834d797, the last change to rtl/. A later change to the RTL needs a reason from a timing, layout or sign-off report, a review finding or a failing test, and its commit message states that reason.
