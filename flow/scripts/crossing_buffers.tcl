@@ -1,15 +1,16 @@
 # the flow sources its hooks inside a procedure
-global block dbu spans suffix
+global block dbu spans suffix slice_boxes
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Each far load of a net over the slices gets a chain of its own: a repeater
 # at the driver and one in every gap between slices that the wire passes
-# (channel or top region), each sized by the length that its wire runs over
-# the slices. The repeaters keep their size, and their wires are left whole
-# on M6 and M7. Buffers that repair puts along such a wire would stand over
-# a slice, where no row is, and be pushed into the margins beside it. Nets
+# (channel or top region), more where a stretch over the slices is long
+# (below), each sized by the length that its wire runs over the slices. The
+# repeaters keep their size, and their wires are left whole on M6 and M7.
+# Buffers that repair puts along such a wire would stand over a slice, where
+# no row is, and be pushed into the margins beside it. Nets
 # of wide fanout (scan_en, test_mode, reset) keep their layers and are left
 # to the repair of trees.
 proc repeater_for { length } {
@@ -57,6 +58,31 @@ proc location { iterm } {
     lassign [[$iterm getInst] getLocation] x y
   }
   return [list $x $y]
+}
+
+# The slices' instances, for the margins north and south of each, which
+# are four rows high and hold rows of the top.
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "BLOCK" && [[$inst getMaster] getName] eq $::env(CROSSED_BLOCK) } {
+    lappend slice_boxes [$inst getBBox]
+  }
+}
+
+# the middle of the margin beside the slice under x, on the side of y;
+# y itself where no slice lies under x
+proc margin_y { x y } {
+  global block slice_boxes
+  set core [$block getCoreArea]
+  foreach box $slice_boxes {
+    if { $x >= [$box xMin] && $x <= [$box xMax] } {
+      if { $y < ([$box yMin] + [$box yMax]) / 2 } {
+        return [expr { ([$core yMin] + [$box yMin]) / 2 }]
+      }
+      return [expr { ([$box yMax] + [$core yMax]) / 2 }]
+    }
+  }
+  return $y
 }
 
 # gaps between neighbouring slices, west to east, where repeaters may stand
@@ -108,6 +134,23 @@ foreach name $::crossing_nets {
         lappend stops [list $gap [expr { ($driver_y + $load_y) / 2 }] NULL]
       }
     }
+    # A stretch over the slices longer than CROSSING_MAX_SPAN gets repeaters
+    # in the margin beside the slice, at equal steps: a routed stretch of
+    # 320 um over a slice and the top region (about 400 um of wire) drove
+    # its repeater's input to 0.9 ns at SS, against the 0.32 ns limit.
+    set spaced {}
+    set ends [concat [lmap stop $stops { lindex $stop 0 }] $load_x]
+    set limit [expr { $::env(CROSSING_MAX_SPAN) * $dbu }]
+    foreach stop $stops from [lrange $ends 0 end-1] to [lrange $ends 1 end] {
+      lappend spaced $stop
+      set over [expr { [span_over_slices [expr { min($from, $to) }] [expr { max($from, $to) }]] * $dbu }]
+      set pieces [expr { int(ceil($over / $limit)) }]
+      for { set piece 1 } { $piece < $pieces } { incr piece } {
+        set x [expr { $from + ($to - $from) * $piece / double($pieces) }]
+        lappend spaced [list $x [margin_y $x [expr { ($driver_y + $load_y) / 2 }]] NULL]
+      }
+    }
+    set stops $spaced
     set source $net
     set index 0
     foreach stop $stops {
