@@ -44,12 +44,15 @@ ci-early: slice-place $(TOP_NETLIST)
 
 ci-floorplan: slice-check check-floorplan-cases
 
-# the README's picture, drawn from the placed top
-picture: $(TOP_RESULTS)/3_place.def
-	mkdir -p doc/images $(TOP_REPORTS)
-	IMAGE_DEF=$< IMAGE_PNG=$(TOP_REPORTS)/greip_top_small.png IMAGE_LEFS='$(TOP_IMAGE_LEFS)' IMAGE_RESOLUTION=0.8 \
+# the README's pictures, drawn from each level's final layout
+picture: $(TOP_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.def
+	mkdir -p doc/images $(TOP_REPORTS) $(SLICE_REPORTS)
+	IMAGE_DEF=$(TOP_RESULTS)/6_final.def IMAGE_PNG=$(TOP_REPORTS)/greip_top_small.png IMAGE_LEFS='$(TOP_IMAGE_LEFS)' IMAGE_RESOLUTION=0.8 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/scripts/layout_image.tcl > $(TOP_REPORTS)/greip_top_small.log 2>&1
+	IMAGE_DEF=$(SLICE_RESULTS)/6_final.def IMAGE_PNG=$(SLICE_REPORTS)/greip_slice_small.png IMAGE_LEFS='$(SLICE_IMAGE_LEFS)' IMAGE_RESOLUTION=0.2 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/scripts/layout_image.tcl > $(SLICE_REPORTS)/greip_slice_small.log 2>&1
 	cp $(TOP_REPORTS)/greip_top_small.png doc/images/greip_top.png
+	cp $(SLICE_REPORTS)/greip_slice_small.png doc/images/greip_slice.png
 
 # the placed slice: legal macros, every supply pin on its net, every endpoint constrained
 PLACED_CHECK_LIBERTY := $(SLOW_LIBERTY) $(SLICE_MEMORY_LIBERTY)
