@@ -156,3 +156,33 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - 0 over tracks
      - 3,538 (kit views)
      - 18,491 (die)
+   * - top_clock_2 (final route)
+     - 1a69239
+     - top
+     - detailed route
+     - -6.4
+     - n/a
+     - -8.3 (FF)
+     - 996 over derated capacity, 0 over tracks
+     - 8
+     - n/a
+   * - flat_timing_2
+     - 1a69239
+     - both
+     - final top and slice, flat
+     - -6.6
+     - -6.6
+     - -10.9 (FF)
+     - n/a
+     - n/a
+     - n/a
+   * - slice_signoff_5 (same layout, rebuilt)
+     - 1a69239
+     - slice
+     - GDS, sign-off OPEN
+     - +7.3
+     - 0
+     - +2.2 (FF)
+     - 0 over tracks
+     - 3,538 (kit views)
+     - 18,491 (die)

@@ -76,3 +76,15 @@ rather than one continuous array. The DRC check samples 40 windows a run,
 so the memory-grid vias that broke M4.W.2 in earlier runs were found at the
 top, whose run covered the slices' area; the next top run checks the fix
 over all four slices.
+
+Fifth run, on the slice that the final top reads
+------------------------------------------------
+
+The final top (runs/top_signoff_2.rst) was built with the slice rebuilt in
+a build folder of its own from the same commit, whose GDS is a new file of
+the same layout. Sign-off's levels and power checks at the top need a run
+of the slice on that very GDS, so the slice's whole sign-off was run again
+on it (23 minutes on 5 threads, ``--record``). Its verdict and every figure
+equal the fourth run's: SIGNOFF OPEN, 26 checks pass, routing open with
+3,538 router markers, setup +7.3 ps at SS, hold +2.2 ps at FF, IR drop
+0.47%.
