@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Boundary registers on ``scan_en`` and ``test_mode`` become scan flops, so the first 0 shifted in stops the shift.
      - high
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` and ``rst_n`` are not registered at the boundary; the first two go out by buffer trees.
-     - The floorplan and scan check in CI (no flop on those nets); the scan shift simulation through all 25 chains (runs/scan_shift.rst).
+     - The floorplan and scan check in CI (no flop on those nets); the scan shift simulation through all 25 chains (runs/scan_shift.rst, and on the final layouts runs/flat_timing_2.rst).
    * - R5
      - An ISP stall longer than about 4,700 cycles replaces a row's words with the next row's, unflagged.
      - medium
@@ -41,7 +41,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The top's centre clock tap sits beside the root and would need delay cells to match the slice taps, which miss 15 ps at one corner or the other.
      - high
      - Taps are matched by structure: the centre tap passes the same buffers and the same length of wire, folded in the top; channel taps get a stub equal to a leaf.
-     - Tap-arrival report at SS and FF (``make top-clock-report``); the first routed trials miss the 15 ps target, and the finding stays open.
+     - Tap-arrival report at SS and FF (``make top-clock-report``): within 15 ps at both corners in one of the six routed runs of runs/top_clock_2.rst (11.0 ps at SS), 16.1 to 24.1 ps at SS in four others, and 35.8 ps at SS on the final top, because the router folds the centre's trunk and the channels' stubs differently from run to run. The finding stays open.
    * - R7
      - All slice memories R90 put the south row's pins against the slice's south edge, and that row left 13 um for keep-outs that need 16.
      - high
@@ -51,7 +51,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - For paths whose last common clock point is the root, the unshared tree length is the whole insertion on each side, about 85 ps of hold pessimism at SS, against the 50 ps planned; slice-to-top captures cannot be fixed at slice inputs.
      - medium
      - The slice's minimum input and output budgets are sized from the root-common case at SS and FF; hold buffers go in at slice inputs and outputs.
-     - The slice SDC and the port budgets document; flat timing and the cross-slice hold report (runs/flat_timing.rst: met at SS and FF on the first routed top).
+     - The slice SDC and the port budgets document; flat timing and the cross-slice hold report (runs/flat_timing.rst on the first routed top and runs/flat_timing_2.rst on the final one: cross-slice hold met at SS and FF on both).
    * - S1
      - The pixel bus marks only the first beat of a line, so after a reset in the middle of line 700 the slices pair lines 701 and 702 as a quad row, and every later frame stays mispaired.
      - high
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The top's IR-drop check, run on slice abstracts, has no current for the slices, so the mesh passes with most of the load missing.
      - high
      - Each slice's M5 supply pins are loaded with the slice's whole power in the top's IR run, which fails if a slice has no power value.
-     - The top's whole sign-off (runs/top_signoff.rst): 303 of its 318 mW are in macros, the four slices' own runs among them, so the drop check carries the slices' current. The drop itself still fails.
+     - The top's whole sign-offs (runs/top_signoff.rst, runs/top_signoff_2.rst): 303 of its 318 mW are in macros, the four slices' own runs among them, so the drop check carries the slices' current. The drop itself still fails, by less (runs/top_signoff_2.rst).
    * - S4
      - The cross-slice hold budget leaves out clock skew below the taps: a top register at 500 ps launching into a slice register at 595 ps needs about 160 ps.
      - high

@@ -186,3 +186,13 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - 0 over tracks
      - 3,538 (kit views)
      - 18,491 (die)
+   * - top_signoff_2
+     - 1a69239 (pending list of b5da2ce)
+     - top
+     - GDS, sign-off FAIL (IR drop), open: electrical, DRC, levels
+     - +39.8
+     - 0
+     - +9.5 (FF)
+     - n/a
+     - 72 M7.W.3 (sampled windows)
+     - 90,609 (die)
