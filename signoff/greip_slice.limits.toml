@@ -25,3 +25,7 @@ macro_mw.fakeram_256x64 = 4.0
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+[[goal]]
+figure = "die_area_um2"
+max = 19000

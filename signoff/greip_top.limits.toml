@@ -76,3 +76,7 @@ max = 5000
 [[goal]]
 figure = "bench_dropped_lines"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 92000
