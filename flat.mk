@@ -119,3 +119,61 @@ check-flat-cases: flat-extract
 	  fi; \
 	done; \
 	exit $$status
+
+# H-tree taps and cross-slice hold at SS and FF, one timing run a corner,
+# both in one report. The taps are the ends of the nine leaves.
+FLAT_TAP_LEAVES := $(foreach branch,west center east,$(foreach index,0 1 2,htree_leaf_$(branch)_$(index)))
+FLAT_TAP_SPREAD_LIMIT := 15
+TAP_HOLD_REPORT := $(FLAT_BUILD)/tap_hold.txt
+
+# $(call tap_hold_report,TOP NETLIST,SLICE NETLIST,REPORT): as a shell
+# command whose arguments may be shell variables; $$top_spef may stand in
+# for the top's parasitics
+define tap_hold_report
+FLAT_MODE=func FLAT_SLICES='$(FLAT_SLICES)' FLAT_TOP_NETLIST=$(1) FLAT_SLICE_NETLIST=$(2) FLAT_SDC=$(TOP_SDC) \
+  FLAT_TOP_SPEF=$${top_spef:-$(FLAT_TOP_SPEF)} FLAT_TOP_SPEF_LABEL=$(FLAT_TOP_SPEF:.spef=.txt) \
+  FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SLICE_SPEF_LABEL=$(FLAT_SLICE_SPEF:.spef=.txt) FLAT_THREADS=$(FLAT_THREADS) \
+  FLAT_TAP_LEAVES='$(FLAT_TAP_LEAVES)' FLAT_TAP_SPREAD_LIMIT=$(FLAT_TAP_SPREAD_LIMIT) \
+  python3 $(PROJECT_ROOT)/scripts/tap_hold_report.py --pnr $(PNR_EXE) --report $(3) \
+  --corner slow '$(FLAT_LIBERTY_slow)' --corner fast '$(FLAT_LIBERTY_fast)'
+endef
+
+.PHONY: tap-hold-report check-tap-hold-cases
+tap-hold-report: flat-extract
+	@$(call tap_hold_report,$(FLAT_TOP_NETLIST),$(FLAT_SLICE_NETLIST),$(TAP_HOLD_REPORT))
+
+# Bad inputs, written at test time: the slice netlist without the hold
+# delay cells of its port paths, the top netlist with channel 0-1's own tap
+# cut off its leaf, and a missing SPEF. Each must fail the report on its
+# own part, the first with a worse hold slack at FF than the unchanged
+# inputs, which may fail already.
+TAP_HOLD_CASES := $(FLAT_BUILD)/tap_hold_cases
+check-tap-hold-cases: flat-extract
+	mkdir -p $(TAP_HOLD_CASES)
+	python3 $(PROJECT_ROOT)/tests/cases/flat/make_cases.py --sdc $(TOP_SDC) --period 600 \
+	  --netlist $(FLAT_SLICE_NETLIST) --output $(TAP_HOLD_CASES)
+	python3 $(PROJECT_ROOT)/tests/cases/tap_hold/make_cases.py --netlist $(FLAT_TOP_NETLIST) \
+	  --leaf htree_leaf_west_2 --output $(TAP_HOLD_CASES)
+	@status=0; \
+	worst() { sed -n 's/^worst cross-slice hold \(-\{0,1\}[0-9.]*\) ps.*/\1/p' $$1 2> /dev/null | head -1; }; \
+	for case in unchanged hold_cells_removed tap_cut parasitics_missing; do \
+	  top=$(FLAT_TOP_NETLIST); slice=$(FLAT_SLICE_NETLIST); top_spef=; \
+	  case $$case in \
+	    hold_cells_removed) slice=$(TAP_HOLD_CASES)/greip_slice_hold_cells_removed.v; want='^FAIL hold: ' ;; \
+	    tap_cut) top=$(TAP_HOLD_CASES)/greip_top_tap_cut.v; want='^FAIL taps: htree_leaf_west_2 has no tap of the top' ;; \
+	    parasitics_missing) top_spef=$(TAP_HOLD_CASES)/greip_top_missing.spef; want='^FAIL inputs: missing .*greip_top_missing.spef' ;; \
+	  esac; \
+	  report=$(TAP_HOLD_CASES)/$$case.txt; \
+	  $(call tap_hold_report,$$top,$$slice,$$report) > /dev/null; \
+	  result=$$?; verdict=$$(tail -1 $$report 2> /dev/null); \
+	  if [ $$case = unchanged ]; then echo "     $$case: exited $$result, $$verdict"; continue; fi; \
+	  found=$$(worst $(TAP_HOLD_CASES)/$${case}_fast.txt); before=$$(worst $(TAP_HOLD_CASES)/unchanged_fast.txt); \
+	  if [ $$result -ne 0 ] && [ "$${verdict#RESULT FAIL}" != "$$verdict" ] && grep -q "$$want" $$report && \
+	    { [ $$case != hold_cells_removed ] || awk -v a="$$found" -v b="$$before" 'BEGIN { exit !(a != "" && (b == "" || a + 0 < b + 0)) }'; }; then \
+	    figures=; [ $$case != hold_cells_removed ] || figures=" (worst at FF $$found ps, unchanged $$before ps)"; \
+	    echo "ok   $$case: exited $$result, $$(grep -m1 "$$want" $$report)$$figures"; \
+	  else \
+	    echo "FAIL $$case: exited $$result, $$verdict"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
