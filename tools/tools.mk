@@ -13,15 +13,20 @@ PNR_NET_LAYERS_HOOK := $(TOOLS_DIR)/net_layers.tcl
 
 # $(call synthesize,TOP,RTL FILES,SDC,LIBERTY FILES,DONT USE,NETLIST,THREADS,BLACK BOXES)
 # Registers keep their names and polarity, the scan-ready DFFHQN flops are
-# the only ones left to the mapper, and instantiated clock gates stay.
+# the only ones left to the mapper, and instantiated clock gates stay. The
+# netlist is replaced only when its text changes, so that an RTL edit that
+# synthesis ignores (an assertion) leaves the layout stages standing.
 define synthesize
 	mkdir -p $(dir $(6))
 	SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_SDC_DIR=/opt/signoff \
-	SYNTH_LIBS='$(4)' SYNTH_DONT_USE='$(5)' SYNTH_NETLIST='$(6)' SYNTH_THREADS='$(7)' \
+	SYNTH_LIBS='$(4)' SYNTH_DONT_USE='$(5)' SYNTH_NETLIST='$(6:.v=.new.v)' SYNTH_THREADS='$(7)' \
 	SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_WIRE_RC='$(SYNTH_WIRE_RC)' \
 	SYNTH_TIE_HIGH='$(SYNTH_TIE_HIGH)' SYNTH_TIE_LOW='$(SYNTH_TIE_LOW)' SYNTH_BLACKBOXES='$(8)' \
 	$(GATESYN) $(TOOLS_DIR)/synth.tcl > $(6:.v=.log) 2>&1 || (tail -20 $(6:.v=.log); false)
 	grep -h 'FLOW-040' $(6:.v=.log)
+	rm -rf $(6:.v=_stages)
+	mv $(6:.v=.new_stages) $(6:.v=_stages)
+	if cmp -s $(6:.v=.new.v) $(6); then rm $(6:.v=.new.v); else mv $(6:.v=.new.v) $(6); fi
 endef
 
 # $(call simulate,FILE LIST,TOP,SEED): four-state simulation; exits 1 on $error
