@@ -52,6 +52,31 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - The slice's minimum input and output budgets are sized from the root-common case at SS and FF; hold buffers go in at slice inputs and outputs.
      - The slice SDC and the port budgets document; flat timing and the cross-slice hold report (runs/flat_timing.rst on the first routed top and runs/flat_timing_2.rst on the final one: cross-slice hold met at SS and FF on both).
+   * - R9
+     - The kit's memories have their signal pins as 0.024 um M4 squares on the west edge as drawn, under an M4 obstruction over the whole macro. Turned R90 or R270, no pin can be left by a via or along M4: the R90 memory trial found no access point on any of 267 pins, and a slice routed on pulled-back copies of the views failed sign-off's routing check with 3,538 M4 markers against the kit's views.
+     - high
+     - Every memory stands upright (R0, MX, MY or R180) in the kit's own views, at both levels and in every stage; the strip's height follows the 84 um memory, and the aspect is a listed miss.
+     - The slice's whole sign-off on the kit's views (routing check), and the CI floorplan check of the four upright orientations, which fails on a memory turned R90.
+   * - R10
+     - Only M2 and M4 run east-west in a slice, and both are blocked over every memory. Memories standing across the core would cut it into columns, a logic column faces at most two pin edges, and a third partial-sum memory's pins, the east halo and the completed row would have to cross a memory column with no track to do it.
+     - high
+     - The slice is a comb of memory columns over a logic band that spans the width; the band is sized from a count of the wires that cross each memory column against the M2 and M4 tracks.
+     - The slice placed and globally routed with no overflow (runs/slice_comb.rst), and the crossing count and band height in the specification (Floorplan, Slice).
+   * - R11
+     - The routed top had 129 ps of register skew at SS with a 36 ps tap spread. Cutting the spread to 15 ps still leaves at least 108 ps, from the slice's own skew and the offset of the top's subtrees, which the plan did not budget.
+     - high
+     - A skew budget at SS and FF of 15 ps for the taps, 60 ps for the slice's own skew and 20 ps for the offset of the top's subtrees; the top's subtrees are matched to the slice by wire length as well as by buffers.
+     - The tap and cross-slice hold report and the flat skew at SS and FF on the routed top, and the slice's own skew at SS and FF recorded with its abstract (doc/budgets.rst).
+   * - R12
+     - The cross-boundary hold budget took the two port registers of a crossing to differ only by the tap spread. With the capture register at 595 ps and the launch register 100 ps earlier, a crossing needs about 164 ps at SS, not 85.
+     - medium
+     - The slice's port registers are balanced as one group, their arrival range at SS and FF is recorded with the abstract, and the minimum port budgets follow from that range and the top's register offsets.
+     - Flat timing and the tap and cross-slice hold report at SS and FF; hold-buffer area against 10% of cell area.
+   * - R13
+     - At LANES = 24 the lanes take 24 x 8 = 192 weight bits a cycle, while the requirements ask for a 128-bit broadcast, two weight memories and 32 SRAMs.
+     - medium
+     - ``wgt_data[191:0]``, three weight memories in the top and 33 SRAMs in all, listed as deviations that follow from the accepted LANES = 24.
+     - This specification (Rates and sizes, Memories), the interface document, the bench's weight latency assertion, and the deviations in the README's targets table.
    * - S1
      - The pixel bus marks only the first beat of a line, so after a reset in the middle of line 700 the slices pair lines 701 and 702 as a quad row, and every later frame stays mispaired.
      - high

@@ -133,12 +133,12 @@ The pixel bus is registered at the top's pins and again at the slice's edge. A l
 Window
 ~~~~~~
 
-The window reads the row's holding memory ahead of the lanes. Beat *b* of both lines gives quads 4b to 4b+3, so two reads serve four quads. It keeps quads x-1, x and x+1 of the running quad and feeds each third of the lanes one channel of its quad per cycle. Columns -1 and 256 come from the halo entries of that row. Each side keeps a two-entry queue of halo quads, filled by ``halo_*_in_valid`` in row order and emptied when a row pass ends.
+The window reads the row's holding memory ahead of the lanes. Beat *b* of both lines gives quads 4b to 4b+3, so two reads serve four quads. It keeps quads x-1, x and x+1 of the running quad and feeds each third of the lanes one channel of its quad per cycle. Columns -1 and 256 come from the halo entries of that row. Each side keeps a two-entry queue of halo quads, filled by ``halo_*_in_valid`` in row order and emptied when a row pass ends. A holding memory is read only for a fetch of the window (the beat 0 read ahead for the next pass, and two reads for every four quads), so its read data change only in the cycle after such a read.
 
 Lanes
 ~~~~~
 
-Twenty-four lanes each multiply an 8-bit activation by a signed 8-bit weight. The product is registered, and the 24-bit accumulate completes in one cycle. The accumulator clears at the start of each group of four.
+Twenty-four lanes each multiply an 8-bit activation by a signed 8-bit weight. The product is registered, and the 24-bit accumulate completes in one cycle. The accumulator clears at the start of each group of four. The lane clock runs only while a word is in the weight port register or in one of the three stages behind it, so the lanes stand still between passes.
 
 Partial-sum read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -148,7 +148,7 @@ One read and one write per quad, in different cycles of its 12, on the three mem
 Requantize, ReLU and pack
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each completed sum is multiplied by its channel's scale, rounded, shifted, clamped to 0 to 255 and packed into the feature word. The stage is pipelined over as many cycles as the clock needs; a quad's word is written to the feature buffer within its 12 cycles.
+Each completed sum is multiplied by its channel's scale, rounded, shifted, clamped to 0 to 255 and packed into the feature word. The stage is pipelined over as many cycles as the clock needs; a quad's word is written to the feature buffer within its 12 cycles. The pack register loads only in the eight cycles in which a quad's channels leave the round stage, and holds between quads.
 
 Feature buffer
 ~~~~~~~~~~~~~~
@@ -303,7 +303,78 @@ The die is a strip between the column ADC bank (north) and the ISP (south). West
 Slice
 ~~~~~
 
-All four slices are placed R0 from one abstract, so one set of port budgets and one SDC hold in every placement. The slice has a north macro row and a south macro row, with a logic band between them that holds the window, the lanes and the requantizer. The north row holds the two holding memories, one partial-sum memory and one feature memory, all R90, so their pins (on the left edge as drawn) face south into the band. The south row holds two partial-sum memories and the other feature memory, all R270, so their pins face north. The 84 um partial-sum memory does not fit the strip's height upright, which is why the tall memories are turned. Ingest sits under the pixel pins at the north edge. Macro channels stay open for M5, which crosses the memories, whose obstructions stop at M4.
+All four slices are placed R0 from one abstract, so one set of port budgets and one SDC hold in every placement.
+
+Every memory stands upright in the kit's own views, R0 with its pins west or MY with its pins east. The kit's memories carry their signal pins as M4 squares on the west edge as drawn, under an M4 obstruction over the whole macro, so a turned memory has no legal pin access. The 84 um partial-sum memory therefore sets the slice's height.
+
+The slice is a comb over a band. The memories stand in a row of columns along the north edge of the core, flush with it, and each pin edge faces a logic column (a tooth). A logic band below the memory row spans the whole width and joins the teeth. West to east the row holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Column
+     - Orientation
+     - Faces
+   * - West tooth
+     - 
+     - ingest and the window, under the pixel pins
+   * - Two holding memories, stacked
+     - R0
+     - the west tooth
+   * - Partial-sum memory 0
+     - MY
+     - the middle tooth
+   * - Middle tooth
+     - 
+     - lanes and the read-modify-write of the older row
+   * - Partial-sum memory 1
+     - R0
+     - the middle tooth
+   * - Partial-sum memory 2
+     - MY
+     - the east tooth
+   * - East tooth
+     - 
+     - read-modify-write of the newer row and requantize
+   * - Two feature memories, stacked
+     - R0
+     - the east tooth, above the feature pins
+
+Two memory backs stand 1 um apart, a pin edge keeps 2 um from the logic in front of it, and the row keeps 1 um from the band. The free width is shared among the teeth 28:36:36, and each memory is moved by a few sites where needed so that no M5 strap covers its pin column.
+
+Only M2 and M4 run east-west in the slice, and both are blocked over the memories, so every wire between two teeth runs in the band. The band's height is sized from a count of the wires that cross each memory column, taken from the placed slice: every net with pins on both sides of a column counts. The band's horizontal tracks are 1 / 0.036 um on M2 and 1 / 0.048 um on M4, of which global routing leaves about 73% to signals. A band of 16 um, with about 550 usable tracks, left global routing 15,000 tracks over capacity where 467 nets crossed partial-sum memory 1; 24 um, with about 810 tracks against 436 crossings, still left 3,200 (0.6% of the die above 100%) at the corners of the middle tooth. The band is therefore 34 um high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Memory column
+     - Crossing nets (16 um band)
+     - Crossing nets (24 um band)
+     - Crossing nets (34 um band)
+   * - Holding memories
+     - 286
+     - 224
+     - 138
+   * - Partial-sum memory 0
+     - 206
+     - 137
+     - 95
+   * - Partial-sum memory 1
+     - 467
+     - 436
+     - 344
+   * - Partial-sum memory 2
+     - 414
+     - 401
+     - 321
+   * - Feature memories
+     - 80
+     - 0
+     - 6
+
+With 34 um the crossing nets take at most 29% of the band's usable tracks (about 1,200), which leaves the rest to the band's own logic. The core is 84 um of memory, 1 um of keep-out and the band, 441 rows or 119.07 um, and its width of 149.31 um follows from 52% utilization. The die is 151.47 x 121.23 um, 18,363 um2 against the goal of 19,000 um2. The teeth are 17.3, 22.3 and 22.3 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +389,7 @@ All four slices are placed R0 from one abstract, so one set of port budgets and 
    * - South
      - ``wgt_*``, ``cfg_*``, ``feat_rd_*``, ``rst_n``, ``ctl_*``, ``scan_*`` and ``test_mode``.
 
-The slice routes on M1 to M5 and brings its supplies out on M5.
+The pixel pins stand over the west tooth, the clock pin at the middle of the north edge, where its wire crosses partial-sum memory 1 on M5 into the band, and the halo pins in the band. The slice routes on M1 to M5 and brings its supplies out on M5.
 
 Top
 ~~~
@@ -328,7 +399,7 @@ The top region holds the packet parser and the clock root at the north centre, t
 Clock
 -----
 
-The H-tree is one-dimensional, because an 18:1 strip has no room for a two-dimensional one. The root is at the north centre. The trunk runs west and east on M6 with a non-default rule to level-one nodes in channels 0-1 and 2-3, and each node drives two equal leaves to the clock pins of its two slices. Buffers stand only in the top region and the channels. The top's own taps are matched to the slice taps by structure and not by delay cells, because buffer delay roughly halves from SS to FF while wire delay does not: the centre tap passes the same buffer stages and the same length of the same wire, folded in the top, and each channel tap has a stub equal to a leaf. The top's subtrees are built below its taps, and their insertion is matched to the slice's internal insertion at SS and FF.
+The H-tree is one-dimensional, because the strip is far too flat for a two-dimensional one. The root is at the north centre. The trunk runs west and east on M6 with a non-default rule to level-one nodes in channels 0-1 and 2-3, and each node drives two equal leaves to the clock pins of its two slices. Buffers stand only in the top region and the channels. The top's own taps are matched to the slice taps by structure and not by delay cells, because buffer delay roughly halves from SS to FF while wire delay does not: the centre tap passes the same buffer stages and the same length of the same wire, folded in the top, and each channel tap has a stub equal to a leaf. The top's subtrees are built below its taps, and their insertion is matched to the slice's internal insertion at SS and FF.
 
 .. list-table::
    :header-rows: 1

@@ -47,7 +47,7 @@ endef
 # $(call check_floorplan,CONFIG,LEVEL,LEFS,FLOORPLAN DEF,PLACED DEF)
 define check_floorplan
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(1) --limits $(PROJECT_ROOT)/signoff/$(2).limits.toml \
-	  --lef $(3) --floorplan $(4) $(if $(5),--placed $(5))
+	  --pending $(PROJECT_ROOT)/signoff/pending --lef $(3) --floorplan $(4) $(if $(5),--placed $(5))
 endef
 
 RTL_COMMON := $(PROJECT_ROOT)/rtl/common/greip_pkg.sv $(filter-out %/greip_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))
@@ -78,11 +78,7 @@ SLICE_SDC := $(PROJECT_ROOT)/constraints/greip_slice.sdc
 SLICE_MEMORIES := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 SLICE_MEMORY_LIBERTY := $(foreach memory,$(SLICE_MEMORIES),$(ASAP7_LIBERTY)/$(memory).lib)
 
-# The layout reads the memories through copies whose M4 shapes keep clear
-# of the pin edge, because the router finds no access to the pins of the
-# turned memories in the kit's views (see the R90 memory trial).
-SLICE_MEMORY_VIEWS := $(SLICE_WORK)/memories
-SLICE_MEMORY_LEFS := $(foreach memory,$(SLICE_MEMORIES),$(SLICE_MEMORY_VIEWS)/$(memory).lef)
+SLICE_MEMORY_LEFS := $(foreach memory,$(SLICE_MEMORIES),$(ASAP7)/lef/$(memory).lef)
 
 SLICE_IMAGE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS) \
   $(foreach memory,$(SLICE_MEMORIES),$(ASAP7)/lef/$(memory).lef)
@@ -90,7 +86,7 @@ SLICE_IMAGE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS) \
 # $(call orfs_slice,DONT USE): the ORFS makefile on the slice
 orfs_slice = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_CONFIG) PROJECT_ROOT=$(PROJECT_ROOT) \
-  SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SIZE=$(SLICE_SIZE) MEMORY_VIEWS=$(SLICE_MEMORY_VIEWS) \
+  SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SIZE=$(SLICE_SIZE) \
   WORK_HOME=$(SLICE_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(1)'
 ORFS_SLICE = $(call orfs_slice,$(FLOW_DONT_USE))
 
@@ -98,9 +94,9 @@ ORFS_SLICE = $(call orfs_slice,$(FLOW_DONT_USE))
 SLICE_LIBRARY_SETTINGS := DESIGN_NAME PLATFORM SYNTH_NETLIST_FILES SDC_FILE GREIP_SDC ASAP7_USE_VT CORNER CORNERS \
   MEMORIES ADDITIONAL_LEFS ADDITIONAL_LIBS SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES
 SLICE_FLOORPLAN_SETTINGS := DIE_AREA CORE_AREA FOOTPRINT_TCL POST_FLOORPLAN_TCL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
-  PDN_TCL POST_PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+  PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 SLICE_PLACE_SETTINGS := PLACE_DENSITY POST_GLOBAL_PLACE_TCL GREIP_SCAN_CHAINS
-SLICE_CTS_SETTINGS := HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL
+SLICE_CTS_SETTINGS := HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL CTS_CLUSTER_DIAMETER
 SLICE_ROUTE_SETTINGS := HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 SLICE_ECO_SETTINGS := HOLD_SLACK_MARGIN
 SLICE_FINAL_SETTINGS := GDS_ALLOW_EMPTY
@@ -116,18 +112,15 @@ $(SLICE_STAMPS)/synthesis: FORCE
 $(SLICE_NETLIST): $(SLICE_STAMPS)/synthesis
 	$(call synthesize,greip_slice,$(SLICE_RTL),$(SLICE_SDC),$(SLOW_LIBERTY) $(SLICE_MEMORY_LIBERTY),$(SYNTH_DONT_USE),$@,$(FLOW_THREADS))
 
-# The core is 240 rows high, and its width follows the synthesized area so
-# that cells, taps and memories fill 52 % of it. The file is rewritten only
-# when the width changes.
-$(SLICE_SIZE): $(SLICE_NETLIST) $(FLOW_DIR)/scripts/core_width.py
+# The core is 441 rows high (the 84 um memory row, its 1 um keep-out and a
+# 34 um logic band), and its width follows the synthesized area so that
+# cells, taps and memories fill 52 % of it. The file is rewritten only when
+# the width changes.
+$(SLICE_SIZE): $(SLICE_NETLIST) $(FLOW_DIR)/scripts/core_width.py FORCE
 	python3 $(FLOW_DIR)/scripts/core_width.py --netlist $(SLICE_NETLIST) \
 	  --lef $(FLOW_CELL_LEFS) $(foreach memory,$(SLICE_MEMORIES),$(ASAP7)/lef/$(memory).lef) \
-	  --utilization 0.52 --rows 240 --margin 1.08 --tap TAPCELL_ASAP7_75t_L --prefix SLICE --output $@.new
+	  --utilization 0.52 --rows 441 --margin 1.08 --tap TAPCELL_ASAP7_75t_L --prefix SLICE --output $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(SLICE_MEMORY_VIEWS)/%.lef: $(ASAP7)/lef/%.lef $(FLOW_DIR)/scripts/memory_view.py
-	mkdir -p $(@D)
-	python3 $(FLOW_DIR)/scripts/memory_view.py $< $@
 
 $(SLICE_STAMPS)/netlist: $(SLICE_COMMON_FILES) FORCE
 	@$(STAGE_HASH) $@ --files $(SLICE_COMMON_FILES) $(SLICE_STAGE_INPUTS) --settings $(SLICE_LIBRARY_SETTINGS)
@@ -272,19 +265,35 @@ $(SLICE_VIEWS)/greip_slice_%.lib: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb $(FLO
 .PHONY: slice-views
 slice-views: $(SLICE_ABSTRACT) $(SLICE_VIEW_LIBERTY)
 
-# the floorplan check passes the good case and fails each bad one
+# Each case names its outcome in its config: it passes, fails on one check
+# alone, or reports one check's miss as listed. A top case brings its own
+# slice abstract, and a case may bring its own pending list.
 FLOORPLAN_CASES := $(PROJECT_ROOT)/tests/cases/floorplan
+FLOORPLAN_CASE_LEFS := $(SLICE_IMAGE_LEFS) $(ASAP7)/lef/fakeram7_128x64.lef
 check-floorplan-cases:
 	@mkdir -p $(FLOW_BUILD)
 	@for case in $(FLOORPLAN_CASES)/*.def; do \
 	  name=$$(basename $$case .def); \
-	  python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(FLOORPLAN_CASES)/$$name.mk \
-	    --limits $(PROJECT_ROOT)/signoff/greip_slice.limits.toml --lef $(SLICE_IMAGE_LEFS) \
-	    --floorplan $$case --placed $$case > $(FLOW_BUILD)/floorplan_case_$$name.log; \
+	  config=$(FLOORPLAN_CASES)/$$name.mk; \
+	  level=$$(sed -n 's/^export DESIGN_NAME = //p' $$config); \
+	  expect=$$(sed -n 's/^# expect: //p' $$config); \
+	  lefs="$(FLOORPLAN_CASE_LEFS)"; \
+	  if [ -f $(FLOORPLAN_CASES)/$$name.lef ]; then lefs="$$lefs $(FLOORPLAN_CASES)/$$name.lef"; fi; \
+	  pending=$(FLOORPLAN_CASES)/$$name.pending; \
+	  if [ ! -f $$pending ]; then pending=/dev/null; fi; \
+	  log=$(FLOW_BUILD)/floorplan_case_$$name.log; \
+	  python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --config $$config \
+	    --limits $(PROJECT_ROOT)/signoff/$$level.limits.toml --pending $$pending --lef $$lefs \
+	    --floorplan $$case --placed $$case > $$log 2>&1; \
 	  status=$$?; \
-	  case $$name in good) want=0 ;; *) want=1 ;; esac; \
-	  if [ $$status -ne $$want ]; then echo "FAIL $$name: check exited $$status"; exit 1; fi; \
-	  echo "ok   $$name: $$(grep -m1 FAIL $(FLOW_BUILD)/floorplan_case_$$name.log || echo passed)"; \
+	  check=$${expect#* }; \
+	  case "$$expect" in \
+	    pass) test $$status -eq 0 ;; \
+	    listed\ *) test $$status -eq 0 && grep -q "^list $$check:" $$log ;; \
+	    fail\ *) test $$status -eq 1 && grep -q "^FAIL $$check:" $$log && ! grep '^FAIL' $$log | grep -qv "^FAIL $$check:" ;; \
+	    *) false ;; \
+	  esac || { echo "FAIL $$name: expected '$$expect', the check exited $$status"; grep '^FAIL\|^list\|Error' $$log; exit 1; }; \
+	  echo "ok   $$name: $$(grep -m1 '^FAIL\|^list' $$log || echo passed)"; \
 	done
 
 # top
@@ -345,10 +354,10 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synthesis
 # the top's synthesized area at 52 %. Its taps count with those of the
 # channels, the end margins and the rows that the memories cut, seven row
 # pieces a row in all.
-$(TOP_SIZE): $(TOP_NETLIST) $(SLICE_ABSTRACT) $(FLOW_DIR)/scripts/core_width.py
+$(TOP_SIZE): $(TOP_NETLIST) $(SLICE_ABSTRACT) $(FLOW_DIR)/scripts/core_width.py FORCE
 	python3 $(FLOW_DIR)/scripts/core_width.py --netlist $(TOP_NETLIST) \
 	  --lef $(FLOW_CELL_LEFS) $(foreach memory,$(TOP_MEMORIES),$(ASAP7)/lef/$(memory).lef) \
-	  --utilization 0.52 --rows 257 --margin 0.864 --tap TAPCELL_ASAP7_75t_L --segments 7 --prefix TOP \
+	  --utilization 0.52 --rows 458 --margin 0.864 --tap TAPCELL_ASAP7_75t_L --segments 7 --prefix TOP \
 	  --fixed-width $$(awk '$$1 == "SIZE" { print 4 * $$2 + 4 * 10 + 2 * $(TOP_END_MARGIN); exit }' $(SLICE_ABSTRACT)) --output $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

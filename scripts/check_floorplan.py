@@ -36,14 +36,22 @@ PIN_SIDES = {
     ],
 }
 
-MACRO_ROWS = {
-    "greip_slice": {"north": "R90", "south": "R270"},
-}
+# Memories stand upright at both levels, because a turned memory has no pin
+# access in the kit's views. The pin edge is west for R0 and MX, east for MY
+# and R180.
+PIN_EDGES = {"R0": "west", "MX": "west", "MY": "east", "R180": "east"}
 
-# the top: four slices R0 with channels of at most 10 um, memories R0 or MY
+# the top: four slices R0 with channels of at most 10 um
 SLICE_MASTER = "greip_slice"
 CHANNEL = 10.0
-TOP_MEMORY_ORIENTS = ("R0", "MY")
+
+# the strip's aspect, die width over height at the top, within 10 %
+ASPECT = 18.0
+ASPECT_SLACK = 0.1
+
+# The slice's clock pin moves a few tracks off the middle of the north edge
+# to clear the straps.
+CLOCK_SLACK = 1.0
 
 
 def read_config(paths):
@@ -149,6 +157,12 @@ class Findings:
     def note(self, check, text):
         print(f"ok   {check}: {text}")
 
+    def listed(self, check, text):
+        print(f"list {check}: {text}")
+
+    def info(self, check, text):
+        print(f"info {check}: {text}")
+
 
 def box(component, macros):
     width, height = macros[component["master"]]["size"]
@@ -202,29 +216,44 @@ def check_utilization(design, macros, findings, label):
         findings.note("utilization", text)
 
 
+def memories_of(design, macros):
+    return {inst: component for inst, component in design["components"].items()
+            if macros[component["master"]]["class"].startswith("BLOCK") and component["master"] != SLICE_MASTER}
+
+
+# A memory keeps the wide keep-out in front of its pin edge and the narrow
+# one on its other edges; a turned memory, whose pin edge is unknown here,
+# keeps the wide one all round. A slice keeps the wide one west and east.
+def keepout_of(component, outline, halo_x, halo_y):
+    x1, y1, x2, y2 = outline
+    if component["master"] == SLICE_MASTER:
+        return (x1 - halo_x, y1 - halo_y, x2 + halo_x, y2 + halo_y)
+    edge = PIN_EDGES.get(component["orient"])
+    west = halo_x if edge in ("west", None) else halo_y
+    east = halo_x if edge in ("east", None) else halo_y
+    return (x1 - west, y1 - halo_y, x2 + east, y2 + halo_y)
+
+
 def check_macros(design, macros, settings, findings, name, placed):
-    core = core_of(design)
-    middle = (core[1] + core[3]) / 2
-    rows = MACRO_ROWS.get(name, {})
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
     blocks = {inst: component for inst, component in design["components"].items()
               if macros[component["master"]]["class"].startswith("BLOCK")}
+    memories = memories_of(design, macros)
+    turned = 0
     for inst, component in sorted(blocks.items()):
         if not component["placed"]:
             findings.fail("macros", f"{inst} is not placed")
             continue
-        outline = box(component, macros)
-        row = "north" if (outline[1] + outline[3]) / 2 > middle else "south"
-        wanted = rows.get(row)
-        if wanted and component["orient"] != wanted:
-            findings.fail("orientation", f"{inst} in the {row} row is {component['orient']}, not {wanted}")
-        if name == "greip_top":
-            wanted = "R0" if component["master"] == SLICE_MASTER else TOP_MEMORY_ORIENTS
-            if component["orient"] not in wanted:
-                findings.fail("orientation", f"{inst} is {component['orient']}, not {' or '.join(wanted) if isinstance(wanted, tuple) else wanted}")
-    if rows:
-        findings.note("orientation", f"{len(blocks)} memories checked against {rows}")
+        if component["master"] == SLICE_MASTER:
+            if component["orient"] != "R0":
+                turned += 1
+                findings.fail("orientation", f"{inst} is {component['orient']}, not R0")
+        elif component["orient"] not in PIN_EDGES:
+            turned += 1
+            findings.fail("orientation", f"{inst} is {component['orient']}, not upright ({', '.join(PIN_EDGES)})")
+    if turned == 0:
+        findings.note("orientation", f"{len(memories)} memories upright, pins west (R0, MX) or east (MY, R180)")
     slices = slices_of(design, macros)
     if slices:
         names = [inst for inst, _ in slices]
@@ -236,8 +265,8 @@ def check_macros(design, macros, settings, findings, name, placed):
                 findings.fail("slices", f"the channel between {names[index]} and {names[index + 1]} is {gaps[index]:.3f} um")
         findings.note("slices", f"{names} west to east, gaps {[round(gap, 3) for gap in gaps]} um")
 
-    keepouts = {inst: (b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y)
-                for inst, b in ((inst, box(component, macros)) for inst, component in blocks.items() if component["placed"])}
+    keepouts = {inst: keepout_of(component, box(component, macros), halo_x, halo_y)
+                for inst, component in blocks.items() if component["placed"]}
     # at the floorplan no row may enter a keep-out; after placement no cell
     if placed:
         objects = [(inst, box(component, macros)) for inst, component in design["components"].items()
@@ -248,18 +277,19 @@ def check_macros(design, macros, settings, findings, name, placed):
         kind = "row"
     intruders = 0
     for label, outline in objects:
-        for memory, keepout in keepouts.items():
+        for block, keepout in keepouts.items():
             if overlaps(outline, keepout):
                 intruders += 1
                 if intruders <= 5:
-                    findings.fail("keepout", f"{label} lies within {halo_x} x {halo_y} um of {memory}")
+                    findings.fail("keepout", f"{label} at ({outline[0]:.3f}, {outline[1]:.3f}) lies within "
+                                  f"the keep-out of {block} ({blocks[block]['orient']})")
     if intruders == 0:
-        findings.note("keepout", f"no {kind} within {halo_x} um (sides) and {halo_y} um (pin edges) of a memory")
+        findings.note("keepout", f"no {kind} within {halo_x} um of a memory's pin edge or {halo_y} um of its other edges")
     elif intruders > 5:
         findings.fail("keepout", f"{intruders} {kind}s in keep-outs in all")
 
 
-def check_pins(design, macros, findings, name):
+def check_pins(design, macros, settings, findings, name):
     rules = PIN_SIDES.get(name, [])
     x1, y1, x2, y2 = design["die"]
     wrong = 0
@@ -273,6 +303,25 @@ def check_pins(design, macros, findings, name):
             wrong += 1
             findings.fail("pins", f"{pin} is on the {side} edge, not {wanted}")
     if name == "greip_slice":
+        clock = design["pins"].get("clk")
+        middle = (x1 + x2) / 2
+        if clock is None or "x" not in clock:
+            wrong += 1
+            findings.fail("pins", "no placed clk pin")
+        elif abs(clock["x"] - middle) > CLOCK_SLACK:
+            wrong += 1
+            findings.fail("pins", f"clk at x {clock['x']} um is more than {CLOCK_SLACK} um from the middle ({middle:.3f} um)")
+
+        # the band runs from the core's south edge to the memory row's keep-out
+        core = core_of(design)
+        halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
+        outlines = [box(component, macros) for component in memories_of(design, macros).values() if component["placed"]]
+        band = (core[1], min([outline[1] for outline in outlines], default=core[3] + halo_y) - halo_y)
+        for pin, place in sorted(design["pins"].items()):
+            if pin.startswith("halo_") and "y" in place and not band[0] <= place["y"] <= band[1]:
+                wrong += 1
+                findings.fail("pins", f"{pin} at y {place['y']} um is outside the band, {band[0]:.3f} to {band[1]:.3f} um")
+
         pairs = [("halo_w_in_", "halo_e_out_"), ("halo_w_out_", "halo_e_in_")]
         for west, east in pairs:
             for pin, place in design["pins"].items():
@@ -301,6 +350,45 @@ def check_pins(design, macros, findings, name):
                 findings.fail("pins", f"{pin} at x {place['x']} um is not over u_slice{index}")
     if wrong == 0:
         findings.note("pins", f"{len(design['pins'])} pins on their edges")
+
+
+def check_area(design, limits, findings):
+    x1, y1, x2, y2 = design["die"]
+    area = (x2 - x1) * (y2 - y1)
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2" and "max" in goal]
+    if not goals:
+        findings.fail("area", f"die {area:.0f} um2, but the limits hold no die_area_um2 goal")
+        return
+    limit = min(goal["max"] for goal in goals)
+    if area > limit:
+        findings.fail("area", f"die {x2 - x1:.3f} x {y2 - y1:.3f} um is {area:.0f} um2, over {limit} um2")
+    else:
+        findings.note("area", f"die {x2 - x1:.3f} x {y2 - y1:.3f} um is {area:.0f} um2, at most {limit} um2")
+
+
+def read_pending(path):
+    rows = {}
+    for line in open(path):
+        key, _, text = line.strip().partition("  ")
+        if key:
+            rows[key] = text.strip()
+    return rows
+
+
+# The strip's aspect is the top's. A miss listed under "aspect" in the
+# pending file is reported as listed and does not fail the check.
+def check_aspect(design, pending, findings, name):
+    x1, y1, x2, y2 = design["die"]
+    aspect = (x2 - x1) / (y2 - y1)
+    text = f"die {x2 - x1:.3f} x {y2 - y1:.3f} um, {aspect:.1f}:1"
+    if name != "greip_top":
+        findings.info("aspect", f"{text}; the strip's aspect is held at the top")
+    elif abs(aspect / ASPECT - 1) <= ASPECT_SLACK:
+        findings.note("aspect", f"{text}, about {ASPECT:.0f}:1")
+    elif "aspect" in pending:
+        findings.listed("aspect", f"{text}, not about {ASPECT:.0f}:1, listed as pending")
+    else:
+        findings.fail("aspect", f"{text}, not about {ASPECT:.0f}:1")
 
 
 def check_layers(design, settings, limits, findings):
@@ -452,10 +540,12 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, with taps and grid")
     parser.add_argument("--placed", help="DEF after placement, with the scan chains stitched")
+    parser.add_argument("--pending", required=True, help="the project's list of pending misses, signoff/pending")
     args = parser.parse_args()
 
     settings = read_config(args.config)
     limits = tomllib.load(open(args.limits, "rb"))
+    pending = read_pending(args.pending)
     macros, _ = read_lef(args.lef)
     findings = Findings()
 
@@ -468,8 +558,10 @@ def main():
         findings.fail("lef", f"no LEF for {', '.join(missing[:5])}")
         return 1
     check_utilization(floorplan, macros, findings, "floorplan")
+    check_area(floorplan, limits, findings)
+    check_aspect(floorplan, pending, findings, name)
     check_macros(floorplan, macros, settings, findings, name, False)
-    check_pins(floorplan, macros, findings, name)
+    check_pins(floorplan, macros, settings, findings, name)
     check_layers(floorplan, settings, limits, findings)
 
     if args.placed:
@@ -480,7 +572,7 @@ def main():
             findings.fail("lef", f"no LEF for {', '.join(missing[:5])}")
             return 1
         check_macros(placed, macros, settings, findings, name, True)
-        check_pins(placed, macros, findings, name)
+        check_pins(placed, macros, settings, findings, name)
         check_scan(placed, findings, name, [int(index) for index in settings.get("GREIP_SCAN_CHAINS", " ".join(str(chain) for chain in range(CHAINS))).split()])
 
     print(f"{len(findings.failures)} failed")

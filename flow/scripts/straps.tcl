@@ -1,5 +1,5 @@
 # the flow sources its hooks inside a procedure
-global strap_width strap_pitch strap_pair strap_phase strap_column
+global strap_width strap_pitch strap_pair strap_phase
 
 # m5 supply straps of the slice and of the top's own region, shared by the
 # memory and pin placement and the grids
@@ -7,13 +7,6 @@ set strap_width 0.12
 set strap_pitch 4.608
 set strap_pair 1.152
 set strap_phase 2.316
-
-# The memories' m4 supply stripes repeat every 0.768 um across the pin edge
-# and their pins every 0.288 um. A strap centred 1.932 um from the pin-edge
-# corner lies on a VDD stripe and halfway between two pins, and the VSS
-# strap 1.152 um away again lies on a VSS stripe between two pins. The
-# memories are moved so that this column falls on a VDD strap.
-set strap_column 1.932
 
 # an m5 pin keeps a wire's spacing from the straps, so that its wire can run straight in
 proc clear_of_straps { value } {

@@ -12,24 +12,23 @@ export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 export MEMORIES = fakeregfile_128x64 fakeram_256x128 fakeram_256x64
-export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(MEMORY_VIEWS)/$(memory).lef)
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
 export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# floorplan: 64.8 um core (240 rows), its width from the synthesized area
-# keep-outs: 2 um in front of the memory pins, 1 um at their sides
+# floorplan: 119.07 um core (441 rows), its width from the synthesized area
+# keep-outs: 2 um in front of the memory pins (west or east), 1 um above and below
 include $(SLICE_SIZE)
-export DIE_AREA = 0 0 $(SLICE_DIE_WIDTH) 66.96
-export CORE_AREA = 1.08 1.08 $(SLICE_CORE_RIGHT) 65.88
+export DIE_AREA = 0 0 $(SLICE_DIE_WIDTH) 121.23
+export CORE_AREA = 1.08 1.08 $(SLICE_CORE_RIGHT) 120.15
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/slice/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
-export MACRO_ROWS_HALO_X = 1.0
-export MACRO_ROWS_HALO_Y = 2.0
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(PROJECT_ROOT)/flow/slice/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_ROOT)/flow/slice/pdn_done.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
@@ -37,6 +36,9 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export GREIP_SCAN_CHAINS = 0 1 2 3 4
 
 # clock tree and repair; memory clock pins join the register tree after it
+# Clusters of sinks stay narrower than a memory column with its keep-outs,
+# because a cluster on both sides of one is wired round through the band.
+export CTS_CLUSTER_DIAMETER = 15
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl

@@ -6,26 +6,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core_left [expr { [[$block getCoreArea] xMin] / double($dbu) }]
-
-# The holding memories' pins are 0.144 um apart, too close for a strap to pass
-# between them, so the straps are cut in front of their pin edge by a blockage
-# that pdn_done.tcl removes once the grid is built. The cut ends reach the ring.
-set m5 [[ord::get_db_tech] findLayer M5]
-set ::strap_cuts {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ne "fakeregfile_128x64" } {
-    continue
-  }
-  set box [$inst getBBox]
-  set reach [expr { round(2.5 * $dbu) }]
-  if { [$inst getOrient] eq "R90" } {
-    lappend ::strap_cuts [odb::dbObstruction_create $block $m5 [$box xMin] [expr { [$box yMin] - $reach }] [$box xMax] [expr { [$box yMin] + $reach }]]
-  } else {
-    lappend ::strap_cuts [odb::dbObstruction_create $block $m5 [$box xMin] [expr { [$box yMax] - $reach }] [$box xMax] [expr { [$box yMax] + $reach }]]
-  }
-}
+set core_left [expr { [[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron]) }]
 
 # core grid: rails, m5 straps over everything, and a ring that ties the straps' ends;
 # the offset locates the first strap's centre line. The straps run on to the
@@ -45,8 +26,5 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M4 M5}
 
 # memories: their m4 supply stripes meet the straps that cross them
-# A turned memory's stripes run along the straps. One via array over the
-# whole overlap leaves an upright M4 shape taller than the deck's 0.48 um
-# (M4.W.2), so each overlap gets a short array.
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid memories -layers {M4 M5} -max_rows 4
+add_pdn_connect -grid memories -layers {M4 M5}

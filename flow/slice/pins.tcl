@@ -56,57 +56,34 @@ proc spread_between { names edge first last } {
   spread $names $edge $first [expr { ($last - $first) / max([llength $names] - 1, 1) }]
 }
 
-# memory rows from the placed macros
-set north_macros {}
-set band_bottom 0.0
+# the memory row and the band below it, from the placed memories
+set memories {}
 set band_top $die_height
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] ne "BLOCK" } {
     continue
   }
   set box [$inst getBBox]
-  if { [$inst getOrient] eq "R90" } {
-    lappend north_macros [list [expr { [$box xMin] / double($dbu) }] [expr { [$box xMax] / double($dbu) }]]
-    set band_top [expr { min($band_top, [$box yMin] / double($dbu)) }]
-  } else {
-    set band_bottom [expr { max($band_bottom, [$box yMax] / double($dbu)) }]
-  }
+  lappend memories [list [expr { [$box xMin] / double($dbu) }] [expr { [$box xMax] / double($dbu) }]]
+  set band_top [expr { min($band_top, [$box yMin] / double($dbu)) }]
 }
+set band_bottom [expr { [$core yMin] / double($dbu) }]
 
-# pixels over the widest opening of the north row, which ingest fills
+# pixels over the west tooth, which ingest fills
 set opening_left $core_left
-set opening_right $core_left
-set edge $core_left
-foreach span [lsort -real -index 0 $north_macros] {
-  lassign $span left right
-  if { $left - $edge > $opening_right - $opening_left } {
-    set opening_left $edge
-    set opening_right $left
-  }
-  set edge $right
-}
-if { $core_right - $edge > $opening_right - $opening_left } {
-  set opening_left $edge
-  set opening_right $core_right
-}
+set opening_right [lindex [lsort -real -index 0 $memories] 0 0]
 
-# the clock enters at the middle of the north edge, among the pixel bits
-set middle [on_track [expr { $die_width / 2 }]]
+# pixels in column order; the clock enters at the middle of the north edge
 set pixels [concat {pix_valid pix_first pix_frame} [lmap bit [lsort -integer [lmap name [ports {pix_data[*]}] { scan $name {pix_data[%d]} }]] { format {pix_data[%d]} $bit }]]
-set step [expr { ($opening_right - $opening_left - 4.0) / [llength $pixels] }]
-set slot [expr { int(round(($middle - $opening_left - 2.0) / $step)) }]
-set first [expr { $middle - $slot * $step }]
-if { $slot < 0 || $slot > [llength $pixels] || $first + [llength $pixels] * $step > $opening_right } {
-  error "pins.tcl: the middle of the north edge lies outside the pixel opening"
-}
-spread [linsert $pixels $slot clk] north $first $step
+spread_between $pixels north [expr { $opening_left + 1.0 }] [expr { $opening_right - 3.0 }]
+spread clk north [expr { $die_width / 2 }] 0.096
 
 # halo links at the same heights on both edges, so that each out pin faces
 # the in pin of the neighbour across the channel
 set west [concat {halo_w_in_valid} [ports {halo_w_in_data[*]}] {halo_w_out_valid} [ports {halo_w_out_data[*]}]]
 set east [concat {halo_e_out_valid} [ports {halo_e_out_data[*]}] {halo_e_in_valid} [ports {halo_e_in_data[*]}]]
-set low [expr { $band_bottom + 3.0 }]
-set high [expr { $band_top - 3.0 }]
+set low [expr { $band_bottom + 1.0 }]
+set high [expr { $band_top - 2.0 }]
 spread_between $west west $low $high
 spread_between $east east $low $high
 

@@ -21,13 +21,13 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan: slice 0, slice 1, top region, slice 2, slice 3 with 10 um channels
 # Rows run up to the slices' north and south edges, where the pixel registers
-# and the scan port buffers sit. The core is 257 rows high, so that four rows
+# and the scan port buffers sit. The core is 458 rows high, so that four rows
 # remain on either side of a slice: the tap insertion drops margins of three
 # rows or fewer.
 include $(TOP_SIZE)
 export END_MARGIN = $(TOP_END_MARGIN)
-export DIE_AREA = 0 0 $(TOP_DIE_WIDTH) 70.47
-export CORE_AREA = 0.864 0.54 $(TOP_CORE_RIGHT) 69.93
+export DIE_AREA = 0 0 $(TOP_DIE_WIDTH) 124.74
+export CORE_AREA = 0.864 0.54 $(TOP_CORE_RIGHT) 124.2
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/top/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.0
