@@ -5,10 +5,11 @@ VERIFY_SEED ?= 1
 # the simulate call sets no thread count, so each run is held to a few cores
 VERIFY_CORES := taskset -c 0-$(shell expr $(VERIFY_THREADS) - 1)
 
-.PHONY: verify verify-cases scan-shift scan-shift-slice scan-shift-top scan-shift-cases reset-x reset-x-cases
-verify: scan-shift reset-x
+.PHONY: verify verify-cases scan-shift scan-shift-slice scan-shift-top scan-shift-cases reset-x reset-x-cases \
+  mutant-cases mutant-proof mutant-proof-cases
+verify: scan-shift reset-x mutant-proof
 
-verify-cases: scan-shift-cases reset-x-cases
+verify-cases: scan-shift-cases reset-x-cases mutant-cases mutant-proof-cases
 
 # scan shift through every chain of a placed level
 SCAN_SHIFT_DIR := $(PROJECT_ROOT)/scripts/scan_shift
@@ -98,3 +99,66 @@ reset-x-cases: $(RESET_X_RTL)
 	  echo "ok   $$case, failed as it must:"; \
 	  grep -h 'MISS' $(RESET_X_CASE_BUILD)/$$case.log | sed 's/^/       /'; \
 	done
+
+# each patch puts one mutant of the sign-off draw into a copy of the RTL, and
+# the bench must stop on an assertion of the slice
+MUTANT_CASES := $(wildcard $(PROJECT_ROOT)/tests/cases/mutants/*.patch)
+MUTANT_CASE_BUILD := $(VERIFY_BUILD)/mutant_cases
+MUTANT_CASE_TEST := workload
+BENCH_FILES := $(PROJECT_ROOT)/tb/greip_model.sv $(PROJECT_ROOT)/tb/greip_tb.sv
+
+mutant-cases: $(RESET_X_RTL)
+	@rm -rf $(MUTANT_CASE_BUILD) && mkdir -p $(MUTANT_CASE_BUILD)
+	@[ -n "$(MUTANT_CASES)" ] || { echo "FAIL no cases in tests/cases/mutants"; exit 1; }
+	@for patch in $(MUTANT_CASES); do \
+	  case=$$(basename $$patch .patch); \
+	  mkdir -p $(MUTANT_CASE_BUILD)/$$case; \
+	  cp -r $(PROJECT_ROOT)/rtl $(MUTANT_CASE_BUILD)/$$case/; \
+	  if ! patch -s -p1 -d $(MUTANT_CASE_BUILD)/$$case < $$patch; then \
+	    echo "FAIL $$case: the patch does not apply"; exit 1; \
+	  fi; \
+	  ( echo +test=$(MUTANT_CASE_TEST); \
+	    for file in $(patsubst $(PROJECT_ROOT)/%,$(MUTANT_CASE_BUILD)/$$case/%,$(RESET_X_RTL)) $(RESET_X_MODELS) $(BENCH_FILES); do \
+	      echo $$file; \
+	    done ) > $(MUTANT_CASE_BUILD)/$$case/files.f; \
+	  if $(VERIFY_CORES) $(call simulate,$(MUTANT_CASE_BUILD)/$$case/files.f,greip_tb,$(VERIFY_SEED)) \
+	    > $(MUTANT_CASE_BUILD)/$$case.log 2>&1; then \
+	    echo "FAIL $$case: the bench passed"; exit 1; \
+	  fi; \
+	  if ! grep -q '^test $(MUTANT_CASE_TEST)' $(MUTANT_CASE_BUILD)/$$case.log; then \
+	    echo "FAIL $$case: the bench did not start"; exit 1; \
+	  fi; \
+	  echo "ok   $$case, failed as it must:"; \
+	  grep -v warning $(MUTANT_CASE_BUILD)/$$case.log | grep -m1 -h 'rtl/.*\.sv:[0-9]' | sed 's/^/       /'; \
+	done
+
+# mutant 13 of the top's draw, proved equal to the parser as written, and a
+# mutant of the same line that changes the output, on which the proof must fail
+MUTANT_PROOF_DIR := $(PROJECT_ROOT)/scripts/mutant_proof
+MUTANT_PROOF_BUILD := $(VERIFY_BUILD)/mutant_proof
+
+# $(call mutant_proof,PATCH,TASK,FOLDER): the miter of the parser and its
+# patched copy, in a subshell whose status is the prover's
+define mutant_proof
+( rm -rf $(3) && mkdir -p $(3)/copy && cp -r $(PROJECT_ROOT)/rtl $(3)/copy/ \
+  && patch -s -p1 -d $(3)/copy < $(1) \
+  && sed 's/^module greip_parser$$/module greip_parser_mutant/' $(3)/copy/rtl/top/greip_parser.sv > $(3)/greip_parser_mutant.sv \
+  && grep -q '^module greip_parser_mutant$$' $(3)/greip_parser_mutant.sv \
+  && cp $(PROJECT_ROOT)/rtl/common/greip_pkg.sv $(PROJECT_ROOT)/rtl/top/greip_parser.sv \
+    $(MUTANT_PROOF_DIR)/parser_queue_miter.sv $(MUTANT_PROOF_DIR)/parser_queue.sby $(3)/ \
+  && cd $(3) && $(VERIFY_CORES) sby -f parser_queue.sby $(2) > $(2).log 2>&1 )
+endef
+
+mutant-proof: $(MUTANT_PROOF_DIR)/parser_queue.patch $(RESET_X_RTL)
+	@$(call mutant_proof,$<,prove,$(MUTANT_PROOF_BUILD)/parser_queue) \
+	  || { tail -5 $(MUTANT_PROOF_BUILD)/parser_queue/prove.log; echo "FAIL mutant 13 not proved equal"; exit 1; }
+	@grep -h 'DONE' $(MUTANT_PROOF_BUILD)/parser_queue/prove.log
+
+mutant-proof-cases: $(PROJECT_ROOT)/tests/cases/mutant_proof/parser_queue_head.patch $(RESET_X_RTL)
+	@$(call mutant_proof,$<,bmc,$(MUTANT_PROOF_BUILD)/parser_queue_head); status=$$?; \
+	  if [ $$status -ne 2 ]; then \
+	    tail -5 $(MUTANT_PROOF_BUILD)/parser_queue_head/bmc.log; \
+	    echo "FAIL parser_queue_head: the prover ended with status $$status, not a counterexample"; exit 1; \
+	  fi
+	@echo "ok   parser_queue_head, failed as it must:"
+	@grep -h 'failed assertion' $(MUTANT_PROOF_BUILD)/parser_queue_head/bmc.log | sed 's/^/       /'

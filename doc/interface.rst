@@ -392,3 +392,21 @@ Where requests meet
      - A frame is open from its frame start to its frame end. The open frame is ended as by a frame end, and the packet is counted as a rejected packet but still starts the new frame.
    * - Frame end while no frame is open
      - Rejected and counted.
+
+Gated clocks and memory reads
+-----------------------------
+
+Between passes no word is in a slice's lanes or requantizer, and their clocks stand still. A holding memory is read only when the window fetches from it. None of this is seen at the ports, so assertions in the slice's RTL check each rule in every testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Clocked or read only
+   * - Lanes
+     - While a word is in the weight port register or in one of the three stages behind it.
+   * - Pack register of the requantizer
+     - In the eight cycles in which a quad's channels leave the round stage. It holds between quads.
+   * - Holding memory
+     - For a fetch of the window. The read data change only in the cycle after that read.

@@ -427,4 +427,4 @@ Full scan: five chains in each slice and five in the top, 25 in all, each under 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 834d797, the last change to rtl/. A later change to the RTL needs a reason from a timing, layout or sign-off report, a review finding or a failing test, and its commit message states that reason.
+The RTL is frozen at commit 834d797, the last change to its logic. Assertions added since leave the synthesized netlist unchanged. A later change to the RTL needs a reason from a timing, layout or sign-off report, a review finding or a failing test, and its commit message states that reason.

@@ -114,4 +114,18 @@ module greip_lanes
     );
   end
 
+  // checks wait for the first reset, because rst_n itself starts random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the lane clock ticks only with a word in the port register or a stage behind it
+  always_ff @(posedge lane_clk) begin
+    assert (!reset_seen || !rst_n || word_valid || stage_valid || multiply_valid || product_valid);
+  end
+
 endmodule

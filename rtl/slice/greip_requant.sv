@@ -126,4 +126,18 @@ module greip_requant (
 
   assign feature_done = round_valid && round_last;
 
+  // checks wait for the first reset, because rst_n itself starts random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the pack register loads only with a channel from the round stage
+  always_ff @(posedge pack_clk) begin
+    assert (!reset_seen || !rst_n || round_valid);
+  end
+
 endmodule

@@ -185,10 +185,22 @@ module greip_slice
     end
   end
 
-  // ingest writes the filling memory, the window reads a complete one
+  // read requests and data of the cycle before, for the checks only
+  logic [1:0]  read_before;
+  logic [63:0] data_before [2];
+
+  always_ff @(posedge clk) begin
+    read_before <= hold_read;
+    data_before <= hold_read_data;
+  end
+
+  // ingest writes the filling memory, the window reads a complete one, and a
+  // memory is read only when the window asks, so its data hold between reads
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n) begin
       assert ((hold_read & hold_write) == 2'b00);
+      assert (read_before[0] || hold_read_data[0] === data_before[0]);
+      assert (read_before[1] || hold_read_data[1] === data_before[1]);
     end
   end
 
