@@ -68,10 +68,10 @@ foreach inst [lreverse [lrange $slices 2 3]] {
   set x [snap [expr { $region_right - $slice_width }] up]
 }
 
-# top memories by master: the weight store in the middle of the region,
-# the collector against its south edge. Each group is split into a western
-# half (MY, pins east) and an eastern half (R0, pins west) that face each
-# other across the middle; memories on one side stand a pin channel apart.
+# top memories by master: the collector against the region's south edge,
+# the weight store above it. Each group is split into a western half (MY,
+# pins east) and an eastern half (R0, pins west) that face each other
+# across the middle; memories on one side are stacked, 2 um apart.
 set weights {}
 set collector {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
@@ -85,21 +85,21 @@ if { [llength $weights] < 2 || [llength $collector] != 2 } {
 }
 set middle [expr { ($region_left + $region_right) / 2 }]
 set gap 24.0
-set pin_channel 8.0
+set stack_gap 2.0
 foreach { group y } [list $collector $core_bottom $weights [expr { $core_bottom + 44.0 }]] {
   lassign [size_of [lindex $group 0]] width height
   set half [expr { ([llength $group] + 1) / 2 }]
-  set x [expr { $middle - $gap / 2 }]
+  set x [snap [expr { $middle - $gap / 2 - $width }] down]
+  set stack_y $y
   foreach inst [lrange $group 0 [expr { $half - 1 }]] {
-    set x [snap [expr { $x - $width }] down]
-    place_block $inst $x [snap $y up] MY
-    set x [expr { $x - $pin_channel }]
+    place_block $inst $x [snap $stack_y up] MY
+    set stack_y [expr { $stack_y + $height + $stack_gap }]
   }
-  set x [expr { $middle + $gap / 2 }]
+  set x [snap [expr { $middle + $gap / 2 }] up]
+  set stack_y $y
   foreach inst [lrange $group $half end] {
-    set x [snap $x up]
-    place_block $inst $x [snap $y up] R0
-    set x [expr { $x + $width + $pin_channel }]
+    place_block $inst $x [snap $stack_y up] R0
+    set stack_y [expr { $stack_y + $height + $stack_gap }]
   }
 }
 

@@ -224,3 +224,89 @@ foreach pin [lsort -unique $pins] {
 }
 puts [format "pdn_done: %d margin M8 straps and %d of their stack shapes removed, %d margin M5 pieces and their %d shapes removed, %d slice straps continued across the margins with a stack of %d shapes a rail" \
   [llength $::slivers] $stacks [llength $stubs] $stub_shapes $joined [llength $stack_shapes]]
+
+# The rows of the margins fed their repeaters along the 0.018 um rails for
+# up to 2.3 um to the nearest continued strap, and dropped over 2%. Each
+# margin gets an M4 strap of each net on one of its rails, joined to that
+# rail by stacks every 0.576 um and to the continued straps by their own
+# stacks, so that no cell is more than 0.3 um of rail from the strap.
+set m4 [$tech findLayer M4]
+set m4_half [expr { round(0.048 * $dbu) }]
+set strap_pitch [expr { round(0.576 * $dbu) }]
+set clearance [expr { round(0.35 * $dbu) }]
+set rail_shapes {}
+foreach shape $stack_shapes {
+  if { [lindex $shape 0] eq "via" } {
+    if { [[[lindex $shape 1] getBottomLayer] getName] in {M2 M3} } {
+      lappend rail_shapes $shape
+    }
+  } elseif { [[lindex $shape 1] getName] eq "M3" } {
+    lappend rail_shapes $shape
+  }
+}
+set margin_straps 0
+set margin_stacks 0
+
+# The H-tree's tap above each slice stands by the slice's clock pin and
+# rises from its cells through M4, so the north strap stops short of it.
+set tap_room [expr { round(12.0 * $dbu) }]
+set clock_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(CROSSED_BLOCK) } {
+    lassign [[$inst findITerm clk] getAvgXY] found clock_x
+    lappend clock_pins $clock_x
+  }
+}
+foreach margin $margins slice_index [lsort -integer [lmap index [lsearch -all $margins *] { expr { $index / 2 } }]] {
+  lassign $margin x0 y0 x1 y1
+  set north [expr { $y0 > [[$block getCoreArea] yMin] }]
+  set clock_x [lindex $clock_pins $slice_index]
+  foreach net_name {VSS VDD} {
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    set phase [expr { $net_name eq "VSS" ? 0 : $rail_pitch / 2 }]
+    set middle [expr { ($y0 + $y1) / 2 }]
+    set rail [expr { $rail_first + $phase + round(double($middle - $rail_first - $phase) / $rail_pitch) * $rail_pitch }]
+    if { $rail <= $y0 || $rail >= $y1 } {
+      continue
+    }
+    set pieces [list [list $x0 $x1]]
+    if { $north } {
+      set pieces [list [list $x0 [expr { $clock_x - $tap_room }]] [list [expr { $clock_x + $tap_room }] $x1]]
+    }
+    foreach piece $pieces {
+      lassign $piece piece_x0 piece_x1
+      odb::dbSBox_create $swire $m4 $piece_x0 [expr { $rail - $m4_half }] $piece_x1 [expr { $rail + $m4_half }] STRIPE
+      incr margin_straps
+    }
+    set taken {}
+    foreach pin $pins {
+      lassign $pin pin_net side pin_x0 pin_x1
+      if { $pin_net eq $net_name } {
+        lappend taken [expr { ($pin_x0 + $pin_x1) / 2 }]
+      }
+    }
+    set start [expr { $x0 + ($net_name eq "VSS" ? $strap_pitch / 2 : $strap_pitch) }]
+    for { set x $start } { $x < $x1 - $strap_pitch / 2 } { incr x $strap_pitch } {
+      set near 0
+      foreach other $taken {
+        if { abs($x - $other) < $clearance } {
+          set near 1
+        }
+      }
+      if { $near || ($north && abs($x - $clock_x) < $tap_room) } {
+        continue
+      }
+      foreach shape $rail_shapes {
+        if { [lindex $shape 0] eq "via" } {
+          lassign $shape kind via dx dy
+          odb::dbSBox_create $swire $via [expr { $x + $dx }] [expr { $rail + $dy }] STRIPE
+        } else {
+          lassign $shape kind layer dx0 dy0 dx1 dy1
+          odb::dbSBox_create $swire $layer [expr { $x + $dx0 }] [expr { $rail + $dy0 }] [expr { $x + $dx1 }] [expr { $rail + $dy1 }] STRIPE
+        }
+      }
+      incr margin_stacks
+    }
+  }
+}
+puts "pdn_done: $margin_straps margin M4 straps on their rails, joined by $margin_stacks stacks"
