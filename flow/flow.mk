@@ -317,13 +317,12 @@ TOP_IMAGE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS) \
 # The top's subtrees are matched to the slice's own register latency, which
 # its report at the slow corner gives for the stage that the views come from.
 SLICE_LATENCY_REPORT := $(SLICE_REPORTS)/$(SLICE_VIEW_STAGE)_slow.txt
-TOP_NET_LENGTHS_HOOK := $(TOOLS_DIR)/net_lengths.tcl
 
 # $(call orfs_top,DONT USE): the ORFS makefile on the top
 orfs_top = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) PROJECT_ROOT=$(PROJECT_ROOT) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SIZE=$(TOP_SIZE) TOP_END_MARGIN=$(TOP_END_MARGIN) SLICE_ABSTRACT=$(SLICE_ABSTRACT) SLICE_VIEWS=$(SLICE_VIEWS) \
-  NET_LAYERS_HOOK=$(PNR_NET_LAYERS_HOOK) NET_LENGTHS_HOOK=$(TOP_NET_LENGTHS_HOOK) SLICE_LATENCY_REPORT=$(SLICE_LATENCY_REPORT) \
+  NET_LAYERS_HOOK=$(PNR_NET_LAYERS_HOOK) SLICE_LATENCY_REPORT=$(SLICE_LATENCY_REPORT) \
   WORK_HOME=$(TOP_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(1)'
 ORFS_TOP = $(call orfs_top,$(FLOW_DONT_USE))
 
@@ -334,8 +333,9 @@ TOP_FLOORPLAN_SETTINGS := DIE_AREA CORE_AREA END_MARGIN FOOTPRINT_TCL POST_FLOOR
 TOP_PLACE_SETTINGS := PLACE_DENSITY POST_GLOBAL_PLACE_TCL GREIP_SCAN_CHAINS CROSSED_BLOCK CROSSING_LAYERS CROSSING_MIN_LENGTH CROSSING_MAX_SPAN \
   GPL_TIMING_DRIVEN PRE_REPAIR_TIMING_POST_PLACE_TCL
 TOP_CTS_SETTINGS := HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL \
-  HTREE_ROOT_CELL HTREE_LEAF_CELL HTREE_TAP_CELL HTREE_LAYERS HTREE_WIDTH HTREE_CENTER_FOLD
-TOP_ROUTE_SETTINGS := HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+  HTREE_ROOT_CELL HTREE_LEAF_CELL HTREE_TAP_CELL HTREE_WIDTH HTREE_CENTER_FOLD
+TOP_GRT_SETTINGS := HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER PRE_GLOBAL_ROUTE_TCL
+TOP_ROUTE_SETTINGS := HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER POST_DETAIL_ROUTE_TCL
 TOP_STAGE_INPUTS := --config $(TOP_CONFIG) --values 'dont_use=$(FLOW_DONT_USE)' 'threads=$(FLOW_THREADS)'
 TOP_HOLD_INPUTS := --config $(TOP_CONFIG) --values 'dont_use=$(HOLD_DONT_USE)' 'threads=$(FLOW_THREADS)'
 TOP_COMMON_FILES := $(TOP_SDC) $(SLICE_ABSTRACT) $(SLICE_VIEW_LIBERTY)
@@ -394,25 +394,35 @@ $(TOP_REPORTS)/3_place_routed_slow.txt: $(TOP_RESULTS)/3_place.odb $(FLOW_DIR)/s
 	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_estimate.tcl RUN_LOG_NAME_STEM=3_place_routed_slow \
 	  CORNERS=slow REPORT_SUMMARY=$@ REPORT_PATHS=$(TOP_REPORTS)/3_place_routed_paths_slow.txt > /dev/null
 
-# H-tree, trees below the top's taps, then setup and hold repair at both corners
+# H-tree, trees below the top's taps, the H-tree drawn as special wires and
+# priced from its extraction, then setup and hold repair at both corners
 $(TOP_STAMPS)/cts: $(TOP_COMMON_FILES) FORCE
-	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(SLICE_LATENCY_REPORT) $(TOP_NET_LENGTHS_HOOK) \
-	  $(foreach script,pre_cts post_cts top_pre_cts top_post_cts htree_build htree_insertion,$(FLOW_DIR)/scripts/$(script).tcl) \
+	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(SLICE_LATENCY_REPORT) \
+	  $(foreach script,pre_cts post_cts top_pre_cts top_post_cts htree_build htree_insertion htree_draw htree_wires htree_parasitics,$(FLOW_DIR)/scripts/$(script).tcl) \
 	  $(TOP_HOLD_INPUTS) --settings $(TOP_LIBRARY_SETTINGS) $(TOP_CTS_SETTINGS)
+
+# The drawn tree's net loads price it for the repairs alone. The timer puts
+# a net load before extraction, so they are kept out of the constraints
+# that the routed stages and the final report read.
+HTREE_LOADS := '/^set_load .*htree_\(trunk\|leaf\)_/d'
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
 	$(call orfs_top,$(HOLD_DONT_USE)) do-cts
+	sed -i $(HTREE_LOADS) $(TOP_RESULTS)/4_cts.sdc
 
-# global route, with repair on its parasitics
+# global route around the drawn H-tree, with repair on its parasitics
 $(TOP_STAMPS)/grt: $(TOP_COMMON_FILES) FORCE
-	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(TOP_HOLD_INPUTS) --settings $(TOP_LIBRARY_SETTINGS) $(TOP_ROUTE_SETTINGS)
+	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(FLOW_DIR)/scripts/htree_parasitics.tcl $(TOP_HOLD_INPUTS) \
+	  --settings $(TOP_LIBRARY_SETTINGS) $(TOP_GRT_SETTINGS)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt
 	$(call orfs_top,$(HOLD_DONT_USE)) do-5_1_grt
+	sed -i $(HTREE_LOADS) $(TOP_RESULTS)/5_1_grt.sdc
 
-# detailed route, M1 to M7
+# detailed route, M1 to M7, then the drawn H-tree as ordinary wires
 $(TOP_STAMPS)/route: $(TOP_COMMON_FILES) FORCE
-	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(TOP_STAGE_INPUTS) --settings $(TOP_LIBRARY_SETTINGS) $(TOP_ROUTE_SETTINGS)
+	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(FLOW_DIR)/scripts/htree_restore.tcl $(FLOW_DIR)/scripts/htree_wires.tcl \
+	  $(TOP_STAGE_INPUTS) --settings $(TOP_LIBRARY_SETTINGS) $(TOP_ROUTE_SETTINGS)
 
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route
 	$(ORFS_TOP) do-5_2_route

@@ -104,12 +104,12 @@ set htree_cells {}
 set region_width [expr { $region_right - $region_left }]
 set middle_y [expr { ([$core yMin] + [$core yMax]) / 2.0 }]
 
-# The router adds turns to a short net only within reach of its plain
-# route, so the far ends of the folded wires stand well apart: the centre's
-# leaf buffers in the south-west corner of the region, the channels' taps
-# halfway down their channels, away from the wires that crowd the channels'
-# south ends. The centre's taps stand low enough that no leaf of theirs is
-# longer than a slice's, since each group is matched to its longest net.
+# The folded wires need room for their teeth, so their far ends stand well
+# apart: the centre's leaf buffers in the south-west corner of the region,
+# the channels' taps halfway down their channels, away from the wires that
+# crowd the channels' south ends. The centre's taps stand low enough that
+# no leaf of theirs is longer than a slice's, since each level is drawn to
+# its longest net.
 set south [expr { [$core yMin] + $row_height }]
 set center_tap_y [expr { $south + 20.0 * $dbu }]
 set center_node [expr { $region_left + 2 * [$leaf_master getWidth] }]
@@ -282,25 +282,13 @@ set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_c
 set ::htree_taps [lmap tap $taps { [lindex $tap 1] getName }]
 set ::htree_slices [lmap inst $slices { $inst getName }]
 
-# Wide wires and double spacing on the tree's own nets, which stay on m6 and
-# m7. The layers' width tables allow 0.032 um and then 0.16 um, so a rule of
-# twice the width (0.064 um) was routed at the least width, as a taper.
+# Wide wires and double spacing on the tree's own nets, which are drawn on
+# m6 and m7 once the buffers stand (htree_draw.tcl). The layers' width
+# tables allow 0.032 um and then 0.16 um.
 create_ndr -name htree -width "M6:M7 $::env(HTREE_WIDTH)" -spacing {M6:M7 *2}
 foreach name [concat $trunks $leaves] {
   assign_ndr -ndr htree -net $name
 }
-set ::matched_layers $::env(HTREE_LAYERS)
-set ::matched_tolerance 1.0
-# The centre's trunk folds with some hundred turns, whose vias add about a
-# third to its resistance, so it is laid a little shorter than the straight
-# trunks to the same resistance and capacitance; a wire, unlike a delay
-# cell, keeps that match at every corner.
-set center_trunk [lsearch -inline $trunks *center]
-set straight_trunks [lsearch -all -inline -not $trunks *center]
-set trunk_um [expr { $trunk_length / double($dbu) }]
-set ::matched_nets [list $trunk_um $straight_trunks [expr { $trunk_um * $::env(HTREE_CENTER_FOLD) }] [list $center_trunk] \
-  [expr { $leaf_length / double($dbu) }] $leaves]
-source $::env(NET_LENGTHS_HOOK)
 
 # legalized once and then held where they stand
 detailed_placement

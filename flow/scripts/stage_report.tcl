@@ -28,6 +28,12 @@ if { $routed } {
   estimate_parasitics -placement
 }
 
+# the drawn H-tree stays special wires until detailed routing, priced from its extraction
+set htree_spef $::env(RESULTS_DIR)/4_cts_htree.spef
+if { !$routed && $tree_built && [file exists $htree_spef] } {
+  read_spef $htree_spef
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set summary [open $::env(REPORT_SUMMARY) w]

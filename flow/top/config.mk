@@ -55,13 +55,16 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_cts.tcl
 export HTREE_ROOT_CELL = BUFx24_ASAP7_75t_R
 export HTREE_LEAF_CELL = BUFx16f_ASAP7_75t_R
 export HTREE_TAP_CELL = BUFx12_ASAP7_75t_R
-export HTREE_LAYERS = M6-M7
 export HTREE_WIDTH = 0.16
 export HTREE_CENTER_FOLD = 0.85
 
-# routing: M6 and M7 over the slices, M8 and M9 for the supply only
+# routing: M6 and M7 over the slices, M8 and M9 for the supply only; the
+# drawn H-tree is priced before the global-route repairs and held as
+# special wires until detailed routing is done
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/htree_parasitics.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/htree_restore.tcl
 
 export SKIP_REPORT_METRICS = 1
 
