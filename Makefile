@@ -3,6 +3,7 @@
 include flow/flow.mk
 include verify.mk
 include flat.mk
+include handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -17,6 +18,7 @@ help:
 	@echo "make top-place   top through global placement, on the slice's abstract"
 	@echo "make ci          what CI runs on every landing"
 	@echo "make signoff     every level to GDS, its sign-off and the own checks"
+	@echo "make handoff     the chip's views of both routed levels into build/handoff"
 
 # lint
 LINT_FILES := $(RTL_COMMON) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)

@@ -1,39 +1,360 @@
 Greip-CNN integration notes
 ===========================
 
-Greip-CNN is delivered as one hardened top, ``greip_top``, with its four slices placed inside it. Chip integration sees only the top's pins, its supplies and its hand-off views. The ports and their protocols are in the Greip-CNN interface document.
+Greip-CNN is delivered as one hardened top, ``greip_top``, with its four slices (``greip_slice``, instances ``u_slice0`` to ``u_slice3``) placed inside it. Chip integration sees only the top's pins, its supplies and the hand-off views listed below. The ports and their protocols are in the Greip-CNN interface document, and the derivation of the port budgets in the Greip-CNN port budgets document.
+
+Figures below marked *hand-off build* come from ``make handoff`` at commit X on the routed databases that ``build/handoff/manifest.txt`` lists with their dates, and each names the report in ``build/handoff`` that holds it. Flat figures come from ``make flat-timing FLAT_BUILD=build/handoff/flat`` on the same databases. Neither level is signed off on these layouts, and sign-off figures from earlier runs (README.rst and runs/) belong to an earlier floorplan of the strip and do not apply to them.
 
 Placement on the logic die
 --------------------------
 
-The block is a strip about 1,187 um wide and 70 um high, placed between the column ADC bank to the north and the ISP to the south. The pixel pins stand on the north edge straight above the slice that they feed, in ADC column order from west to east, so the ADC bank's outputs for columns 0 to 511 go to ``pix0_*`` and so on. The clock, ``rst_n`` and the sequencer pins are at the north centre, the ISP link at the south centre, and each slice's scan pins on the south edge under that slice.
+The block is placed between the column ADC bank to the north and the ISP to the south. Its outline and pins are those of the array's abstract, ``lef/greip_top.lef``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Value
+     - Source
+   * - Outline of ``greip_top``
+     - 731.534 x 124.740 um
+     - hand-off build, reports/greip_top_pins.txt
+   * - Outline of ``greip_slice``
+     - 151.470 x 121.230 um
+     - hand-off build, reports/greip_slice_pins.txt
+   * - Slice origins (x), all at y = 1.728 um, R0
+     - 6.048, 167.184, 412.992 and 574.128 um
+     - top's 6_final.def
+   * - Signal pins
+     - 555 on M5, on the north and south edges
+     - hand-off build, reports/greip_top_pins.txt
+
+Every pixel bus stands on the north edge above the slice that it feeds, so the ADC bank's outputs for columns 0 to 511 go to ``pix0_*`` and so on. The clock, ``rst_n`` and the sequencer pins are at the north centre, the ISP link at the south centre, and the scan pins along the south edge under the chains that they serve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 18 30
+
+   * - Pins
+     - Edge
+     - Layer
+     - x (um)
+   * - ``pix0_*``
+     - north
+     - M5
+     - 8.124 to 23.484
+   * - ``pix1_*``
+     - north
+     - M5
+     - 169.260 to 184.620
+   * - ``seq_data``, ``seq_valid``, ``seq_first``, ``seq_last``, ``seq_ready``
+     - north
+     - M5
+     - 335.820 to 395.820
+   * - ``rst_n``
+     - north
+     - M5
+     - 365.004
+   * - ``clk``
+     - north
+     - M5
+     - 366.636
+   * - ``pix2_*``
+     - north
+     - M5
+     - 415.068 to 430.428
+   * - ``pix3_*``
+     - north
+     - M5
+     - 576.204 to 591.564
+   * - ``isp_data``, ``isp_valid``, ``isp_ready``, ``isp_first``, ``isp_last``, ``isp_error``
+     - south
+     - M5
+     - 333.084 to 398.460
+   * - ``scan_en``, ``test_mode``
+     - south
+     - M5
+     - 366.780 and 367.308
+   * - ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - 22.716 to 709.836
 
 Supplies
 --------
 
-VDD and VSS come in from the stack's power micro-bumps on M9. The block's grid is an M8 and M9 mesh over the whole strip; it carries no power on M6 or M7. The bump rows and pitch are given in the specification, section Power, and the static drop limit of 3% per rail is shared as 2% for the top and 1% for a slice.
+VDD and VSS come in from the stack's power micro-bumps on M9. The block's grid is an M8 and M9 mesh over the whole strip and carries no power on M6 or M7. In the abstract each net has 18 M9 straps 1.6 um wide at a 40 um pitch, VDD and VSS alternating every 20 um (hand-off build, reports/greip_top_pins.txt). The slice's supply pins are its M5 straps, which the top reaches through via stacks.
 
-Clock and reset
----------------
+The static drop limit of 3% per rail is shared as 2% for the top and 1% for a slice, because the drops of the two levels add. The drop of the hand-off layouts has not been measured, since neither level has had a sign-off run on them.
 
-``clk`` enters at the north centre and drives the block's own H-tree; the chip's clock tree ends at that pin. The block has no other clock and no asynchronous input but ``rst_n``, which may be asserted at any time and is released through the block's synchronizer. ``rst_n`` must be low for at least two cycles.
+Clock
+-----
 
-Sequencer
----------
+``clk`` enters on the north edge at x = 366.636 um and drives the block's own H-tree. The chip's clock tree ends at that pin, and the views carry no source latency. The tree is one-dimensional. Three root buffers at the north centre drive a trunk each, west and east to a node in the outer channels and one folded inside the top region. Each trunk ends in three leaf buffers, and each of the nine leaves ends at a slice's clock pin with a tap of the top beside it, or at a tap of the top alone. The top's registers have trees of their own below its taps. The taps in the table below are the loads at the ends of the leaves, the four slices' clock pins and the first buffer of each of the top's nine taps.
 
-The sequencer is not reset with the array and may keep streaming through a reset. It must set ``seq_first`` on each packet's header and ``seq_last`` on each packet's last word. A frame start must be decoded at least 64 cycles before the first beat of the frame's line 0 reaches the block, and a frame end at least 16 cycles after the last beat of its last line.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
 
-ISP link
---------
+   * - Figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Source
+   * - Arrival at the 13 taps, from the clock pin
+     - 106.5 to 113.6
+     - 79.4 to 85.1
+     - 63.8 to 68.7
+     - hand-off build, reports/greip_top_CORNER_clock.txt
+   * - Spread of the tap arrivals (limit 15)
+     - 7.1
+     - 5.7
+     - 4.9
+     - same
+   * - Slice's own latency, its clock pin to its registers
+     - 292.9 to 372.9
+     - 212.2 to 262.9
+     - 163.5 to 200.7
+     - hand-off build, reports/greip_slice_CORNER_clock.txt
+   * - Insertion, clock pin to any register, flat (limit 595)
+     - 517.2
+     - not run
+     - 286.3
+     - flat timing, summary.txt
+   * - Skew over all 22,620 registers, flat (limit 100)
+     - 89.0
+     - not run
+     - 49.3
+     - flat timing, summary.txt
 
-The link has a ready latency of two cycles, so the ISP must take up to two beats after it lowers ``isp_ready``. Every beat with ``isp_valid`` high is transferred. The block keeps its rows without loss while the ISP stalls for up to the limit that the specification derives (section Collector); beyond it a row is flagged with ``isp_error``.
+The H-tree is built by the scripts in ``build/handoff/htree``, copies of ``flow/scripts/htree_*.tcl``. The top's clock tree stage sources ``htree_build.tcl`` from its pre-tree hook and ``htree_insertion.tcl``, ``htree_draw.tcl`` and ``htree_parasitics.tcl`` from its post-tree hook. Global routing prices the drawn tree with ``htree_parasitics.tcl`` again, and after detailed routing ``htree_restore.tcl`` turns the drawn tree into ordinary wires. ``htree_wires.tcl`` holds the procedures that drawing and restoring share, and ``htree_arrivals.tcl`` writes the flow's tap report. The scripts run as hooks of the flow and read the parameters below from its environment, and the hooks that source them (``top_pre_cts.tcl``, ``top_post_cts.tcl``) are not part of the hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Parameter
+     - Value
+     - Use
+   * - ``HTREE_ROOT_CELL``
+     - ``BUFx24_ASAP7_75t_R``
+     - the three root buffers at the north centre
+   * - ``HTREE_LEAF_CELL``
+     - ``BUFx16f_ASAP7_75t_R``
+     - the three leaf buffers at the end of each trunk
+   * - ``HTREE_TAP_CELL``
+     - ``BUFx12_ASAP7_75t_R``
+     - the tap buffer at the end of each leaf
+   * - ``HTREE_WIDTH``
+     - 0.16 um
+     - wire width of the tree's non-default rule on M6 and M7, at double spacing
+   * - ``HTREE_CENTER_FOLD``
+     - 0.85
+     - length of the centre's folded trunk against the outer trunks
+   * - ``CROSSED_BLOCK``
+     - ``greip_slice``
+     - the cell whose four instances take leaves
+   * - ``SLICE_LATENCY_REPORT``
+     - the slice's final report at SS
+     - the slice's register latency that the top's subtrees are matched to
+
+Reset
+-----
+
+The block has one asynchronous input, ``rst_n``. It is asserted asynchronously and released through a two-flop synchronizer inside the block. The plan's section Reset gives the whole behaviour, and the array's ports behave as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition
+     - Behaviour at the ports
+   * - ``rst_n`` low
+     - Must stay low for at least two cycles. The array is in reset from the third clock edge after the fall at the latest. ``seq_ready`` and ``isp_valid`` are low and pixel beats are ignored.
+   * - ``rst_n`` first sampled high at edge k
+     - Transfers are taken from edge k+4. A pixel beat in the cycle that ends at edge k+4 is taken, and ``seq_ready`` is first high after that edge.
+   * - Contents
+     - The weight store and the memories are not cleared. Weights written before a reset stay usable. A row cut on the ISP link by the reset is not completed.
+   * - ``test_mode`` high
+     - The synchronizer is bypassed, and ``rst_n`` drives the reset pipeline directly.
+
+``rst_n`` has no port budget. Its paths are bounded to 1,000 ps from the pin without clock latency, and they have no hold or removal check. The sequencer is not reset with the array and may keep streaming through a reset.
+
+Port budgets
+------------
+
+The array's budgets are the specification's. A budget is counted from the mean clock arrival at the top's own registers, which the hand-off SDC fixes as the clock arrival at one register's clock pin (``-reference_pin``). At SS that mean is 477.25 ps after the edge at ``clk`` (hand-off build, reports/sdc_check.txt). An input budget is the time after that edge by which the data must reach the pin, and an output budget is the time that the outside needs after the pin. Every minimum delay is 0, every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 20 20
+
+   * - Ports
+     - Dir
+     - func (ps)
+     - shift (ps)
+   * - ``pixN_*``
+     - in
+     - 400
+     - 2,000
+   * - ``seq_valid``, ``seq_first``, ``seq_last``, ``seq_data``
+     - in
+     - 500
+     - 2,000
+   * - ``seq_ready``
+     - out
+     - 500
+     - 2,000
+   * - ``isp_ready``
+     - in
+     - 450
+     - 2,000
+   * - ``isp_valid``, ``isp_first``, ``isp_last``, ``isp_error``, ``isp_data``
+     - out
+     - 450
+     - 2,000
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 500
+     - 2,000
+   * - ``scan_out``
+     - out
+     - 500
+     - 2,000
+
+With these budgets the top's worst slack at SS is 102.7 ps for setup and 36.5 ps for hold in the functional mode (hand-off build, reports/sdc_check.txt, the top with each slice as its Liberty view).
 
 Test
 ----
 
-``scan_en`` and ``test_mode`` must be low in functional operation. In test, ``test_mode`` high bypasses the reset synchronizer and holds every memory idle. The block has 25 scan chains, five under each slice and five in the top, from ``scan_in[k]`` to ``scan_out[k]``; chains invert, because the kit's scan flip-flop has only an inverted output.
+``scan_en`` and ``test_mode`` must be low in functional operation. They are not registered. In test, ``test_mode`` high bypasses the reset synchronizer and holds every memory idle, and scan shift runs at 10 ns with ``scan_en`` high. The block has 25 scan chains, five under each slice and five in the top, from ``scan_in[k]`` to ``scan_out[k]``. Bits [5s+4:5s] serve slice s and bits [24:20] the top. Chains invert, because the kit's scan flip-flop has only an inverted output. A slice has 4,594 registers and the top 4,277 (flat timing, summary.txt), so a chain holds about 920 flip-flops in a slice and about 855 in the top. The chain lengths and the shift itself have not been checked on the hand-off layouts (``make scan-shift`` was not run).
+
+The constraints have two modes for the chip's use, ``func`` (``scan_en`` and ``test_mode`` held at 0 by case analysis, 1,000 ps period) and ``shift`` (both held at 1, 10,000 ps period).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff``: the GDS, the LEF abstract, Liberty at the slow, typical and fast corners, the netlist, the SPEF at each corner and the SDC of each mode. The memories have a typical timing view only, so every timing figure that involves them is an estimate with a 10% derate.
+``make handoff`` writes every view into ``build/handoff`` (or the folder that ``HANDOFF`` names) from the routed databases of both levels, ``6_final.odb`` of each. It starts no layout stage. It stops with a FAIL line when a database or its GDS is missing, when another stage's database is newer than the final one (the level is being rebuilt), or when the top's GDS is older than the slice's. Each part can be rebuilt alone with the target in the last column. Corners are named as in the flow: ``slow`` (SS), ``typical`` (TT) and ``fast`` (FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 25 18 12
+
+   * - View
+     - Files
+     - Use
+     - Made from
+     - Target
+   * - GDS
+     - ``gds/greip_top.gds``, ``gds/greip_slice.gds``
+     - tape-out; the top with its four slices merged, the slice alone
+     - each level's 6_final.gds
+     - ``handoff-gds``
+   * - LEF
+     - ``lef/greip_top.lef``, ``lef/greip_slice.lef``
+     - the array's abstract for the chip, the slice's for the top
+     - 6_final.odb, every used layer closed over the block
+     - ``handoff-lef``
+   * - Liberty
+     - ``lib/greip_top_CORNER.lib``, ``lib/greip_slice_CORNER.lib``
+     - chip timing at SS, TT and FF
+     - 6_final.odb with its extraction, one session a corner
+     - ``handoff-slice-views``, ``handoff-top-views``
+   * - SPEF
+     - ``spef/greip_top_CORNER.spef``, ``spef/greip_slice_CORNER.spef``
+     - parasitics for the netlists
+     - 6_final.odb, extracted in the same session as the Liberty
+     - same
+   * - Netlist
+     - ``netlist/greip_top.v``, ``netlist/greip_slice.v``
+     - the top with the slices as cells, the slice
+     - 6_final.odb, without filler and tap cells
+     - same
+   * - Flat netlist
+     - ``netlist/greip_top_flat.v``
+     - the whole array in one module
+     - the two netlists above
+     - ``handoff-netlists``
+   * - SDC
+     - ``sdc/greip_top_MODE.sdc``, ``sdc/greip_slice_MODE.sdc``
+     - constraints of each level in ``func`` and ``shift``
+     - the project's constraints read at SS and written out
+     - ``handoff-sdc``
+   * - H-tree scripts
+     - ``htree/htree_*.tcl``
+     - the clock tree as the flow builds it
+     - ``flow/scripts``
+     - ``handoff-htree``
+
+``build/handoff/manifest.txt`` gives the commit, the databases' dates and a checksum of each view. The logs of every session are in ``build/handoff/logs``.
+
+Liberty
+~~~~~~~
+
+Each Liberty view is written in a session that loads one corner only, because with several corners loaded the fast view takes the slow corner's clock-to-output. The session reads the level's routed database, extracts its parasitics, writes them as that corner's SPEF and reads them back before the model is written. The constraints are the flow's mode (``scan_en`` and ``test_mode`` free, ten cycles for setup from the test inputs) without driving cells, because the model writer adds the driving cell's delay to every arc. The slice's session reads ``constraints/greip_slice_views.sdc``. The top's reads a run-time copy of ``constraints/greip_top.sdc`` with its ``set_driving_cell`` lines removed, and times each slice on the slice's Liberty view of the same corner, as sign-off times the top. The model writer leaves out path exceptions given with ``-through`` or ``-to``, and reports it in the logs.
+
+The memories have a typical view only, which every corner reads with a 10% derate. Every arc of a Liberty view that passes a memory is therefore an estimate, at SS and FF most of all, and so is every slack in this document that involves a memory path.
+
+SPEF
+~~~~
+
+The kit's extraction rules hold one process corner, so the three SPEF files of a level carry the same parasitics. They are written per corner so that each corner's set of views is complete.
+
+SDC
+~~~
+
+Each SDC is written by the timing tool after it has read the project's constraints (``constraints/greip_slice.sdc`` or ``constraints/greip_top.sdc``) with the mode that sign-off names in ``SIGNOFF_MODE`` and the clock tree taken as built, on the level's routed netlist and its SS extraction. Every port budget is resolved to a number with a reference pin, the clock is propagated, and nothing is sourced. The slice's minimum delays are those of sign-off, -90 ps. The reference pin is chosen at SS.
+
+The check reads each written file into a fresh session of its level at SS, with nothing else defined, and compares the worst slacks with those of the project's constraints. ``handoff-sdc`` fails when a file sources anything or leaves a value to the machine, or when a slack differs by more than 1 ps. ``make check-handoff-cases`` shows it failing on two bad copies of the slice's functional SDC, one without its propagated clock and one that sources the sign-off helper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level and mode
+     - Setup at SS, constraints / written (ps)
+     - Hold at SS, constraints / written (ps)
+     - Mean clock arrival at SS (ps)
+   * - ``greip_slice`` func
+     - -6.49 / -6.49
+     - 40.25 / 40.25
+     - 319.82
+   * - ``greip_slice`` shift
+     - 6,821.22 / 6,821.22
+     - 40.25 / 40.25
+     - 319.82
+   * - ``greip_top`` func
+     - 102.73 / 102.73
+     - 36.48 / 36.48
+     - 477.25
+   * - ``greip_top`` shift
+     - 777.99 / 777.99
+     - 36.48 / 36.48
+     - 477.25
+
+All figures are from the hand-off build, reports/sdc_check.txt. The slice misses setup at SS by 6.5 ps against its own port budgets on these layouts. In flat timing of the whole array the functional mode meets setup at SS (13.4 ps) and misses hold at FF by 3.3 ps (flat timing, summary.txt).
+
+Not checked
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - State
+   * - Sign-off of both levels
+     - Not run on the hand-off layouts. Timing, slew, IR drop, DRC and the comparison with the RTL are open for them.
+   * - DRC
+     - Sign-off's DRC runs on a sample of windows chosen by seed (40 of 196 on the slice and 207 of 1,032 on the top in the earlier runs, runs/slice_signoff_4.rst and runs/top_signoff_2.rst). The rest of the die was not checked, and the hand-off layouts not at all.
+   * - Memory timing
+     - The memories have a typical Liberty view only, read at every corner with a 10% derate. Every figure and Liberty arc through a memory is an estimate.
+   * - Memory layout
+     - The memories have no layout in the kit and are empty cells in both GDS files. ASAP7 has no LVS deck.
+   * - IR drop
+     - Not measured on the hand-off layouts. The limits are 2% for the top and 1% for a slice.
+   * - Scan shift and reset
+     - ``make scan-shift`` and the four-state reset check were not run on the hand-off layouts.
+   * - Flat timing at TT
+     - Not run. Flat timing covers SS and FF.
