@@ -218,6 +218,70 @@ Read as a SPEF, the tree's figures stopped the repairs' buffering, and the
 global-route stage ended 429 ps short. Priced as constraints, the repairs
 behave as on the flow as it was.
 
+Wire of the restored tree
+-------------------------
+
+The restored wire was first written with one path per drawn shape, and the
+paths met only by overlap. ``check_wiring`` found 489 faults on the
+current top, all on the tree's 12 nets, and sign-off, which reads the DEF
+and extracts it again, found two leaves open:
+
+.. code-block:: text
+
+   fail SS: 2 of 22755 loaded nets have no or partial parasitics (unrouted or open?): htree_leaf_east_0, htree_leaf_east_1
+
+``make_wire`` in ``htree_wires.tcl`` now builds a graph of each net before
+writing it. Its nodes are the points where cuts land, on both metal layers
+of the cut. Every M6 and M7 wire is split at each cut on its middle line,
+and each stack piece of M2 to M5 joins its two cuts, with the piece's
+overhang written as point extensions. A piece with a single cut (the M1
+and M2 pads of the stacks) is a patch on that cut. The wire is then
+written as a tree from the driver's M1 pin, and every path starts at a
+junction of an earlier one. A path holds a single layer and ends at a cut,
+so the next layer starts at the cut's junction under that layer's width of
+the ``htree`` rule. A reader that keeps a path's first width across its
+cuts then sees the same widths. Each pin is attached at the cut that lands
+on it. A drawn piece that meets no cut, a loop, a part not reached from the
+driver, or a pin without a cut stops the hook with an error.
+
+The fix was checked on a copy of the final database of the current top.
+The tree was put back as special wires from the clock-tree database, and
+the hook was run on it once with the old ``make_wire`` and once with the
+new one. Each run was extracted and written as DEF, and sign-off's
+parasitics check read the DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Old wire
+     - New wire
+   * - ``check_wiring`` on the whole design
+     - 489 (12 opens, 376 dead ends, 101 ties, all on the tree)
+     - 0
+   * - Sign-off parasitics, SS, TT and FF
+     - 2 of 22755 nets open
+     - 0 of 22755
+   * - Tree nets with every pin in one resistor network, SPEF of the
+       flow's extraction
+     - 12 of 12
+     - 12 of 12
+   * - The same after OpenROAD reads the DEF and extracts it
+     - 10 of 12
+     - 12 of 12
+
+The geometry is unchanged. Per net and layer, the shapes of the new wire
+cover exactly the area of the drawn special wires (an empty XOR), and the
+254 vias keep their names and positions. The extra boxes (2 per trunk, 1
+per three-load leaf) come from wires split at a cut. The router's
+extraction gives the same capacitance per net as before (0.0185 pF on
+``htree_leaf_east_0``, for example), and a total resistance per net 0.1 to
+2.7 % lower. OpenROAD reads the DEF without errors, and a DEF written
+back by it holds the same geometry with no ``check_wiring`` fault.
+
+The drawing stage's own use of ``make_wire``, for the tree's SPEF at the
+clock tree, was not rerun, and neither were the flow's stages.
+
 Open points
 -----------
 
@@ -229,11 +293,6 @@ Open points
 - The slow corner's register skew (101.0 ps against 100) still fails in
   the clock report, by less than with matched lengths. It lies below the
   taps.
-- ``check_wiring`` marks every net of the tree (12 opens, 372 dead ends,
-  95 ties), because each drawn shape is written as a path of its own and
-  the pieces meet only by overlap. Extraction reads the nets as connected
-  and finds no fault. A wire written as connected paths, turn by turn, was
-  not tried.
 - ``make -n top-final`` lists the new scripts in the stamps of the
   clock-tree, global-route and detailed-route stages and the deletion of
   the tree's net loads. The flow's own targets were not run end to end,
