@@ -197,46 +197,60 @@ foreach pin $over {
   lappend changed $driver $buffer
 }
 
-# A setup miss at the slow corner whose path runs through hold delay cells
-# had more delay put in for hold than the path can spare. The largest delay
-# cell on it steps down one size, and the hold behind it is checked below.
-set steps {}
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-  set largest ""
-  set largest_size 0
-  foreach point [get_property $path_end points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if { $cell eq "" } {
-      continue
-    }
-    set master [get_property $cell ref_name]
-    if { [regexp {^HB(\d)xp67} $master -> size] && $size > 1 && $size > $largest_size } {
-      set largest [get_full_name $cell]
-      set largest_size $size
-    }
-  }
-  if { $largest eq "" } {
-    error "slice_eco.tcl: no rule for the setup miss at [get_full_name [get_property $path_end endpoint]]"
-  }
-  if { [lsearch -exact $steps $largest] < 0 } {
-    lappend steps $largest
-  }
-}
-foreach name $steps {
-  set inst [$block findInst $name]
-  set hold_before($name) [record_driver before $inst]
-  lappend changed $inst
-}
-
 global_route -start_incremental
 
-foreach name $steps {
-  set inst [$block findInst $name]
-  set master [[$inst getMaster] getName]
-  regexp {^HB(\d)xp67(.*)$} $master -> size flavor
-  set smaller HB[expr { $size - 1 }]xp67$flavor
-  record "resized $name" "$master to $smaller"
-  replace_cell [get_cells $name] [get_lib_cells $smaller]
+# A setup miss at the slow corner whose path runs through hold delay cells
+# had more delay put in for hold than the path can spare. Its delay cells,
+# largest first, are tried one size smaller, and the first whose loads
+# keep 6 ps of hold stays smaller (the final extraction reads hold about
+# 4 ps lower); the others go back. Paths within 10 ps
+# of a miss count too, because the final extraction and sign-off read this
+# stage's slack up to 8 ps lower. A path with no such cell is recorded.
+proc hold_at_loads { name } {
+  set worst inf
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+    set worst [expr { min($worst, [get_property $pin slack_min]) }]
+  }
+  return $worst
+}
+
+set steps {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 10 -group_path_count 100 -endpoint_path_count 1] {
+  set endpoint [get_property $path_end endpoint]
+  if { [get_property $endpoint slack_max] >= 10 } {
+    continue
+  }
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if { $cell ne "" && [regexp {^HB(\d)xp67} [get_property $cell ref_name] -> size] && $size > 1 } {
+      lappend cells [list [get_full_name $cell] $size]
+    }
+  }
+  set stepped 0
+  foreach entry [lsort -unique -integer -decreasing -index 1 $cells] {
+    lassign $entry name size
+    if { [lsearch -exact $steps $name] >= 0 } {
+      continue
+    }
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    regexp {^HB(\d)xp67(.*)$} $master -> size flavor
+    set before [record_driver before $inst]
+    replace_cell [get_cells $name] [get_lib_cells HB[expr { $size - 1 }]xp67$flavor]
+    if { [hold_at_loads $name] >= 6 } {
+      set hold_before($name) $before
+      lappend steps $name
+      lappend changed $inst
+      record "resized $name" "$master to HB[expr { $size - 1 }]xp67$flavor"
+      set stepped 1
+      break
+    }
+    replace_cell [get_cells $name] [get_lib_cells $master]
+  }
+  if { !$stepped } {
+    record "no step for" "[get_full_name $endpoint] [format %.1f [get_property $path_end slack]]"
+  }
 }
 
 foreach entry $upsized {
