@@ -282,6 +282,82 @@ back by it holds the same geometry with no ``check_wiring`` fault.
 The drawing stage's own use of ``make_wire``, for the tree's SPEF at the
 clock tree, was not rerun, and neither were the flow's stages.
 
+Same-net spacing of the drawn tree
+----------------------------------
+
+The sign-off routing check of the current top found 8 markers, all on
+the drawn leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Net
+     - Position (um)
+   * - Metal Spacing, M6
+     - ``htree_leaf_east_1``
+     - 649.878, 122.864
+   * - Metal Spacing, M6
+     - ``htree_leaf_east_2``
+     - 568.912, 62.896
+   * - Metal Spacing, M6
+     - ``htree_leaf_west_0``
+     - 81.806, 122.864
+   * - Rect Only, M6 (4 markers)
+     - ``htree_leaf_west_1``
+     - 242.476 to 242.656, 123.28
+   * - Lef58CutSpacingTable, V6
+     - ``htree_leaf_west_1``
+     - 242.576, 123.248
+
+Each leaf's lane was taken as the first free M6 row from its primary
+load's row, with no regard to the net's own rows. On slices 0 and 3 the
+lane came 0.192 um above the row on which the V5 bar lands on the slice's
+clock pin, so the two 0.16 um M6 wires of one net were 0.032 um apart,
+against 0.072 um for wide M6. On slice 1 the lane came 0.064 um below the
+row of the tap's stack, so the two wires overlapped in an L-shaped union,
+which M6 forbids (RECTONLY), and their two V6 bars stood 0.032 um apart,
+against the cut spacing of 0.034 um. The ``htree_leaf_east_2`` marker is
+the same gap at the tap of the channel 2-3 stub.
+
+Rows and columns of one net must now either coincide, so that their wires
+merge into one rectangle, or lie at least 0.232 um apart (the wire width
+and the spacing), four tracks on the 0.064 um grid. ``free_row`` applies this to the
+lane against the driver's row and every load's row, and ``free_column``
+to each load's column against the columns chosen before it. After the
+drawing, and before any wire is written, ``htree_draw.tcl`` merges each
+net's wires per row and column and checks every pair of M6 and M7 shapes
+for 0.072 um and every pair of V5 and V6 cuts for 0.034 um, and stops
+with the list of faults if one is short. With the old choice of rows the
+check stops on the current clock-tree database with 4 faults, the three
+leaves above. ``htree_wires.tcl`` is unchanged.
+
+The fix was checked on two test beds. On the current clock-tree database
+the tree's special wires were removed and the tree drawn again. The
+sign-off's geometry was rebuilt from the DEF of its snapshot, with every
+signal wire removed and the tree drawn again. In both, the tree was
+restored by ``htree_restore.tcl`` and the router's DRC was run on each
+net's bounding box grown by 1 um.
+
+.. list-table:: Router DRC markers on the tree's nets
+   :header-rows: 1
+
+   * - Test bed
+     - Old drawing
+     - New drawing
+   * - sign-off snapshot, redrawn
+     - 7 (all 4 leaves above)
+     - 0
+   * - current clock-tree database, redrawn
+     - 8 (west 0, west 1, east 1)
+     - 0
+
+Both runs also report markers of ``VDD`` on M4 at the FIFO macros, the
+same with either drawing. ``check_wiring`` finds no fault on the tree's
+nets after the restore. The primary loads keep their drawn lengths, and
+the taps beside the slices lose 0.128 um because their lane moved up by
+one row. The flow's stages and sign-off were not rerun.
+
 Open points
 -----------
 

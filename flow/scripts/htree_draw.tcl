@@ -298,14 +298,30 @@ proc access { net iterm } {
   return [cell_access $net $iterm]
 }
 
-# the m7 track nearest x whose upright wire from y0 to y1 is free
-proc free_column { net x y0 y1 } {
+# Rows or columns of one net must coincide or keep the wide wires' spacing.
+# Nearer ones leave a same-net gap or merge into a shape that m6 and m7
+# forbid, since both layers take rectangles only.
+proc apart { values value } {
+  global half clearance
+  foreach other $values {
+    set distance [expr { abs($other - $value) }]
+    if { $distance > 0 && $distance < 2 * $half + $clearance(M6) } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# the m7 track nearest x whose upright wire from y0 to y1 is free and apart
+# from the net's other columns
+proc free_column { net x y0 y1 { columns {} } } {
   global grid
   set x7 [nearest $grid(M7) $x]
   for { set step 0 } { $step < 40 } { incr step } {
     foreach sign { 1 -1 } {
       set candidate [expr { $x7 + $sign * $step * 64 }]
-      if { ![clashes M7 [wire_box [list $candidate $y0] [list $candidate $y1]] $net] } {
+      if { [apart $columns $candidate] &&
+           ![clashes M7 [wire_box [list $candidate $y0] [list $candidate $y1]] $net] } {
         return $candidate
       }
     }
@@ -313,13 +329,15 @@ proc free_column { net x y0 y1 } {
   error "htree_draw.tcl: no free m7 column near [expr { $x / double($::dbu) }] for $net"
 }
 
-# the m6 track nearest y, at or beyond it in the direction sign, whose wire from x0 to x1 is free
-proc free_row { net y x0 x1 { sign -1 } } {
+# the m6 track nearest y, at or beyond it in the direction sign, whose wire
+# from x0 to x1 is free and apart from the net's other rows
+proc free_row { net y x0 x1 { sign -1 } { rows {} } } {
   global grid
   set y6 [nearest $grid(M6) $y]
   for { set step 0 } { $step < 200 } { incr step } {
     set candidate [expr { $y6 + $sign * $step * 64 }]
-    if { ![clashes M6 [wire_box [list $x0 $candidate] [list $x1 $candidate]] $net] } {
+    if { [apart $rows $candidate] &&
+         ![clashes M6 [wire_box [list $x0 $candidate] [list $x1 $candidate]] $net] } {
       return $candidate
     }
   }
@@ -373,17 +391,20 @@ proc plan_net { net_name primary_name } {
   set sign [expr { [lindex $source 1] >= [lindex $primary 1] ? 1 : -1 }]
 
   set xs [lmap sink $sinks { lindex $sink 1 0 }]
+  set rows [concat [list [lindex $source 1]] [lmap sink $sinks { lindex $sink 1 1 }]]
   set x_low [tcl::mathfunc::min [lindex $source 0] {*}$xs]
   set x_high [tcl::mathfunc::max [lindex $source 0] {*}$xs]
-  set lane [free_row $net_name [lindex $primary 1] [expr { $x_low - 2000 }] [expr { $x_high + 2000 }] $sign]
+  set lane [free_row $net_name [lindex $primary 1] [expr { $x_low - 2000 }] [expr { $x_high + 2000 }] $sign $rows]
   set source_column [free_column $net_name [lindex $source 0] [lindex $source 1] $lane]
+  set all_columns [list $source_column]
   set columns {}
   foreach sink $sinks {
     lassign [lindex $sink 1] x y
-    lappend columns [free_column $net_name $x $lane $y]
+    set column [free_column $net_name $x $lane $y $all_columns]
+    lappend columns $column
+    lappend all_columns $column
   }
-  set all_columns [concat [list $source_column] $columns]
-  set lane [free_row $net_name $lane [tcl::mathfunc::min {*}$all_columns] [tcl::mathfunc::max {*}$all_columns] $sign]
+  set lane [free_row $net_name $lane [tcl::mathfunc::min {*}$all_columns] [tcl::mathfunc::max {*}$all_columns] $sign $rows]
 
   # register the base wires so that later nets keep clear of them
   set paths {}
@@ -584,6 +605,34 @@ foreach name $order {
     draw_path $name [lindex $path 1]
   }
 }
+
+# Same-net spacing of the drawing. Once the wires of each row and column
+# are merged, two m6 or m7 shapes that still touch would form a union that
+# is not a rectangle, so every pair must keep the full spacing.
+set cut_spacing 34
+set faults {}
+foreach name $order {
+  set merged [net_shapes [dict get $shapes $name]]
+  foreach { kind space } [list M6 $clearance(M6) M7 $clearance(M7) V5 $cut_spacing V6 $cut_spacing] {
+    set boxes [lsearch -all -inline -index 0 $merged $kind]
+    for { set i 0 } { $i < [llength $boxes] } { incr i } {
+      lassign [lindex $boxes $i] _ x0 y0 x1 y1
+      foreach other [lrange $boxes [expr { $i + 1 }] end] {
+        lassign $other _ a0 b0 a1 b1
+        set dx [expr { max(0, $a0 - $x1, $x0 - $a1) }]
+        set dy [expr { max(0, $b0 - $y1, $y0 - $b1) }]
+        if { $dx * $dx + $dy * $dy < $space * $space } {
+          lappend faults [format "%s %s (%.3f %.3f) (%.3f %.3f) against (%.3f %.3f) (%.3f %.3f)" $name $kind \
+            {*}[lmap value [list $x0 $y0 $x1 $y1 $a0 $b0 $a1 $b1] { expr { $value / double($dbu) } }]]
+        }
+      }
+    }
+  }
+}
+if { [llength $faults] } {
+  error "htree_draw.tcl: [llength $faults] same-net spacing faults in the drawing:\n[join $faults \n]"
+}
+
 dict for { name loads } $htree_lengths {
   dict for { load length } $loads {
     puts [format "htree_draw.tcl: %-22s to %-32s %8.3f um" $name $load $length]
