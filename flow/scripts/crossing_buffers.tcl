@@ -138,16 +138,28 @@ foreach name $::crossing_nets {
     # in the margin beside the slice, at equal steps: a routed stretch of
     # 320 um over a slice and the top region (about 400 um of wire) drove
     # its repeater's input to 0.9 ns at SS, against the 0.32 ns limit.
+    # A stretch between a south pin and a north one also climbs the slice's
+    # height, 121 um, which counts with its span: such stretches of 140 um
+    # over the slices came to 300 um of wire and 0.36 ns at SS. Repeaters
+    # along a climbing stretch stand in the south margin on its first half
+    # and in the north margin on its second.
+    # Chains between the same gaps would put their repeaters on one spot:
+    # 40 of them in one margin row over slice 1 dropped 4.2% and crowded
+    # the router. Each chain's own repeaters stand up to 8 um to either side.
+    set stagger [expr { (($chains % 9) - 4) * 2.0 * $dbu }]
     set spaced {}
-    set ends [concat [lmap stop $stops { lindex $stop 0 }] $load_x]
+    set ends [concat [lmap stop $stops { lrange $stop 0 1 }] [list [list $load_x $load_y]]]
     set limit [expr { $::env(CROSSING_MAX_SPAN) * $dbu }]
     foreach stop $stops from [lrange $ends 0 end-1] to [lrange $ends 1 end] {
       lappend spaced $stop
-      set over [expr { [span_over_slices [expr { min($from, $to) }] [expr { max($from, $to) }]] * $dbu }]
+      lassign $from from_x from_y
+      lassign $to to_x to_y
+      set over [expr { [span_over_slices [expr { min($from_x, $to_x) }] [expr { max($from_x, $to_x) }]] * $dbu + abs($to_y - $from_y) }]
       set pieces [expr { int(ceil($over / $limit)) }]
       for { set piece 1 } { $piece < $pieces } { incr piece } {
-        set x [expr { $from + ($to - $from) * $piece / double($pieces) }]
-        lappend spaced [list $x [margin_y $x [expr { ($driver_y + $load_y) / 2 }]] NULL]
+        set x [expr { $from_x + ($to_x - $from_x) * $piece / double($pieces) + $stagger }]
+        set y [expr { $from_y + ($to_y - $from_y) * $piece / double($pieces) }]
+        lappend spaced [list $x [margin_y $x $y] NULL]
       }
     }
     set stops $spaced
@@ -155,8 +167,9 @@ foreach name $::crossing_nets {
     set index 0
     foreach stop $stops {
       lassign $stop x y stop_group
-      set next_x [expr { $index + 1 < [llength $stops] ? [lindex $stops $index+1 0] : $load_x }]
-      set inst [repeater $x $y [span_over_slices [expr { min($x, $next_x) }] [expr { max($x, $next_x) }]] $stop_group]
+      lassign [expr { $index + 1 < [llength $stops] ? [lrange [lindex $stops $index+1] 0 1] : [list $load_x $load_y] }] next_x next_y
+      set length [expr { [span_over_slices [expr { min($x, $next_x) }] [expr { max($x, $next_x) }]] + abs($next_y - $y) / double($dbu) }]
+      set inst [repeater $x $y $length $stop_group]
       [$inst findITerm A] connect $source
       set source [odb::dbNet_create $block "[$inst getName]_wire"]
       [$inst findITerm Y] connect $source
