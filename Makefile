@@ -49,9 +49,9 @@ ci-floorplan: slice-check check-floorplan-cases
 # the README's pictures, drawn from each level's final layout
 picture: $(TOP_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.def
 	mkdir -p doc/images $(TOP_REPORTS) $(SLICE_REPORTS)
-	IMAGE_DEF=$(TOP_RESULTS)/6_final.def IMAGE_PNG=$(TOP_REPORTS)/greip_top_small.png IMAGE_LEFS='$(TOP_IMAGE_LEFS)' IMAGE_RESOLUTION=0.8 \
+	IMAGE_DEF=$(TOP_RESULTS)/6_final.def IMAGE_PNG=$(TOP_REPORTS)/greip_top_small.png IMAGE_LEFS='$(TOP_IMAGE_LEFS)' IMAGE_RESOLUTION=0.8 IMAGE_NETS=clock \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/scripts/layout_image.tcl > $(TOP_REPORTS)/greip_top_small.log 2>&1
-	IMAGE_DEF=$(SLICE_RESULTS)/6_final.def IMAGE_PNG=$(SLICE_REPORTS)/greip_slice_small.png IMAGE_LEFS='$(SLICE_IMAGE_LEFS)' IMAGE_RESOLUTION=0.2 \
+	IMAGE_DEF=$(SLICE_RESULTS)/6_final.def IMAGE_PNG=$(SLICE_REPORTS)/greip_slice_small.png IMAGE_LEFS='$(SLICE_IMAGE_LEFS)' IMAGE_RESOLUTION=0.2 IMAGE_NETS=clock \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/scripts/layout_image.tcl > $(SLICE_REPORTS)/greip_slice_small.log 2>&1
 	cp $(TOP_REPORTS)/greip_top_small.png doc/images/greip_top.png
 	cp $(SLICE_REPORTS)/greip_slice_small.png doc/images/greip_slice.png

@@ -41,7 +41,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The top's centre clock tap sits beside the root and would need delay cells to match the slice taps, which miss 15 ps at one corner or the other.
      - high
      - Taps are matched by structure: the centre tap passes the same buffers and the same length of wire, folded in the top; channel taps get a stub equal to a leaf.
-     - Tap-arrival report at SS and FF (``make top-clock-report``): within 15 ps at both corners in one of the six routed runs of runs/top_clock_2.rst (11.0 ps at SS), 16.1 to 24.1 ps at SS in four others, and 35.8 ps at SS on the final top, because the router folds the centre's trunk and the channels' stubs differently from run to run. The finding stays open.
+     - Tap-arrival report at SS and FF (``make tap-hold-report``, runs/flat_timing_3.rst): on the final top with the H-tree drawn as fixed wires, the taps spread over 8.7 ps at SS and 6.0 ps at FF, within 15 ps at both corners. With the router folding the tree (runs/top_clock_2.rst) the spread had moved between 11.0 and 35.8 ps from run to run.
    * - R7
      - All slice memories R90 put the south row's pins against the slice's south edge, and that row left 13 um for keep-outs that need 16.
      - high
@@ -56,12 +56,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The kit's memories have their signal pins as 0.024 um M4 squares on the west edge as drawn, under an M4 obstruction over the whole macro. Turned R90 or R270, no pin can be left by a via or along M4: the R90 memory trial found no access point on any of 267 pins, and a slice routed on pulled-back copies of the views failed sign-off's routing check with 3,538 M4 markers against the kit's views.
      - high
      - Every memory stands upright (R0, MX, MY or R180) in the kit's own views, at both levels and in every stage; the strip's height follows the 84 um memory, and the aspect is a listed miss.
-     - The slice's whole sign-off on the kit's views (routing check), and the CI floorplan check of the four upright orientations, which fails on a memory turned R90.
+     - The slice's whole sign-off on the kit's views passes, its routing check among the 28 (runs/slice_signoff_6.rst), and the CI floorplan check of the four upright orientations fails on a memory turned R90 (``make check-floorplan-cases``).
    * - R10
      - Only M2 and M4 run east-west in a slice, and both are blocked over every memory. Memories standing across the core would cut it into columns, a logic column faces at most two pin edges, and a third partial-sum memory's pins, the east halo and the completed row would have to cross a memory column with no track to do it.
      - high
      - The slice is a comb of memory columns over a logic band that spans the width; the band is sized from a count of the wires that cross each memory column against the M2 and M4 tracks.
-     - The slice placed and globally routed with no overflow (runs/slice_comb.rst), and the crossing count and band height in the specification (Floorplan, Slice).
+     - The slice placed and routed on a 34 um band with no global-route edge beyond its tracks and no router marker (runs/slice_comb.rst), where 16 um and 24 um bands overflowed, and the crossing count and band height in the specification (Floorplan, Slice).
    * - R11
      - The routed top had 129 ps of register skew at SS with a 36 ps tap spread. Cutting the spread to 15 ps still leaves at least 108 ps, from the slice's own skew and the offset of the top's subtrees, which the plan did not budget.
      - high

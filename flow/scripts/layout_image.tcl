@@ -3,7 +3,11 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# cells, memories and pins; the grid would hide them
-save_image -resolution $::env(IMAGE_RESOLUTION) \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Misc/Instances/Blockages false} $::env(IMAGE_PNG)
+# cells, memories and pins; the grid would hide them, and with
+# IMAGE_NETS=clock the signal wires too, leaving the clock trees
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Blockages false}]
+if { [info exists ::env(IMAGE_NETS)] && $::env(IMAGE_NETS) eq "clock" } {
+  lappend options -display_option {Nets/Signal false}
+}
+save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_PNG)
