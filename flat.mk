@@ -177,3 +177,66 @@ check-tap-hold-cases: flat-extract
 	  fi; \
 	done; \
 	exit $$status
+
+# Clock skew budget at SS and FF: the tap spread from the tap and
+# cross-slice hold report, the slice's own skew and the arrivals of its port
+# registers timed alone, as its views are written, and the offsets of the
+# top's registers below their taps from the slice's mean, timed flat.
+SKEW_SLICE_LIMIT := 60
+SKEW_OFFSET_LIMIT := 20
+SKEW_SLICE_SDC := $(PROJECT_ROOT)/constraints/greip_slice_views.sdc
+SKEW_BUDGET_REPORT := $(FLAT_BUILD)/skew_budget.txt
+
+# $(call skew_budget,REPORT,TAP HOLD REPORT): as a shell command whose
+# arguments may be shell variables; $$slice_spef may stand in for the
+# slice's parasitics at both levels
+define skew_budget
+slice_spef=$${slice_spef:-$(FLAT_SLICE_SPEF)}; \
+  FLAT_SLICES='$(FLAT_SLICES)' FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SDC=$(TOP_SDC) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TOP_SPEF_LABEL=$(FLAT_TOP_SPEF:.spef=.txt) \
+  FLAT_SLICE_SPEF=$$slice_spef FLAT_SLICE_SPEF_LABEL=$${slice_spef%.spef}.txt FLAT_THREADS=$(FLAT_THREADS) \
+  FLAT_TAP_LEAVES='$(FLAT_TAP_LEAVES)' SKEW_OFFSET_LIMIT=$(SKEW_OFFSET_LIMIT) \
+  SKEW_NETLIST=$(FLAT_SLICE_NETLIST) SKEW_SPEF=$$slice_spef SKEW_SPEF_LABEL=$${slice_spef%.spef}.txt \
+  SKEW_SDC=$(SKEW_SLICE_SDC) SKEW_THREADS=$(FLAT_THREADS) SKEW_SLICE_LIMIT=$(SKEW_SLICE_LIMIT) \
+  python3 $(PROJECT_ROOT)/scripts/skew_budget.py --pnr $(PNR_EXE) --report $(1) \
+  --tap-hold $(2) --tap-limit $(FLAT_TAP_SPREAD_LIMIT) \
+  --corner slow '$(SLOW_LIBERTY) $(SLICE_MEMORY_LIBERTY)' '$(FLAT_LIBERTY_slow)' \
+  --corner fast '$(subst _SS_,_FF_,$(SLOW_LIBERTY)) $(SLICE_MEMORY_LIBERTY)' '$(FLAT_LIBERTY_fast)'
+endef
+
+.PHONY: skew-budget check-skew-budget-cases
+skew-budget: tap-hold-report
+	@$(call skew_budget,$(SKEW_BUDGET_REPORT),$(TAP_HOLD_REPORT))
+
+# Bad inputs, written at test time: the slice's parasitics with one leaf of
+# its clock tree 20 times heavier, and a tap report that does not exist.
+# Each must fail its own part, the first with a wider slice skew at SS than
+# the unchanged inputs, which may fail on another part already.
+SKEW_BUDGET_CASES := $(FLAT_BUILD)/skew_budget_cases
+SKEW_CASE_NET := clknet_leaf_14_clk
+check-skew-budget-cases: tap-hold-report
+	mkdir -p $(SKEW_BUDGET_CASES)
+	python3 $(PROJECT_ROOT)/tests/cases/skew_budget/make_cases.py --spef $(FLAT_SLICE_SPEF) \
+	  --net $(SKEW_CASE_NET) --output $(SKEW_BUDGET_CASES)
+	@status=0; \
+	skew() { sed -n 's/^slice skew \([0-9.]*\) ps.*/\1/p' $$1 2> /dev/null | head -1; }; \
+	for case in unchanged clock_loaded tap_report_missing; do \
+	  slice_spef=; tap_hold=$(TAP_HOLD_REPORT); \
+	  case $$case in \
+	    clock_loaded) slice_spef=$(SKEW_BUDGET_CASES)/greip_slice_clock_loaded.spef; want='^FAIL slice_skew: ' ;; \
+	    tap_report_missing) tap_hold=$(SKEW_BUDGET_CASES)/tap_hold_missing.txt; want='^FAIL taps: no tap spread at slow' ;; \
+	  esac; \
+	  report=$(SKEW_BUDGET_CASES)/$$case.txt; \
+	  ( $(call skew_budget,$$report,$$tap_hold) ) > /dev/null; \
+	  result=$$?; verdict=$$(tail -1 $$report 2> /dev/null); \
+	  if [ $$case = unchanged ]; then echo "     $$case: exited $$result, $$verdict"; continue; fi; \
+	  found=$$(skew $(SKEW_BUDGET_CASES)/$${case}_slice_slow.txt); before=$$(skew $(SKEW_BUDGET_CASES)/unchanged_slice_slow.txt); \
+	  if [ $$result -ne 0 ] && [ "$${verdict#RESULT FAIL}" != "$$verdict" ] && grep -q "$$want" $$report && \
+	    { [ $$case != clock_loaded ] || awk -v a="$$found" -v b="$$before" 'BEGIN { exit !(a != "" && b != "" && a + 0 > b + 0) }'; }; then \
+	    figures=; [ $$case != clock_loaded ] || figures=" (slice skew at SS $$found ps, unchanged $$before ps)"; \
+	    echo "ok   $$case: exited $$result, $$(grep -m1 "$$want" $$report)$$figures"; \
+	  else \
+	    echo "FAIL $$case: exited $$result, $$verdict"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

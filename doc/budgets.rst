@@ -51,6 +51,126 @@ A single figure of -115 ps at every corner could not be met: in the first routed
 
 An input needs about 130 ps between pin and register at FF (two or three delay cells, about 290 ps at SS). An output needs about 85 ps after its register's clock-to-output at FF (about 190 ps at SS). For the slice's 331 functional inputs and 132 outputs this is about 1,000 delay cells, about 100 um2, which is 3 to 4% of the slice's planned cell area against the 10% limit for hold buffers. The estimate assumes that hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``). With ``BUFx2_ASAP7_75t_R`` alone (14 ps at FF) the same delay takes about nine cells at each input and about 260 um2, close to the limit. The slice's own run applies its 10 ps hold uncertainty and its internal variation once more. That overlap is kept as margin, because flat timing reads hold inside a block a few ps worse than the block's own run.
 
+Measured skew and minimum budgets
+---------------------------------
+
+The skew over all registers is split into three terms, each with its own limit at SS and FF: the spread of the H-tree taps, the slice's own register skew below its clock pin, and the offset of every top register below its tap from the slice's mean insertion below its pin. ``make skew-budget`` measures them on the final layouts and fails when one misses its limit (runs/skew_budget.rst). The slice's own figures come from the slice timed alone on its views' constraints, so its clock port is undriven as in its abstract. The offsets come from the flat array. Latencies are taken midway between early and late arrival, so the derates drop out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 14 14 22
+
+   * - Term
+     - Limit (ps)
+     - SS (ps)
+     - FF (ps)
+     - Report
+   * - Spread of the H-tree taps
+     - 15
+     - 8.7
+     - 6.0
+     - ``tap_hold.txt``
+   * - Slice's own register skew below its clock pin
+     - 60
+     - 44.7
+     - 31.2
+     - ``skew_budget_slice_{slow,fast}.txt``
+   * - Offset of the top's registers from the slice's mean
+     - 20
+     - +5.7 to +73.9
+     - -8.2 to +34.9
+     - ``skew_budget_flat_{slow,fast}.txt``
+
+The slice's mean insertion below its pin is 290.4 ps at SS and 164.5 ps at FF alone, and 302.6 ps and 169.0 ps in the flat array, where the H-tree's slower edge reaches the pin. The slice's stage report (``6_final_slow.txt``, ``6_final_fast.txt``) gives a skew of 48.1 and 32.4 ps, because it takes late arrivals with the 5% derate and the clock port's driving cell.
+
+The top's offsets miss their limit at both corners. Every top subtree is later than the slice at SS, and the means of the nine subtrees lie 6 to 42 ps after the slice's mean. The latest register is ``u_pixel3.out_data[56]`` below channel 2-3's tap (+73.9 ps at SS), and at FF ``u_center.u_stage2.edge_feat_rd_data[6]`` below slice 2's tap (+34.9 ps).
+
+Port registers
+~~~~~~~~~~~~~~
+
+A port register is a slice register whose D is reached from an input, or whose Q reaches an output, with no other register between. Their latency below the clock pin, from the slice alone, counted from the slice's mean:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Registers
+     - Count
+     - SS (ps)
+     - FF (ps)
+     - Latest at SS
+   * - Inputs, ``rst_n`` and ``scan_in`` included
+     - 662
+     - -17.6 to +4.1
+     - -13.0 to +1.9
+     - ``cfg_data``
+   * - Outputs, ``scan_out`` included
+     - 137
+     - -16.3 to +18.5
+     - -8.8 to +18.2
+     - ``scan_out``
+   * - All
+     - 793
+     - -17.6 to +18.5
+     - -13.0 to +18.2
+     -
+   * - All but the scan ports
+     - 788
+     - -17.6 to +4.1
+     - -13.0 to +1.9
+     -
+
+The functional port registers lie within 22 ps at SS and 15 ps at FF, all at or before the mean. The late end of the outputs is the five chain ends (``scan_out``), which are ordinary flip-flops inside the slice.
+
+Minimum budgets from the measured skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A crossing needs a hold offset of 1.05 x C - 0.95 x L + 10 ps, where C is the insertion of the capturing register from the root and L that of the launching register, as in Clock terms. A register's insertion is its tap's arrival (140.1 to 148.1 ps at SS, 78.3 to 83.8 ps at FF, midway) plus the slice's mean in the flat array plus its own offset. For an input the top launches from its earliest register and the slice captures in its latest input register. For an output the slice launches from its earliest output register and the top captures in its latest register. The minimum delay of the constraints must cover that offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 14 14 16
+
+   * - Side, corner
+     - C (ps)
+     - L (ps)
+     - Needed (ps)
+     - SDC (ps)
+     - Sign-off settings (ps)
+     - Verdict
+   * - inputs, SS
+     - 454.8
+     - 448.4
+     - 61.6
+     - -115
+     - -90
+     - holds
+   * - outputs, SS
+     - 524.6
+     - 426.4
+     - 155.8
+     - -115
+     - -90
+     - short by 40.8
+   * - inputs, FF
+     - 254.7
+     - 239.1
+     - 50.3
+     - -90
+     - -90
+     - holds
+   * - outputs, FF
+     - 287.7
+     - 238.5
+     - 85.5
+     - -90
+     - -90
+     - holds by 4.5
+
+The input budgets hold at both corners, and the output budget holds at FF. The output budget at SS does not: the top's registers that capture slice outputs may be clocked up to 74 ps after the slice's mean, against the 20 ps that the budget assumes. With the top's offsets within 20 ps the same sum gives 99.2 ps at SS, which -115 ps covers. The sign-off settings (``signoff/greip_slice.toml``) give every port -90 ps, the fast corner's figure, which at SS is 65.8 ps short on outputs by the same sum.
+
+Flat timing shows no crossing short of hold on these layouts. The worst cross-slice hold slack is +80.5 ps at FF (slice 0 to ``u_channel01.u_stage.edge_feat_rd_data[62]``) and +176.5 ps at SS (slice 2 to the top), and every path from the top into a slice holds by at least +157.8 ps (``tap_hold.txt``). The sum leaves out the delay from a slice's output pin to the top's register, and the slice's output delay cells, which hold repair sizes at FF, are about 2.7 times slower at SS. These margins, and not the budget, cover the top's late subtrees at SS. The remedy is the top's clock tree, whose subtrees must come within 20 ps of the slice's mean, and not a wider budget.
+
 Maximum delays
 --------------
 

@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The cross-boundary hold budget took the two port registers of a crossing to differ only by the tap spread. With the capture register at 595 ps and the launch register 100 ps earlier, a crossing needs about 164 ps at SS, not 85.
      - medium
      - The slice's port registers are balanced as one group, their arrival range at SS and FF is recorded with the abstract, and the minimum port budgets follow from that range and the top's register offsets.
-     - Flat timing and the tap and cross-slice hold report at SS and FF; hold-buffer area against 10% of cell area.
+     - The port registers' arrival range at SS and FF and the minimum budgets derived from it (doc/budgets.rst, runs/skew_budget.rst): the input budgets and the FF output budget hold, the SS output budget is 40.8 ps short by the arithmetic because of the top's late subtrees (R11); flat timing and the tap report find no hold miss at any crossing, worst +80.5 ps at FF (runs/flat_timing_3.rst).
    * - R13
      - At LANES = 24 the lanes take 24 x 8 = 192 weight bits a cycle, while the requirements ask for a 128-bit broadcast, two weight memories and 32 SRAMs.
      - medium
