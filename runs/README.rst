@@ -196,3 +196,83 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - n/a
      - 72 M7.W.3 (sampled windows)
      - 90,609 (die)
+   * - slice_comb (16 um band)
+     - e28140a with the comb floorplan
+     - slice
+     - global route (stopped, GRT-0116)
+     - n/a
+     - n/a
+     - n/a
+     - 15,145 over derated capacity
+     - n/a
+     - 17,771 (core)
+   * - slice_comb (24 um band)
+     - e28140a with the comb floorplan
+     - slice
+     - global route
+     - -239.3
+     - -6,869.4
+     - +32.5 (SS)
+     - 3,228 over derated capacity
+     - n/a
+     - 17,777 (core)
+   * - slice_comb (34 um band)
+     - e7c1626
+     - slice
+     - global route, then GDS
+     - +13.9 (global route), -2.9 (final)
+     - 0, -12.5
+     - +2.7 (FF, final)
+     - 673 over derated capacity, 0 over tracks
+     - 0 (router)
+     - 17,778 (core)
+   * - slice_signoff_6 (sixth)
+     - e7c1626
+     - slice
+     - GDS, sign-off FAIL (slack, stale pending row, record)
+     - -4.8
+     - -29.8
+     - +5.2 (FF)
+     - 0 over tracks
+     - 0 (42 windows)
+     - 18,363 (die)
+   * - slice_signoff_6 (seventh)
+     - d3f7ce7
+     - slice
+     - GDS, sign-off PASS
+     - +2.8
+     - 0
+     - +3.4 (FF)
+     - 0 over tracks
+     - 0 (42 windows)
+     - 18,363 (die)
+   * - htree_drawn (trial and in flow)
+     - 35efd36 to 13d147d
+     - top
+     - detailed route (previous top), then the comb top
+     - +22.2 (route, previous top)
+     - n/a
+     - +11.2 (FF)
+     - n/a
+     - 0 on the tree
+     - n/a
+   * - flat_timing_3
+     - d3f7ce7 (slice), 6fe2055 (top)
+     - both
+     - final top and slice, flat
+     - +13.4
+     - 0
+     - +12.7 (FF)
+     - n/a
+     - n/a
+     - n/a
+   * - skew_budget
+     - d3f7ce7 (slice), 6fe2055 (top)
+     - both
+     - final top and slice
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
