@@ -394,12 +394,12 @@ The pixel pins stand over the west tooth, the clock pin at the middle of the nor
 Top
 ~~~
 
-The top region holds the packet parser and the clock root at the north centre, the weight store in the middle, and the collector and ISP link at the south. Its cells also stand in the four channels (pipeline registers and H-tree buffers), in the end margins (border sources) and in narrow margins north and south of the slices, where the top's wires reach the slice pins. The top routes M1 to M7; the H-tree and the wires over the slices use M6 and M7; M8 and M9 carry only power.
+The top region is 73.9 um wide and holds the packet parser and the clock root at the north centre, and the collector and ISP link at the south. Its five memories stand upright in two stacks either side of the region's middle, pins facing it: the collector's two at the south edge and the weight store's three above them. The die is 731.53 x 124.74 um (91,252 um2 against the goal of 92,000), an aspect of 5.9:1 that misses the requirements' 18:1, because the upright 84 um memory and the logic band set the slice's height while utilization stays at 52%. Its cells also stand in the four channels (pipeline registers and H-tree buffers), in the end margins (border sources) and in narrow margins north and south of the slices, where the top's wires reach the slice pins. The top routes M1 to M7; the H-tree and the wires over the slices use M6 and M7; M8 and M9 carry only power.
 
 Clock
 -----
 
-The H-tree is one-dimensional, because the strip is far too flat for a two-dimensional one. The root is at the north centre. The trunk runs west and east on M6 with a non-default rule to level-one nodes in channels 0-1 and 2-3, and each node drives two equal leaves to the clock pins of its two slices. Buffers stand only in the top region and the channels. The top's own taps are matched to the slice taps by structure and not by delay cells, because buffer delay roughly halves from SS to FF while wire delay does not: the centre tap passes the same buffer stages and the same length of the same wire, folded in the top, and each channel tap has a stub equal to a leaf. The top's subtrees are built below its taps, and their insertion is matched to the slice's internal insertion at SS and FF.
+The H-tree is one-dimensional, because the strip is far too flat for a two-dimensional one. The root is at the north centre. The trunk runs west and east on M6 with a non-default rule to level-one nodes in channels 0-1 and 2-3, and each node drives two equal leaves to the clock pins of its two slices. Buffers stand only in the top region and the channels. The top's own taps are matched to the slice taps by structure and not by delay cells, because buffer delay roughly halves from SS to FF while wire delay does not: the centre tap passes the same buffer stages and the same length of the same wire, folded in the top, and each channel tap has a stub equal to a leaf. The tree's script draws the trunks, leaves and matched stubs as fixed wires of equal length per level on M6 and M7 at 0.16 um, folds included, once its buffers stand; they are held as special wires while the router runs, so that it neither folds nor reuses them, and become ordinary routed wires afterwards. Before each repair the tree is priced from its drawn geometry as net loads and assigned wire delays. The top's subtrees are built below its taps, and their insertion is matched to the slice's internal insertion at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +417,7 @@ The H-tree is one-dimensional, because the strip is far too flat for a two-dimen
 Power
 -----
 
-The top's grid is an M8 and M9 mesh over the whole strip, with via stacks down to the slices' M5 straps and to the top's own grid. M6 and M7 carry no power straps, so the H-tree and the cross-slice wires keep their tracks. The M8 straps are 1.6 um wide at a 10 um pitch. A stack from M5 onto them has at most seven rows of cuts 0.08 um apart, because the deck allows upright M6 shapes 0.64 um tall at most and V6 cuts 45 nm apart at least. The rows in the narrow margins north and south of a slice have no room for a strap pair of their own, since two long M8 straps must stand 1 um apart. The slice's M5 straps therefore run to its edge, and the top continues each of them across the margin with a via stack onto every rail of its net, so that those rows draw their current through the slice's grid. Over the top's memories the M5 straps are four times as dense as elsewhere (1.152 um apart, VDD and VSS alternating) and rise to the M8 straps, because a memory's current otherwise ran up to 5 um along one 0.12 um strap to the nearest M8 crossing. The feed points are the stack's power micro-bumps on M9, VDD along one row and VSS along another at a 40 um pitch, which the first IR run confirms or tightens. Each 256x128 memory draws 6 mW and every other memory 4 mW. The static IR limit of 3% per rail is shared as 2% for the top and 1% for a slice, because the drops of the two levels add. The top's IR run loads each slice's supply pins with the slice's whole power, memories and cells together.
+The top's grid is an M8 and M9 mesh over the whole strip, with via stacks down to the slices' M5 straps and to the top's own grid. M6 and M7 carry no power straps, so the H-tree and the cross-slice wires keep their tracks. The M8 straps are 1.6 um wide at a 10 um pitch. A stack from M5 onto them has at most seven rows of cuts 0.08 um apart, because the deck allows upright M6 shapes 0.64 um tall at most and V6 cuts 45 nm apart at least. The rows in the narrow margins north and south of a slice have no room for a strap pair of their own, since two long M8 straps must stand 1 um apart. The slice's M5 straps therefore run to its edge, and the top continues each of them across the margin with a via stack onto every rail of its net, so that those rows draw their current through the slice's grid. Each margin also carries an M4 strap of each net on one of its rails, joined to the rail every 0.576 um; the north strap stops 12 um short of each slice's clock pin, where the H-tree's tap rises through M4. These rows still drop 1.7% (VDD) and 3.7% (VSS) against 0.2% elsewhere, and up to 6% under clusters of clock buffers and repeaters, which is the top's open IR miss. Over the top's memories the M5 straps are four times as dense as elsewhere (1.152 um apart, VDD and VSS alternating) and rise to the M8 straps, because a memory's current otherwise ran up to 5 um along one 0.12 um strap to the nearest M8 crossing. The feed points are the stack's power micro-bumps on M9, VDD along one row and VSS along another at a 40 um pitch, which the first IR run confirms or tightens. Each 256x128 memory draws 6 mW and every other memory 4 mW. The static IR limit of 3% per rail is shared as 2% for the top and 1% for a slice, because the drops of the two levels add. The top's IR run loads each slice's supply pins with the slice's whole power, memories and cells together.
 
 Test
 ----

@@ -15,16 +15,16 @@ greip_slice,timed_endpoints,20048
 greip_slice,wire_length_um,207214
 greip_top,bench_dropped_lines,0
 greip_top,bench_row_cycles,3178
-greip_top,cell_area_um2,3532.59
-greip_top,core_area_um2,89097.6
-greip_top,die_area_um2,90609.3
+greip_top,cell_area_um2,3125.3
+greip_top,core_area_um2,90241.6
+greip_top,die_area_um2,91251.6
 greip_top,excepted_endpoints,64
 greip_top,exceptions,8
-greip_top,hold_slack_ns,0.009544
+greip_top,hold_slack_ns,0.00672
 greip_top,max_delays_ns,1
 greip_top,period_ns,1
 greip_top,power_mw,318.489
-greip_top,setup_slack_ns,0.039831
+greip_top,setup_slack_ns,0.064813
 greip_top,synth_cells,10840
 greip_top,timed_endpoints,21299
-greip_top,wire_length_um,769457
+greip_top,wire_length_um,559155
