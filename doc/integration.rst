@@ -3,7 +3,9 @@ Greip-CNN integration notes
 
 Greip-CNN is delivered as one hardened top, ``greip_top``, with its four slices (``greip_slice``, instances ``u_slice0`` to ``u_slice3``) placed inside it. Chip integration sees only the top's pins, its supplies and the hand-off views listed below. The ports and their protocols are in the Greip-CNN interface document, and the derivation of the port budgets in the Greip-CNN port budgets document.
 
-Figures below marked *hand-off build* come from ``make handoff`` at commit X on the routed databases that ``build/handoff/manifest.txt`` lists with their dates, and each names the report in ``build/handoff`` that holds it. Flat figures come from ``make flat-timing FLAT_BUILD=build/handoff/flat`` on the same databases. Neither level is signed off on these layouts, and sign-off figures from earlier runs (README.rst and runs/) belong to an earlier floorplan of the strip and do not apply to them.
+The layouts are the slice's of commit d3f7ce7 and the top's of commit 6fe2055. The flow files are unchanged from those commits up to commit 04f241c. Figures marked *hand-off build* come from ``make handoff`` at commit 04f241c on the routed databases that ``build/handoff/manifest.txt`` lists with their dates, and each names the report in ``build/handoff`` that holds it. The manifest notes uncommitted changes, which were to documents only. Sign-off figures come from the sign-off runs on the same layouts (runs/slice_signoff_6.rst and runs/top_signoff_3.rst, with their ``report.json`` in ``build/signoff``). Flat figures come from ``make flat-extract flat-timing tap-hold-report`` on the same databases, written to ``build/flat`` (runs/flat_timing_3.rst).
+
+The slice is signed off. The top is not signed off. Its timing, clock, routing, LVS and function checks pass, and IR drop, DRC and slew are open (Supplies and Not checked below).
 
 Placement on the logic die
 --------------------------
@@ -86,7 +88,44 @@ Supplies
 
 VDD and VSS come in from the stack's power micro-bumps on M9. The block's grid is an M8 and M9 mesh over the whole strip and carries no power on M6 or M7. In the abstract each net has 18 M9 straps 1.6 um wide at a 40 um pitch, VDD and VSS alternating every 20 um (hand-off build, reports/greip_top_pins.txt). The slice's supply pins are its M5 straps, which the top reaches through via stacks.
 
-The static drop limit of 3% per rail is shared as 2% for the top and 1% for a slice, because the drops of the two levels add. The drop of the hand-off layouts has not been measured, since neither level has had a sign-off run on them.
+The static drop limit of 3% per rail is shared as 2% for the top and 1% for a slice, because the drops of the two levels add. Sign-off measures each level with ideal supplies at its own supply pins, the slice at its M5 straps and the top at its 18 M9 straps a net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 18 8 30 22
+
+   * - Level
+     - Rail
+     - Drop
+     - Limit
+     - Worst point
+     - Source
+   * - ``greip_slice``
+     - VDD
+     - 0.31% (2.18 mV)
+     - 1%
+     - ``g_hold[0].u_memory.u_macro``
+     - runs/slice_signoff_6.rst, report.json
+   * - ``greip_slice``
+     - VSS
+     - 0.38% (2.68 mV)
+     - 1%
+     - ``g_hold[0].u_memory.u_macro``
+     - same
+   * - ``greip_top``
+     - VDD
+     - 5.36% (37.5 mV)
+     - 2%
+     - ``clkbuf_leaf_1_clk_tap_slice1`` (233.01, 0.81 um)
+     - runs/top_signoff_3.rst, report.json
+   * - ``greip_top``
+     - VSS
+     - 5.97% (41.8 mV)
+     - 2%
+     - ``clkbuf_0_clk_tap_slice1`` (253.10, 1.62 um)
+     - same
+
+The slice meets its share and the top does not, so the 3% limit is not shown for the array. The top's drop is a property of its margin rows above and below the slices. Every margin row drops about 1.7% (VDD) and 3.7% (VSS), against a median of 0.2% elsewhere, and the worst points stand under the clock buffers below the top's tap beside slice 1 and the repeaters in the south margin over slices 1 and 2 (runs/top_signoff_3.rst). The margins are fed only through their rails, one M4 strap a net and the slices' continued straps, and the nearest VSS strap on M8 is 5 um away.
 
 Clock
 -----
@@ -103,30 +142,49 @@ Clock
      - FF (ps)
      - Source
    * - Arrival at the 13 taps, from the clock pin
-     - 106.5 to 113.6
-     - 79.4 to 85.1
-     - 63.8 to 68.7
+     - 106.7 to 114.1
+     - 79.8 to 85.4
+     - 64.3 to 68.9
      - hand-off build, reports/greip_top_CORNER_clock.txt
-   * - Spread of the tap arrivals (limit 15)
-     - 7.1
-     - 5.7
-     - 4.9
+   * - Spread of the tap arrivals
+     - 7.4
+     - 5.6
+     - 4.6
      - same
+   * - Spread of the tap arrivals, flat (limit 15)
+     - 8.7
+     - not run
+     - 6.0
+     - flat timing, tap_hold.txt
    * - Slice's own latency, its clock pin to its registers
      - 292.9 to 372.9
      - 212.2 to 262.9
      - 163.5 to 200.7
      - hand-off build, reports/greip_slice_CORNER_clock.txt
+   * - Top's own registers, from the clock pin
+     - 436.0 to 508.6
+     - 310.0 to 359.1
+     - 236.1 to 283.6
+     - hand-off build, reports/greip_top_CORNER_clock.txt
+   * - Mean arrival at the top's registers, sign-off
+     - 504.8
+     - 370.4
+     - 291.2
+     - runs/top_signoff_3.rst, report.json
    * - Insertion, clock pin to any register, flat (limit 595)
-     - 517.2
+     - 516.5
      - not run
-     - 286.3
+     - 283.4
      - flat timing, summary.txt
    * - Skew over all 22,620 registers, flat (limit 100)
-     - 89.0
+     - 89.3
      - not run
-     - 49.3
+     - 46.9
      - flat timing, summary.txt
+
+Flat timing drives ``clk`` through the constraints' ``BUFx2_ASAP7_75t_R``, which the hand-off sessions leave out, and reads the taps at 153.3 to 162.0 ps at SS and 84.9 to 90.9 ps at FF (flat timing, tap_hold.txt). At both corners ``u_slice1/clk`` is the latest tap. The top's sign-off passes its clock checks with a register skew of 79.6 ps and the port registers within 45.1 ps of their mean at SS (limit 50), and a clock slew of 25.5 ps at the registers (runs/top_signoff_3.rst).
+
+The subtrees below the top's taps are not matched to the slice's insertion. The top's registers lie +5.7 to +73.9 ps from the slice's mean insertion at SS and -8.2 to +34.9 ps at FF, against a limit of 20 ps (runs/skew_budget.rst). The minimum budgets that follow from this are derived in the Greip-CNN port budgets document (Measured skew and minimum budgets). Flat timing finds every crossing between the levels met for hold, by at least 80.5 ps at FF and 176.5 ps at SS (flat timing, tap_hold.txt).
 
 The H-tree is built by the scripts in ``build/handoff/htree``, copies of ``flow/scripts/htree_*.tcl``. The top's clock tree stage sources ``htree_build.tcl`` from its pre-tree hook and ``htree_insertion.tcl``, ``htree_draw.tcl`` and ``htree_parasitics.tcl`` from its post-tree hook. Global routing prices the drawn tree with ``htree_parasitics.tcl`` again, and after detailed routing ``htree_restore.tcl`` turns the drawn tree into ordinary wires. ``htree_wires.tcl`` holds the procedures that drawing and restoring share, and ``htree_arrivals.tcl`` writes the flow's tap report. The scripts run as hooks of the flow and read the parameters below from its environment, and the hooks that source them (``top_pre_cts.tcl``, ``top_post_cts.tcl``) are not part of the hand-off.
 
@@ -181,10 +239,12 @@ The block has one asynchronous input, ``rst_n``. It is asserted asynchronously a
 
 ``rst_n`` has no port budget. Its paths are bounded to 1,000 ps from the pin without clock latency, and they have no hold or removal check. The sequencer is not reset with the array and may keep streaming through a reset.
 
+The four-state reset check (``make reset-x``) simulates the RTL of these layouts with the memory and clock gate models, and passes. All 21 control outputs are known in each of 1,000 cycles after 8 cycles of reset (runs/flat_timing_3.rst, ``build/verify/reset_x/simulation.log``).
+
 Port budgets
 ------------
 
-The array's budgets are the specification's. A budget is counted from the mean clock arrival at the top's own registers, which the hand-off SDC fixes as the clock arrival at one register's clock pin (``-reference_pin``). At SS that mean is 477.25 ps after the edge at ``clk`` (hand-off build, reports/sdc_check.txt). An input budget is the time after that edge by which the data must reach the pin, and an output budget is the time that the outside needs after the pin. Every minimum delay is 0, every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF.
+The array's budgets are the specification's. A budget is counted from the mean clock arrival at the top's own registers, which the hand-off SDC fixes as the clock arrival at one register's clock pin (``-reference_pin``). At SS that mean is 478.05 ps after the edge at ``clk`` (hand-off build, reports/sdc_check.txt). Sign-off's own extraction and timer put the mean at the top's registers at 504.8 ps (runs/top_signoff_3.rst). The chip's timer counts from the SDC's reference pin. An input budget is the time after that edge by which the data must reach the pin, and an output budget is the time that the outside needs after the pin. Every minimum delay is 0, every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -223,12 +283,35 @@ The array's budgets are the specification's. A budget is counted from the mean c
      - 500
      - 2,000
 
-With these budgets the top's worst slack at SS is 102.7 ps for setup and 36.5 ps for hold in the functional mode (hand-off build, reports/sdc_check.txt, the top with each slice as its Liberty view).
+With these budgets the top meets setup and hold at SS, TT and FF in both modes at sign-off. The worst setup slack is 64.8 ps at SS (``seq_valid`` to ``u_parser.in_valid``) and the worst hold slack 6.7 ps at FF, both in the functional mode (runs/top_signoff_3.rst, the top with each slice as its Liberty view). The hand-off SDC check reads 78.2 ps for setup and 43.7 ps for hold at SS (hand-off build, reports/sdc_check.txt).
 
 Test
 ----
 
-``scan_en`` and ``test_mode`` must be low in functional operation. They are not registered. In test, ``test_mode`` high bypasses the reset synchronizer and holds every memory idle, and scan shift runs at 10 ns with ``scan_en`` high. The block has 25 scan chains, five under each slice and five in the top, from ``scan_in[k]`` to ``scan_out[k]``. Bits [5s+4:5s] serve slice s and bits [24:20] the top. Chains invert, because the kit's scan flip-flop has only an inverted output. A slice has 4,594 registers and the top 4,277 (flat timing, summary.txt), so a chain holds about 920 flip-flops in a slice and about 855 in the top. The chain lengths and the shift itself have not been checked on the hand-off layouts (``make scan-shift`` was not run).
+``scan_en`` and ``test_mode`` must be low in functional operation. They are not registered. In test, ``test_mode`` high bypasses the reset synchronizer and holds every memory idle, and scan shift runs at 10 ns with ``scan_en`` high. The block has 25 scan chains, five under each slice and five in the top, from ``scan_in[k]`` to ``scan_out[k]``. Bits [5s+4:5s] serve slice s and bits [24:20] the top. Every flip-flop of a chain inverts, because the kit's scan flip-flop has only an inverted output, so a chain of odd length comes out inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Chains
+     - Serve
+     - Flip-flops
+     - At ``scan_out``
+   * - 5s, 5s+1 and 5s+3
+     - slice s
+     - 917
+     - inverted
+   * - 5s+2 and 5s+4
+     - slice s
+     - 918
+     - true
+   * - 20 to 24
+     - top
+     - 854
+     - true
+
+``make scan-shift`` traces every chain on these layouts and shifts it in simulation. It passes through all 25 chains and 22,618 flip-flops (runs/flat_timing_3.rst, chain lengths from ``build/verify/scan_top/simulation.log``).
 
 The constraints have two modes for the chip's use, ``func`` (``scan_en`` and ``test_mode`` held at 0 by case analysis, 1,000 ps period) and ``shift`` (both held at 1, 10,000 ps period).
 
@@ -317,23 +400,27 @@ The check reads each written file into a fresh session of its level at SS, with 
      - Hold at SS, constraints / written (ps)
      - Mean clock arrival at SS (ps)
    * - ``greip_slice`` func
-     - -6.49 / -6.49
+     - -0.52 / -0.52
      - 40.25 / 40.25
      - 319.82
    * - ``greip_slice`` shift
-     - 6,821.22 / 6,821.22
+     - 6,821.07 / 6,821.07
      - 40.25 / 40.25
      - 319.82
    * - ``greip_top`` func
-     - 102.73 / 102.73
-     - 36.48 / 36.48
-     - 477.25
+     - 78.16 / 78.16
+     - 43.68 / 43.68
+     - 478.05
    * - ``greip_top`` shift
-     - 777.99 / 777.99
-     - 36.48 / 36.48
-     - 477.25
+     - 670.83 / 670.83
+     - 43.68 / 43.68
+     - 478.05
 
-All figures are from the hand-off build, reports/sdc_check.txt. The slice misses setup at SS by 6.5 ps against its own port budgets on these layouts. In flat timing of the whole array the functional mode meets setup at SS (13.4 ps) and misses hold at FF by 3.3 ps (flat timing, summary.txt).
+All figures are from the hand-off build, reports/sdc_check.txt. Each written file gives the same slacks as the project's constraints.
+
+The slice's setup slack at SS in the functional mode is -0.52 ps in this check and +2.8 ps at sign-off (runs/slice_signoff_6.rst). The check extracts the layout with the flow's own rules and times it with the flow's timer, while sign-off extracts and times the same layout on its own. The sign-off figure decides, and the slice passes it, with hold +3.4 ps at FF. The top's figures differ in the same way (78.2 ps here, 64.8 ps at sign-off).
+
+In flat timing of the whole array both modes meet setup at SS and hold at FF. The worst slacks are +13.4 ps for setup at SS and +12.7 ps for hold at FF, both in the functional mode (flat timing, summary.txt).
 
 Not checked
 -----------
@@ -344,17 +431,21 @@ Not checked
 
    * - Item
      - State
-   * - Sign-off of both levels
-     - Not run on the hand-off layouts. Timing, slew, IR drop, DRC and the comparison with the RTL are open for them.
+   * - Top sign-off
+     - Not signed off (runs/top_signoff_3.rst). IR drop, DRC and slew are open. The levels and record checks failed on a stale pending row and on the previous layout's recorded figures, which were corrected after the run (commit a7c8399 and runs/signoff.csv). Every other check that applies passes. Sign-off has not been run again since.
+   * - Slew
+     - Open on the top. 11 pins exceed the 0.32 ns limit at SS (4 at TT, 1 at FF), worst 0.373 ns at ``repeater_2627/A``. They are single repeater stretches of about 300 um that climb between the margins (runs/top_signoff_3.rst). The slice has no pin over the limit.
    * - DRC
-     - Sign-off's DRC runs on a sample of windows chosen by seed (40 of 196 on the slice and 207 of 1,032 on the top in the earlier runs, runs/slice_signoff_4.rst and runs/top_signoff_2.rst). The rest of the die was not checked, and the hand-off layouts not at all.
+     - Sign-off's DRC runs on a sample of windows chosen by seed. The slice's 42 of 208 windows have no marker (runs/slice_signoff_6.rst). The top's 193 of 962 windows have 146 M7.W.3 markers on the grid's via stacks along the slices' edges and 4 M4.AUX.3 markers where the margins' M4 straps end at slice 2's east edge, which are open (runs/top_signoff_3.rst). The rest of the die was not checked.
    * - Memory timing
      - The memories have a typical Liberty view only, read at every corner with a 10% derate. Every figure and Liberty arc through a memory is an estimate.
    * - Memory layout
-     - The memories have no layout in the kit and are empty cells in both GDS files. ASAP7 has no LVS deck.
+     - The memories have no layout in the kit and are empty cells in both GDS files. ASAP7 has no LVS deck, so sign-off's LVS traces the metal and vias to the cells' pins and extracts no device. Both levels pass it.
    * - IR drop
-     - Not measured on the hand-off layouts. The limits are 2% for the top and 1% for a slice.
+     - Open on the top, 5.36% (VDD) and 5.97% (VSS) against 2% (runs/top_signoff_3.rst). The slice's 0.38% meets its 1% (runs/slice_signoff_6.rst).
+   * - Clock subtrees of the top
+     - The top's registers lie up to 73.9 ps from the slice's mean insertion at SS against 20 ps (runs/skew_budget.rst). By the port budgets document the slice's output minimum delay at SS is then 40.8 ps short, and flat timing's hold margins cover it.
    * - Scan shift and reset
-     - ``make scan-shift`` and the four-state reset check were not run on the hand-off layouts.
+     - The shift is simulated on the layouts' netlists without cell delays, so its timing rests on the shift mode's sign-off at 10 ns. The reset check simulates the RTL, not the layouts.
    * - Flat timing at TT
-     - Not run. Flat timing covers SS and FF.
+     - Not run. Flat timing covers SS and FF. Its sessions report 79 drivers without parasitics, which were not examined (runs/flat_timing_3.rst).

@@ -276,3 +276,23 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - n/a
      - n/a
      - n/a
+   * - top_comb (build E)
+     - 6fe2055
+     - top
+     - GDS
+     - n/a
+     - n/a
+     - n/a
+     - 0 over tracks
+     - 10 (router, VDD at the collector memories)
+     - 91,252 (die)
+   * - top_signoff_3
+     - 6fe2055
+     - top
+     - GDS, sign-off FAIL (stale levels row, record), open: IR, DRC, electrical
+     - +64.8
+     - 0
+     - +6.7 (FF)
+     - n/a
+     - 146 M7.W.3, 4 M4.AUX.3 (193 windows)
+     - 91,252 (die)

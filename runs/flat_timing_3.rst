@@ -1,7 +1,7 @@
 Flat timing and the tap report on the comb layouts
 ==================================================
 
-The final slice of commit d3f7ce7 (slice sign-off PASS, runs/slice_signoff_6.rst) and the final top of commit 6fe2055, with the H-tree drawn as fixed wires (runs/htree_drawn.rst), were extracted (``make flat-extract``) and timed flat in both modes at SS and FF (``make flat-timing``), and their tap arrivals and cross-slice hold reported at SS and FF (``make tap-hold-report``), 2 threads. The scan shift through all 25 chains and the four-state reset check ran on the same layouts (``make scan-shift reset-x``, 3 threads).
+The final slice of commit d3f7ce7 (slice sign-off PASS, runs/slice_signoff_6.rst) and the final top of commit 6fe2055, with the H-tree drawn as fixed wires (runs/htree_drawn.rst), were extracted (``make flat-extract``) and timed flat in both modes at SS and FF (``make flat-timing``), and their tap arrivals and cross-slice hold reported at SS and FF (``make tap-hold-report``), 2 threads. The scan shift through all 25 chains ran on the same layouts and the four-state reset check on the RTL (``make scan-shift reset-x``, 3 threads).
 
 Every session passes. Compared with the last layouts of the turned memories (runs/flat_timing_2.rst):
 

@@ -45,4 +45,28 @@ The same route left 14 pins over the slew limit at SS. Nine of them were on nets
 
 The register skew at global route (162 ps at SS, against 17 ps estimated by the tree builder at placement) comes from clock nets that the same detours lengthen. Sink clusters are now kept narrower than a memory column with its keep-outs (15 um), so that no leaf net has sinks on both sides of a memory.
 
-Not checked in these runs: the slice's whole sign-off, which runs on the final layout (runs/slice_signoff_5.rst).
+Placed at SS, the final comb slice (commit d3f7ce7) against the turned-memory slice of runs/slice_place.rst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Turned memories
+     - Comb
+   * - Utilization at the floorplan / after placement
+     - 52.0% / 52.6%
+     - 52.0% / 52.8%
+   * - Setup WNS / TNS at placement
+     - +33.2 / 0 ps
+     - +22.4 / 0 ps
+   * - Hold WNS before the clock tree
+     - -102.4 ps
+     - -108.6 ps
+   * - Global placement overflow
+     - 0.099
+     - 0.100
+   * - Core
+     - 274.0 x 64.8 um
+     - 149.3 x 119.1 um
+
+The slice's whole sign-off on the final layout is in runs/slice_signoff_6.rst. The layout pictures are doc/images/greip_slice.png and greip_top.png (``make picture``).

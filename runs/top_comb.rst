@@ -24,3 +24,7 @@ The top was floorplanned again on the comb slice's abstract (151.47 x 121.23 um)
    * - E
      - the blockages cut clear of the tree's cells (commit 6fe2055)
      - ten router markers, the VDD ones at the collector memories that every top had; flat timing and the tap report pass (runs/flat_timing_3.rst)
+
+Placed at SS, build E against the last top on the turned-memory slice (runs/top_place.rst, with its fences): setup WNS +80.0 ps (was -2,068 ps before the flow's later fixes), TNS 0, hold WNS +15.5 ps, global placement overflow 0.127 (0.124), top region utilization 51.4% at the floorplan (51.9%).
+
+The third whole sign-off of this layout is in runs/top_signoff_3.rst.
