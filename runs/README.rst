@@ -296,3 +296,13 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - n/a
      - 146 M7.W.3, 4 M4.AUX.3 (193 windows)
      - 91,252 (die)
+   * - release_1_0
+     - 04f241c (clean clone)
+     - both
+     - GDS, slice sign-off PASS (also --release), top OPEN (IR, DRC, electrical)
+     - +2.8 (slice), +64.8 (top)
+     - 0
+     - +3.4 (slice, FF), +6.7 (top, FF)
+     - 0 over tracks
+     - slice 0, top 150 (sampled windows)
+     - 18,363 and 91,252 (dies)

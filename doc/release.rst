@@ -1,0 +1,73 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 04f241c, tagged ``v1.0``. It was built from a clean checkout with an empty build folder by one ``make signoff`` on 8 threads, which rebuilt both levels to GDS, ran the sign-off of the slice and then of the top, and ran the project's own checks, and then by ``make handoff``. The release sign-off (``signoff run --release``) ran on each level of that build. The release build's final layouts are byte for byte those from which the figures of the README and of runs/ were taken (the DEF of each level compared equal).
+
+The design is not signed off. The slice is; the top has three listed misses.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Contents
+   * - RTL and testbench
+     - rtl/, tb/, models/ (the memories' models), frozen at 834d797 apart from assertions
+   * - Constraints and limits
+     - constraints/, signoff/ (the locked limits, the sign-off configuration and the pending list)
+   * - Flow
+     - flow/, tools/ and the make files; the slice as a comb of upright memories over a 34 um band, the top with the H-tree drawn as fixed wires
+   * - Hand-off views
+     - built by ``make handoff`` into build/handoff: GDS, LEF, Liberty, netlists, SPEF, standalone SDC and the H-tree scripts (doc/integration.rst)
+   * - Documents
+     - doc/plan.rst (specification), doc/interface.rst, doc/budgets.rst, doc/design_review.rst, doc/integration.rst, this note, and runs/
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - ``make signoff``
+     - ``signoff run --release``
+   * - Slice
+     - SIGNOFF PASS, 28 checks pass
+     - SIGNOFF PASS, 28 checks pass
+   * - Top
+     - SIGNOFF OPEN, 26 checks pass; open: IR drop, DRC, electrical
+     - SIGNOFF FAIL, 26 checks pass; failed: IR drop, DRC, electrical
+
+The project's own checks in the same run pass: flat timing in both modes at SS and FF, the tap and cross-slice hold report, the scan shift through all 25 chains and the four-state reset check. The figures are in runs/release_1_0.rst.
+
+Listed misses
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Miss
+     - Figure
+     - Cause
+   * - Aspect
+     - 5.9:1 (731.5 x 124.7 um) against about 18:1
+     - The upright 84 um partial-sum memory and the 34 um logic band set the slice's height; utilization stays at 52%.
+   * - Top IR drop
+     - VDD 5.36%, VSS 5.97% against 2%
+     - The margin rows above and below the slices are fed through their rails, one M4 strap a net and the continued slice straps; every margin row drops about 1.7% and 3.7%, and clusters of clock buffers and repeaters over slices 1 and 2 reach the worst.
+   * - Top slew
+     - 11 pins over 0.32 ns at SS, worst 0.373 ns
+     - Single repeater stretches of about 300 um that climb between the margins.
+   * - Top DRC
+     - 146 M7.W.3 and 4 M4.AUX.3 on 193 of 962 windows
+     - The grid's M5-to-M8 stacks along the slices' edges, and the margin straps' ends at slice 2's east edge.
+   * - Skew budget, top subtrees
+     - up to 73.9 ps (SS) from the slice's mean against 20 ps
+     - The insertion step matches each tap's mean latency to the slice's, not its spread; the overall skew of 89.3 ps meets its 100 ps.
+
+Not checked: DRC outside the sampled windows (42 of 208 on the slice, 193 of 962 on the top); every timing and power figure through a memory rests on its typical-only view.
