@@ -190,7 +190,12 @@ proc nearest_tap { x } {
 # gate, so the gate's own tree carried the clock back across that span and
 # its registers came 189 ps after the free ones of the same tap. Such a
 # gate moves to the register nearest the middle of its registers, and is
-# legalized with the tree's buffers below.
+# legalized with the tree's buffers below. The tree builder puts the root
+# of a gate's tree at the middle of its registers, and an ICGx1 that stood
+# 18 um from that root (u_pixel3's) drove the wire 16 ps slower at route
+# than the placement's estimate, which put its registers 44 ps after the
+# mean of the registers at the top's ports; so a gate moves once it stands
+# more than 5 um away.
 proc gated_registers { gate } {
   set registers {}
   set nets [list [[$gate findITerm GCLK] getNet]]
@@ -242,7 +247,7 @@ foreach iterm $sinks {
   }
   lassign [$gate getLocation] gate_x gate_y
   lassign [$nearest getLocation] x y
-  if { abs($x - $gate_x) + abs($y - $gate_y) > 20.0 * $dbu } {
+  if { abs($x - $gate_x) + abs($y - $gate_y) > 5.0 * $dbu } {
     $gate setLocation $x $y
     incr moved
     puts [format "htree_build.tcl: %s moves from (%.1f, %.1f) to its registers at (%.1f, %.1f)" [$gate getName] \
@@ -263,10 +268,68 @@ dict for { name count } $counts {
   puts "htree_build.tcl: $name drives $count clock pins"
 }
 
-# the taps and every clock gate below them get trees of their own
-set tree_nets {}
+# A slice's tap stands by the slice's clock pin on the north edge and
+# serves the top's registers and gates in both margins of the slice. Built
+# as one tree, its root stood at the middle of its sinks, in the south
+# margin, and the pixel stage's free registers in the north margin were
+# clocked through it: over 300 um of wire and three buffers, 53 ps after
+# the mean of the registers at the top's ports at sign-off. Such a tap
+# therefore drives a branch buffer for each margin, at the middle of that
+# margin's sinks; each branch gets a tree of its own, and the insertion
+# step matches each branch to the slice's latency on its own
+# (htree_insertion.tcl), since the two margins lie 120 um apart.
+set branch_nets {}
+set heads {}
 foreach tap $taps {
-  set net [lindex $tap 2]
+  lassign $tap name tap_buffer net tap_x
+  set sides [dict create north {} south {}]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [pin_center $iterm] x y
+    dict lappend sides [expr { $y < $middle_y ? "south" : "north" }] $iterm
+  }
+  if { ![string match slice* $name] || [llength [dict get $sides north]] == 0 || [llength [dict get $sides south]] == 0 } {
+    lappend heads [$tap_buffer getName]
+    continue
+  }
+  dict for { side iterms } $sides {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [pin_center $iterm] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set count [llength $iterms]
+    set branch [htree_buffer htree_branch_${name}_$side $tap_master [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+    [$branch findITerm A] connect $net
+    set branch_net [htree_net clk_branch_${name}_$side $branch]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $branch_net
+    }
+    lappend branch_nets $branch_net
+    lappend htree_cells $branch
+    lappend heads [$branch getName]
+    puts [format "htree_build.tcl: %s: %d sinks in the %s margin hang on %s at (%.1f, %.1f)" [$net getName] $count $side \
+      [$branch getName] [expr { $sum_x / $count / $dbu }] [expr { $sum_y / $count / $dbu }]]
+  }
+}
+
+# The taps without branches, the branches and every clock gate below them
+# get trees of their own. A tap with branches drives them directly: listed,
+# its net got two buffers of the tree builder ahead of the branches, which
+# the insertion step does not see (130 ps late at the tree stage).
+set tree_nets {}
+set tree_heads {}
+foreach tap $taps {
+  if { [lsearch -exact $heads [[lindex $tap 1] getName]] >= 0 } {
+    lappend tree_heads [lindex $tap 2]
+  }
+}
+foreach net [concat $tree_heads $branch_nets] {
   lappend tree_nets [$net getName]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -280,6 +343,7 @@ foreach tap $taps {
 }
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets]
 set ::htree_taps [lmap tap $taps { [lindex $tap 1] getName }]
+set ::htree_heads $heads
 set ::htree_slices [lmap inst $slices { $inst getName }]
 
 # Wide wires and double spacing on the tree's own nets, which are drawn on

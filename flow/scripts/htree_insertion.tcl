@@ -59,9 +59,16 @@ proc mean_arrival { iterms } {
   return [expr { $total / [llength $iterms] }]
 }
 
+# measured from the head's input, or for a branch of a slice's tap from
+# the tap's input, so that the tap and its wire to the branch count as they
+# do for a tap of its own
 proc subtree_latency { first registers } {
   estimate_parasitics -placement
-  return [expr { [mean_arrival $registers] - [arrival [$first findITerm A]] }]
+  set reference $::reference_pin
+  if { $reference eq "" } {
+    set reference [$first findITerm A]
+  }
+  return [expr { [mean_arrival $registers] - [arrival $reference] }]
 }
 
 proc net_driver { net } {
@@ -176,22 +183,111 @@ proc add_stages { first registers } {
   return [list $first $latency $stages]
 }
 
-# The subtrees below the top's taps are shorter than the slice's own tree,
-# so each gets buffer stages ahead of it until the mean latency of its
-# registers meets the slice's. Buffers scale with the corner as the slice's
-# tree does. A gate whose registers are still late after climbing its
-# tap's tree then climbs on through the tap and the stages, and the
-# subtree gets more stages if that leaves it early.
+# mean latency of the registers and their mean square distance from the
+# slice's latency, both measured as subtree_latency measures
+proc latency_and_spread { first registers } {
+  global target
+  estimate_parasitics -placement
+  set reference $::reference_pin
+  if { $reference eq "" } {
+    set reference [$first findITerm A]
+  }
+  set start [arrival $reference]
+  set total 0.0
+  set squares 0.0
+  foreach iterm $registers {
+    set latency [expr { [arrival $iterm] - $start }]
+    set total [expr { $total + $latency }]
+    set squares [expr { $squares + ($latency - $target) ** 2 }]
+  }
+  set count [llength $registers]
+  return [list [expr { $total / $count }] [expr { $squares / $count }]]
+}
+
+# A stage moves a subtree by about 30 ps at the slow corner, so a head's
+# mean latency could stay up to 15 ps from the slice's; at route the
+# registers at the top's ports then spread over 82 ps at SS. The chain's
+# last stage, the one that drives the head, takes the buffer size that
+# brings the head's registers nearest the slice's latency in the mean
+# square, which also weighs the free registers below a gate that climbed
+# above that stage. The top stage keeps its size, since the drawn H-tree
+# lands on its input pin (htree_draw.tcl).
+proc trim_stage { first head registers } {
+  lassign [latency_and_spread $first $registers] latency spread
+  set stage [net_driver [[$head findITerm A] getNet]]
+  if { $stage eq "NULL" || $stage eq $first || ![string match htree_delay_* [$stage getName]] } {
+    return $latency
+  }
+  $stage setDoNotTouch 0
+  set best_master [$stage getMaster]
+  set best_latency $latency
+  set best_spread $spread
+  foreach master $::trim_masters {
+    $stage swapMaster $master
+    lassign [latency_and_spread $first $registers] trial trial_spread
+    if { $trial_spread < $best_spread } {
+      set best_master $master
+      set best_latency $trial
+      set best_spread $trial_spread
+    }
+  }
+  $stage swapMaster $best_master
+  $stage setDoNotTouch 1
+  return $best_latency
+}
+set ::trim_masters {}
+foreach name [split $::env(HTREE_TRIM_CELLS)] {
+  if { $name eq "" } {
+    continue
+  }
+  set master [[ord::get_db] findMaster $name]
+  if { $master eq "NULL" } {
+    error "htree_insertion.tcl: no cell $name"
+  }
+  lappend ::trim_masters $master
+}
+
+# The free registers that a gate is matched to: those in its own half of
+# the strip, north or south, where it has any. A channel's tap serves the
+# channel's whole height, and a pixel stage's gate there, matched to the
+# mean of all the tap's free registers, left the pixel stage's data
+# registers up to 22 ps (at the tree stage's estimate) from its own free
+# registers, which take pins of the same port group.
+proc margin_free { gate free } {
+  global block
+  set core [$block getCoreArea]
+  set middle [expr { ([$core yMin] + [$core yMax]) / 2.0 }]
+  set side [expr { [lindex [$gate getLocation] 1] < $middle }]
+  set same {}
+  foreach iterm $free {
+    if { ([lindex [[$iterm getInst] getLocation] 1] < $middle) == $side } {
+      lappend same $iterm
+    }
+  }
+  return [expr { [llength $same] > 0 ? $same : $free }]
+}
+
+# The subtrees below the top's taps, or below a slice tap's two branches
+# (htree_build.tcl), are shorter than the slice's own tree, so each gets
+# buffer stages ahead of it until the mean latency of its registers meets
+# the slice's. Buffers scale with the corner as the slice's tree does. A
+# gate whose registers are still late after climbing its tap's tree then
+# climbs on through the tap and the stages, and the subtree gets more
+# stages if that leaves it early.
 set stage_count 0
-foreach name $::htree_taps {
+foreach name $::htree_heads {
   set tap [$block findInst $name]
+  set ::reference_pin ""
+  if { [string match htree_branch_* $name] } {
+    set ::reference_pin [[net_driver [[$tap findITerm A] getNet]] findITerm A]
+  }
   set free [registers_below [[$tap findITerm Y] getNet] 0]
   set gates $::gates_met
   foreach gate $gates {
     if { [llength $free] == 0 } {
       break
     }
-    lassign [raise_gate $gate $tap $free] climbs late
+    lassign [raise_gate $gate $tap [margin_free $gate $free]] climbs late
     puts [format "htree_insertion.tcl: %s climbs %d levels, its registers now %.1f ps after the free ones of %s" \
       [$gate getName] $climbs $late $name]
   }
@@ -206,7 +302,7 @@ foreach name $::htree_taps {
     if { [llength $free] == 0 } {
       break
     }
-    lassign [raise_gate $gate $tap $free 1] climbs late
+    lassign [raise_gate $gate $tap [margin_free $gate $free] 1] climbs late
     if { $climbs > 0 } {
       incr raised
       puts [format "htree_insertion.tcl: %s climbs %d stages above %s, its registers now %.1f ps after the free ones" \
@@ -217,6 +313,8 @@ foreach name $::htree_taps {
     lassign [add_stages $first $registers] first latency more
     incr stages $more
   }
-  puts [format "htree_insertion.tcl: %s, %d registers, latency %.1f ps, %d stages, now %.1f ps against %.1f ps" \
-    $name [llength $registers] $before $stages $latency $target]
+  set untrimmed $latency
+  set latency [trim_stage $first $tap $registers]
+  puts [format "htree_insertion.tcl: %s, %d registers, latency %.1f ps, %d stages, %.1f ps, last stage %s: %.1f ps against %.1f ps" \
+    $name [llength $registers] $before $stages $untrimmed [[[net_driver [[$tap findITerm A] getNet]] getMaster] getName] $latency $target]
 }

@@ -55,6 +55,8 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_cts.tcl
 export HTREE_ROOT_CELL = BUFx24_ASAP7_75t_R
 export HTREE_LEAF_CELL = BUFx16f_ASAP7_75t_R
 export HTREE_TAP_CELL = BUFx12_ASAP7_75t_R
+# sizes that the top delay stage of each tap may take, to trim its latency
+export HTREE_TRIM_CELLS = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export HTREE_WIDTH = 0.16
 export HTREE_CENTER_FOLD = 0.85
 
