@@ -460,6 +460,15 @@ $(foreach corner,slow fast,$(eval $(call top_clock_arrivals,$(corner))))
 
 CLOCK_REPORT = python3 $(PROJECT_ROOT)/scripts/clock_report.py
 
+# Clock arrivals at the registers next to the top's ports, one corner a
+# session, to judge the trees between sign-off runs
+define top_port_arrivals
+$(TOP_REPORTS)/%_ports_$(1).txt: $(TOP_RESULTS)/%.odb $(FLOW_DIR)/scripts/port_arrivals.tcl
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/port_arrivals.tcl RUN_LOG_NAME_STEM=$$*_ports_$(1) \
+	  CORNERS=$(1) REPORT_STAGE=$$* PORT_ARRIVALS=$$@ > /dev/null
+endef
+$(foreach corner,slow fast,$(eval $(call top_port_arrivals,$(corner))))
+
 # the registers that drive slice pins: how far each stands from its pin, and on which side of the slice
 $(TOP_REPORTS)/%_pin_registers.txt: $(TOP_RESULTS)/%.odb $(FLOW_DIR)/scripts/top_pin_registers.tcl
 	ODB_FILE=$< PIN_REGISTERS=$@ $(PNR_EXE) -exit $(FLOW_DIR)/scripts/top_pin_registers.tcl > $(@:.txt=.log) 2>&1
@@ -493,7 +502,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/4_cts_slow.txt $(TOP_REPORTS)/4
 top-grt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/5_1_grt_slow.txt $(TOP_REPORTS)/5_1_grt_fast.txt
 
 top-route: $(TOP_RESULTS)/5_2_route.odb $(TOP_REPORTS)/5_2_route_slow.txt $(TOP_REPORTS)/5_2_route_fast.txt top-clock-report \
-  $(TOP_REPORTS)/5_2_route_pin_registers.txt
+  $(TOP_REPORTS)/5_2_route_pin_registers.txt $(foreach corner,slow fast,$(TOP_REPORTS)/5_2_route_ports_$(corner).txt)
 
 # fails when a figure breaks its limit, after writing the report
 top-clock-report: $(foreach corner,slow fast,$(TOP_REPORTS)/$(TOP_CLOCK_STAGE)_clock_$(corner).txt)
