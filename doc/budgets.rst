@@ -173,6 +173,8 @@ Flat timing shows no crossing short of hold on these layouts. The worst cross-sl
 
 The figures above are those of the release layouts. On the layouts of the top's supply rework (runs/skew_budget.rst, last section) the taps spread 9.3 and 6.7 ps and the top's offsets are +3.2 to +78.2 ps at SS and -10.5 to +50.5 ps at FF. With the release's tap arrivals the same sum then leaves the output side about 45 ps short at SS and 12 ps short at FF, while flat timing holds every crossing by at least +175.3 ps at SS and +78.9 ps at FF.
 
+On the layouts of the top's port-register rework (commit 825d12d, runs/skew_budget.rst, last section) the taps spread 9.6 and 6.9 ps and the top's offsets are -5.6 to +58.4 ps at SS and -8.9 to +46.4 ps at FF. With the release's tap arrivals the output side then needs 139.5 ps at SS (C = 509.1 ps, L = 426.4 ps) and 97.6 ps at FF (C = 299.2 ps, L = 238.5 ps), about 25 ps and 8 ps beyond the constraints' -115 and -90 ps; the input side needs 72.3 ps at SS and 51.0 ps at FF and holds. Flat timing holds every crossing by at least +188.6 ps at SS and +86.7 ps at FF.
+
 Maximum delays
 --------------
 

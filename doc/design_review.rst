@@ -41,7 +41,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The top's centre clock tap sits beside the root and would need delay cells to match the slice taps, which miss 15 ps at one corner or the other.
      - high
      - Taps are matched by structure: the centre tap passes the same buffers and the same length of wire, folded in the top; channel taps get a stub equal to a leaf.
-     - Tap-arrival report at SS and FF (``make tap-hold-report``, runs/flat_timing_3.rst): on the final top with the H-tree drawn as fixed wires, the taps spread over 8.7 ps at SS and 6.0 ps at FF, within 15 ps at both corners. With the router folding the tree (runs/top_clock_2.rst) the spread had moved between 11.0 and 35.8 ps from run to run.
+     - Tap-arrival report at SS and FF (``make tap-hold-report``, runs/flat_timing_3.rst): on the top with the H-tree drawn as fixed wires, the taps spread over 8.7 ps at SS and 6.0 ps at FF, within 15 ps at both corners; on the final top, 9.6 and 6.9 ps (runs/top_signoff_5.rst). With the router folding the tree (runs/top_clock_2.rst) the spread had moved between 11.0 and 35.8 ps from run to run.
    * - R7
      - All slice memories R90 put the south row's pins against the slice's south edge, and that row left 13 um for keep-outs that need 16.
      - high
@@ -66,12 +66,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The routed top had 129 ps of register skew at SS with a 36 ps tap spread. Cutting the spread to 15 ps still leaves at least 108 ps, from the slice's own skew and the offset of the top's subtrees, which the plan did not budget.
      - high
      - A skew budget at SS and FF of 15 ps for the taps, 60 ps for the slice's own skew and 20 ps for the offset of the top's subtrees; the top's subtrees are matched to the slice by wire length as well as by buffers.
-     - The tap and cross-slice hold report and the flat skew at SS and FF on the routed top, and the slice's own skew at SS and FF recorded with its abstract (doc/budgets.rst).
+     - The tap and cross-slice hold report and the flat skew at SS and FF on the routed top, and the slice's own skew at SS and FF recorded with its abstract (doc/budgets.rst). On the final top (runs/top_signoff_5.rst, runs/skew_budget.rst) the taps (9.6 and 6.9 ps) and the slice's own skew (44.7 and 31.2 ps) meet their shares and the flat skew is 75.3 ps at SS and 58.3 ps at FF; the top's subtrees stand up to 58.4 ps (SS) and 46.4 ps (FF) from the slice's mean against 20, a listed miss.
    * - R12
      - The cross-boundary hold budget took the two port registers of a crossing to differ only by the tap spread. With the capture register at 595 ps and the launch register 100 ps earlier, a crossing needs about 164 ps at SS, not 85.
      - medium
      - The slice's port registers are balanced as one group, their arrival range at SS and FF is recorded with the abstract, and the minimum port budgets follow from that range and the top's register offsets.
-     - The port registers' arrival range at SS and FF and the minimum budgets derived from it (doc/budgets.rst, runs/skew_budget.rst): the input budgets and the FF output budget hold, the SS output budget is 40.8 ps short by the arithmetic because of the top's late subtrees (R11); flat timing and the tap report find no hold miss at any crossing, worst +80.5 ps at FF (runs/flat_timing_3.rst).
+     - The port registers' arrival range at SS and FF and the minimum budgets derived from it (doc/budgets.rst, runs/skew_budget.rst): the input budgets and the FF output budget hold, the SS output budget is 40.8 ps short by the arithmetic because of the top's late subtrees (R11); flat timing and the tap report find no hold miss at any crossing, worst +80.5 ps at FF (runs/flat_timing_3.rst). On the final top the output budget is about 25 ps short at SS and 8 ps at FF by the same arithmetic, and flat timing holds every crossing by at least +86.7 ps at FF (runs/top_signoff_5.rst).
    * - R13
      - At LANES = 24 the lanes take 24 x 8 = 192 weight bits a cycle, while the requirements ask for a 128-bit broadcast, two weight memories and 32 SRAMs.
      - medium

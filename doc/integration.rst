@@ -7,6 +7,8 @@ The layouts are the slice's of commit d3f7ce7 and the top's of commit 6fe2055. T
 
 The slice is signed off. The top is not signed off. Its timing, clock, routing, LVS and function checks pass, and IR drop, DRC and slew are open (Supplies and Not checked below).
 
+These notes describe the release layouts. The top's layout has changed since: its supply grid and crossing repeaters (commits 054584c to 74078ce, runs/top_margins.rst) and the clock trees below the slices' taps (commit 825d12d, runs/top_clock_3.rst), and on that layout the top passes its whole sign-off (runs/top_signoff_5.rst). The hand-off views and the figures marked *hand-off build* were not rebuilt for it; ``make handoff`` on the current layouts writes the current views.
+
 Placement on the logic die
 --------------------------
 
@@ -203,7 +205,10 @@ The H-tree is built by the scripts in ``build/handoff/htree``, copies of ``flow/
      - the three leaf buffers at the end of each trunk
    * - ``HTREE_TAP_CELL``
      - ``BUFx12_ASAP7_75t_R``
-     - the tap buffer at the end of each leaf
+     - the tap buffer at the end of each leaf, and since commit 825d12d the branch buffers of slices 0 and 2, whose taps serve both margins of the slice
+   * - ``HTREE_TRIM_CELLS``
+     - seven buffers, ``BUFx4f`` to ``BUFx24``
+     - since commit 825d12d, the sizes that the last delay stage ahead of each tap or branch may take
    * - ``HTREE_WIDTH``
      - 0.16 um
      - wire width of the tree's non-default rule on M6 and M7, at double spacing

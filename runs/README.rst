@@ -336,3 +336,23 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - n/a
      - 0 (193 windows)
      - 91,252 (die)
+   * - top_clock_3 (trials a to f)
+     - 825d12d (f)
+     - top
+     - GDS (c, e, f); tree stage (a, b, d)
+     - +102.7 (f, route)
+     - 0
+     - +10.1 (f, route, FF)
+     - 0 over tracks
+     - 0 router markers
+     - 91,252 (die)
+   * - top_signoff_5
+     - 825d12d (layout), eee8687 (pending list)
+     - top
+     - GDS, sign-off PASS (sixth run; the fifth failed only on the stale pending row)
+     - +80.4
+     - 0
+     - +9.9 (FF)
+     - n/a
+     - 0 (193 windows)
+     - 91,252 (die)

@@ -15,16 +15,16 @@ greip_slice,timed_endpoints,20048
 greip_slice,wire_length_um,207214
 greip_top,bench_dropped_lines,0
 greip_top,bench_row_cycles,3178
-greip_top,cell_area_um2,3126.07
+greip_top,cell_area_um2,3134.45
 greip_top,core_area_um2,90241.6
 greip_top,die_area_um2,91251.6
 greip_top,excepted_endpoints,64
 greip_top,exceptions,8
-greip_top,hold_slack_ns,0.010557
+greip_top,hold_slack_ns,0.009924
 greip_top,max_delays_ns,1
 greip_top,period_ns,1
-greip_top,power_mw,316.625
-greip_top,setup_slack_ns,0.038636
+greip_top,power_mw,316.644
+greip_top,setup_slack_ns,0.080351
 greip_top,synth_cells,10840
 greip_top,timed_endpoints,21299
-greip_top,wire_length_um,570966
+greip_top,wire_length_um,569912

@@ -98,3 +98,17 @@ On the layouts of the top's supply rework
     RESULT FAIL (offset at slow, offset at fast)
 
 The worst offsets stand under slice 2's tap: ``u_center.u_stage2.slice_wgt_data[158]`` at SS and ``u_pixel2.out_frame`` at FF. That subtree's registers spread from +14.4 to +78.2 ps at SS, because the centre stage's registers and the pixel stage above slice 2 run along 100 um of margin below one tap. Moving the centre stage's return gate to the middle of its registers brought its latest register from +91.2 to +78.2 ps. By the sum of the port budgets document, with the tap arrivals of the release layouts, the slice's minimum output budget is then about 45 ps short at SS and 12 ps short at FF, while flat timing holds every crossing by at least +78.9 ps at FF.
+
+On the layouts of the port-register rework
+------------------------------------------
+
+``make skew-budget`` (``FLAT_THREADS=3``) on the top's layout of commit 825d12d (runs/top_clock_3.rst, trial f), the slice unchanged, gave::
+
+    summary
+      corner    taps ps  slice skew ps    top offset ps  worst ps          port range ps
+      slow          9.6           44.7    -5.6 to +58.4     +58.4  36.1 (-17.6 to +18.5)
+      fast          6.9           31.2    -8.9 to +46.4     +46.4  31.2 (-13.0 to +18.2)
+
+    RESULT FAIL (offset at slow, offset at fast)
+
+The worst offset at both corners is ``u_center.u_stage2.slice_rst_n`` below the south branch of slice 2's tap (+58.4 ps at SS, +46.4 ps at FF). Slice 2's tap's registers now spread from +1.0 to +58.4 ps at SS, against +14.4 to +78.2 ps before. The channel taps' and the centre's subtrees stand +1.7 to +56.6 ps at SS. The insertion step matches each head's mean to the slice's at the tree stage's estimate (placement parasitics), and at SS every subtree's mean stands after the slice's on the extracted layout; why each moves by how much was not examined. With the release's tap arrivals, the sum of the port budgets document leaves the slice's minimum output budget about 25 ps short at SS and 8 ps short at FF, while flat timing in the same run holds every crossing by at least +188.6 ps at SS and +86.7 ps at FF.
