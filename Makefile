@@ -19,6 +19,7 @@ help:
 	@echo "make ci          what CI runs on every landing"
 	@echo "make signoff     every level to GDS, its sign-off and the own checks"
 	@echo "make handoff     the chip's views of both routed levels into build/handoff"
+	@echo "make views-check the slice's timing views, corner against corner"
 
 # lint
 LINT_FILES := $(RTL_COMMON) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
@@ -81,4 +82,4 @@ SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff
 signoff: slice-final slice-views top-final
 	$(SIGNOFF) run signoff/greip_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/greip_slice
 	$(SIGNOFF) run signoff/greip_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/greip_top
-	$(MAKE) --no-print-directory scan-shift reset-x flat-timing tap-hold-report
+	$(MAKE) --no-print-directory scan-shift reset-x flat-timing tap-hold-report views-check

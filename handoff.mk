@@ -97,6 +97,10 @@ handoff-top-views: handoff-slice-views
 	sed '/^set_driving_cell /d' $(TOP_SDC) > $(HANDOFF_TOP_VIEW_SDC)
 	@! cmp -s $(TOP_SDC) $(HANDOFF_TOP_VIEW_SDC) || (echo "FAIL: $(TOP_SDC) sets no driving cell to leave out"; false)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,greip_top,$(corner),$(HANDOFF_TOP_VIEW_SDC))$(handoff_newline))
+	$(foreach level,greip_slice greip_top,$(VIEWS_CHECK) --cell $(level) \
+	  $(foreach corner,slow typical fast,--$(corner) $(HANDOFF)/lib/$(level)_$(corner).lib) > $(HANDOFF_REPORTS)/$(level)_views.txt \
+	  || { cat $(HANDOFF_REPORTS)/$(level)_views.txt; false; }$(handoff_newline))
+	@cat $(HANDOFF_REPORTS)/greip_slice_views.txt $(HANDOFF_REPORTS)/greip_top_views.txt
 
 handoff-netlists: handoff-top-views
 	HANDOFF_LEFS='$(HANDOFF_LEFS)' HANDOFF_LIBERTY='$(SLOW_LIBERTY) $(sort $(SLICE_MEMORY_LIBERTY) $(TOP_MEMORY_LIBERTY))' \

@@ -199,3 +199,27 @@ endef
 mutant-proof-cases: $(wildcard $(PROJECT_ROOT)/tests/cases/mutant_proof/*.patch) $(RESET_X_RTL)
 	$(call mutant_proof_case,parser_queue_head,greip_parser,top,parser_queue)
 	$(call mutant_proof_case,ctrl_position_set,greip_slice_ctrl,slice,ctrl_position)
+
+# The slice's timing views, corner against corner: each is written in a
+# session with its own corner alone, and a fast view with the slow corner's
+# clock-to-output would hide hold misses at the top.
+VIEWS_CHECK := python3 -B $(PROJECT_ROOT)/scripts/check_views.py
+VIEWS_CASES := $(PROJECT_ROOT)/tests/cases/views
+VIEWS_BAD_CASES := bad_fast_slow_delays bad_fast_no_output bad_fast_malformed bad_fast_missing
+VIEWS_CASES_LOG := $(shell mktemp -u /tmp/views_cases.XXXXXX)
+
+.PHONY: views-check views-check-cases
+views-check: $(SLICE_VIEW_LIBERTY)
+	$(VIEWS_CHECK) --cell greip_slice $(foreach corner,slow typical fast,--$(corner) $(SLICE_VIEWS)/greip_slice_$(corner).lib)
+
+views-check-cases:
+	@$(VIEWS_CHECK) --cell block --slow $(VIEWS_CASES)/good_slow.lib --typical $(VIEWS_CASES)/good_typical.lib \
+	  --fast $(VIEWS_CASES)/good_fast.lib > /dev/null || { echo "FAIL good views: the check failed"; exit 1; }
+	@echo "ok   good views pass"
+	@for case in $(VIEWS_BAD_CASES); do \
+	  if $(VIEWS_CHECK) --cell block --slow $(VIEWS_CASES)/good_slow.lib --typical $(VIEWS_CASES)/good_typical.lib \
+	      --fast $(VIEWS_CASES)/$$case.lib > $(VIEWS_CASES_LOG) 2>&1; then \
+	    echo "FAIL $$case: the check passed"; rm -f $(VIEWS_CASES_LOG); exit 1; \
+	  fi; \
+	  echo "ok   $$case, failed as it must: $$(grep -m1 '^FAIL' $(VIEWS_CASES_LOG))"; \
+	done; rm -f $(VIEWS_CASES_LOG)

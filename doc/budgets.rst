@@ -289,7 +289,7 @@ Drive and load
 
 Every slice input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF, as at the top. The top is expected to place a repeater within about 25 um of each slice pin, and 25 um of wire at 0.18 fF per um plus a buffer input is about 5 fF.
 
-The slice's timing views are written from ``constraints/greip_slice_views.sdc``, which reads the slice's constraints without the driving cells. The view writer would otherwise add the clock port's driver to every arc, and the top would read hold from the slice about 25 ps better than flat timing does. The views are written with both test inputs free, so that the view has arcs at every pin for both modes, and in one session for each corner (SS, TT and FF).
+The slice's timing views are written from ``constraints/greip_slice_views.sdc``, which reads the slice's constraints without the driving cells. The view writer would otherwise add the clock port's driver to every arc, and the top would read hold from the slice about 25 ps better than flat timing does. The views are written with both test inputs free, so that the view has arcs at every pin for both modes, and in one session for each corner (SS, TT and FF). ``make views-check`` confirms that the corners did not mix: every clock-to-output arc of the fast view lies below the typical view's and that below the slow view's (doc/integration.rst, section Liberty).
 
 Modes
 -----

@@ -382,6 +382,8 @@ Liberty
 
 Each Liberty view is written in a session that loads one corner only, because with several corners loaded the fast view takes the slow corner's clock-to-output. The session reads the level's routed database, extracts its parasitics, writes them as that corner's SPEF and reads them back before the model is written. The constraints are the flow's mode (``scan_en`` and ``test_mode`` free, ten cycles for setup from the test inputs) without driving cells, because the model writer adds the driving cell's delay to every arc. The slice's session reads ``constraints/greip_slice_views.sdc``. The top's reads a run-time copy of ``constraints/greip_top.sdc`` with its ``set_driving_cell`` lines removed, and times each slice on the slice's Liberty view of the same corner, as sign-off times the top. The model writer leaves out path exceptions given with ``-through`` or ``-to``, and reports it in the logs.
 
+``handoff-top-views`` then compares each level's three views corner against corner (``scripts/check_views.py``): the views must hold the same clock-to-output, setup and hold arcs, and each clock-to-output arc of the fast view must lie at least 5% below the typical view's, and the typical view's 5% below the slow view's. A fast view written with the slow corner loaded carries the slow clock-to-output and fails. The flow's own views of the slice, which the top's layout and sign-off read, get the same check from ``make views-check``, which ``make signoff`` runs with the project's other checks. ``make views-check-cases`` shows it failing on three bad fast views in tests/cases/views (the slow corner's delays, a lost clock-to-output arc, a file cut off) and on a missing file. On the flow's slice views of commit 260708f, rebuilt from a clean checkout, it compares 274 clock-to-output, 804 setup and 804 hold arcs and passes, with the fast clock-to-output 0.47 to 0.58 times the slow one (runs/clean_signoff_2.rst).
+
 The memories have a typical view only, which every corner reads with a 10% derate. Every arc of a Liberty view that passes a memory is therefore an estimate, at SS and FF most of all, and so is every slack in this document that involves a memory path.
 
 SPEF
