@@ -3,11 +3,11 @@ Greip-CNN integration notes
 
 Greip-CNN is delivered as one hardened top, ``greip_top``, with its four slices (``greip_slice``, instances ``u_slice0`` to ``u_slice3``) placed inside it. Chip integration sees only the top's pins, its supplies and the hand-off views listed below. The ports and their protocols are in the Greip-CNN interface document, and the derivation of the port budgets in the Greip-CNN port budgets document.
 
-The layouts are the slice's of commit d3f7ce7 and the top's of commit 6fe2055. The flow files are unchanged from those commits up to commit 04f241c. Figures marked *hand-off build* come from ``make handoff`` at commit 04f241c on the routed databases that ``build/handoff/manifest.txt`` lists with their dates, and each names the report in ``build/handoff`` that holds it. The manifest notes uncommitted changes, which were to documents only. Sign-off figures come from the sign-off runs on the same layouts (runs/slice_signoff_6.rst and runs/top_signoff_3.rst, with their ``report.json`` in ``build/signoff``). Flat figures come from ``make flat-extract flat-timing tap-hold-report`` on the same databases, written to ``build/flat`` (runs/flat_timing_3.rst).
+The layouts are the slice's of commit d3f7ce7 and the top's of commit 825d12d. They were rebuilt from a clean checkout of commit 260708f, byte for byte equal to those that the sign-off records judged, by one ``make signoff``, which also ran both sign-offs and the project's own checks (runs/clean_signoff_2.rst). Figures marked *hand-off build* come from ``make handoff`` at commit a59feeb, which changes no flow file, in the same build folder, on the routed databases that ``build/handoff/manifest.txt`` lists with their dates, and each names the report in ``build/handoff`` that holds it. Sign-off figures come from the sign-off runs on these layouts (runs/slice_signoff_8.rst and runs/top_signoff_5.rst; the clean run repeated every figure, runs/clean_signoff_2.rst). Flat figures come from the project's checks of the same clean run, written to ``build/flat`` (runs/clean_signoff_2.rst).
 
-The slice is signed off. The top is not signed off. Its timing, clock, routing, LVS and function checks pass, and IR drop, DRC and slew are open (Supplies and Not checked below).
+Both levels are signed off: each sign-off ends SIGNOFF PASS. Two of the project's goals stay open: the die's aspect, and the skew budget's share for the top's clock subtrees (Clock below).
 
-These notes describe the release layouts. The top's layout has changed since: its supply grid and crossing repeaters (commits 054584c to 74078ce, runs/top_margins.rst) and the clock trees below the slices' taps (commit 825d12d, runs/top_clock_3.rst), and on that layout the top passes its whole sign-off (runs/top_signoff_5.rst). The hand-off views and the figures marked *hand-off build* were not rebuilt for it; ``make handoff`` on the current layouts writes the current views.
+Since release 1.0 the top's supply grid and crossing repeaters (commits 054584c to 74078ce, runs/top_margins.rst) and the clock trees below the slices' taps (commit 825d12d, runs/top_clock_3.rst) have changed; the slice has not. These notes and the hand-off views describe the current layouts.
 
 Placement on the logic die
 --------------------------
@@ -107,7 +107,7 @@ The static drop limit of 3% per rail is shared as 2% for the top and 1% for a sl
      - 0.31% (2.18 mV)
      - 1%
      - ``g_hold[0].u_memory.u_macro``
-     - runs/slice_signoff_6.rst, report.json
+     - runs/slice_signoff_8.rst, report.json
    * - ``greip_slice``
      - VSS
      - 0.38% (2.68 mV)
@@ -116,15 +116,15 @@ The static drop limit of 3% per rail is shared as 2% for the top and 1% for a sl
      - same
    * - ``greip_top``
      - VDD
-     - 1.79%
+     - 1.79% (12.5 mV)
      - 2%
-     - a weight-store memory
-     - runs/top_signoff_4.rst
+     - ``u_weight_store.g_bank[2].u_memory.u_macro``
+     - runs/top_signoff_5.rst, report.json
    * - ``greip_top``
      - VSS
-     - 1.60%
+     - 1.78% (12.4 mV)
      - 2%
-     - the south margin rows
+     - ``repeater_1669``, in the south margin rows
      - same
 
 Both levels meet their shares. Fed at its pads, as the top feeds it, the slice drops 0.72% (VDD) and 0.81% (VSS), so the two levels add to at most 2.6% against the 3% per rail. The top's margin rows above and below the slices, which dropped up to 6% at release 1.0, are fed from an M8 strap over each margin (runs/top_margins.rst).
@@ -144,19 +144,19 @@ Clock
      - FF (ps)
      - Source
    * - Arrival at the 13 taps, from the clock pin
-     - 106.7 to 114.1
-     - 79.8 to 85.4
-     - 64.3 to 68.9
+     - 106.7 to 114.9
+     - 79.6 to 86.0
+     - 64.0 to 69.5
      - hand-off build, reports/greip_top_CORNER_clock.txt
    * - Spread of the tap arrivals
-     - 7.4
-     - 5.6
-     - 4.6
+     - 8.2
+     - 6.4
+     - 5.5
      - same
    * - Spread of the tap arrivals, flat (limit 15)
-     - 8.7
+     - 9.6
      - not run
-     - 6.0
+     - 6.9
      - flat timing, tap_hold.txt
    * - Slice's own latency, its clock pin to its registers
      - 292.9 to 372.9
@@ -164,29 +164,29 @@ Clock
      - 163.5 to 200.7
      - hand-off build, reports/greip_slice_CORNER_clock.txt
    * - Top's own registers, from the clock pin
-     - 436.0 to 508.6
-     - 310.0 to 359.1
-     - 236.1 to 283.6
+     - 425.6 to 494.0
+     - 309.1 to 369.4
+     - 235.6 to 295.2
      - hand-off build, reports/greip_top_CORNER_clock.txt
-   * - Mean arrival at the top's registers, sign-off
-     - 504.8
-     - 370.4
-     - 291.2
-     - runs/top_signoff_3.rst, report.json
+   * - Mean arrival at the top's 501 port registers, sign-off
+     - 497.9
+     - 366.3
+     - 288.7
+     - runs/top_signoff_5.rst, report.json
    * - Insertion, clock pin to any register, flat (limit 595)
-     - 516.5
+     - 504.7
      - not run
-     - 283.4
+     - 296.2
      - flat timing, summary.txt
    * - Skew over all 22,620 registers, flat (limit 100)
-     - 89.3
+     - 75.3
      - not run
-     - 46.9
+     - 58.3
      - flat timing, summary.txt
 
-Flat timing drives ``clk`` through the constraints' ``BUFx2_ASAP7_75t_R``, which the hand-off sessions leave out, and reads the taps at 153.3 to 162.0 ps at SS and 84.9 to 90.9 ps at FF (flat timing, tap_hold.txt). At both corners ``u_slice1/clk`` is the latest tap. The top's sign-off passes its clock checks with a register skew of 79.6 ps and the port registers within 45.1 ps of their mean at SS (limit 50), and a clock slew of 25.5 ps at the registers (runs/top_signoff_3.rst).
+Flat timing drives ``clk`` through the constraints' ``BUFx2_ASAP7_75t_R``, which the hand-off sessions leave out, and reads the taps at 153.2 to 162.8 ps at SS and 84.6 to 90.0 ps at FF (flat timing, tap_hold.txt). At both corners ``u_slice1/clk`` is the latest tap. The top's sign-off passes its clock checks with a register skew of 78.1 ps, the port registers within 43.0 ps of their mean at SS, 33.3 ps at TT and 27.6 ps at FF (limit 50), and a clock slew of 31.5 ps at the registers (runs/top_signoff_5.rst).
 
-The subtrees below the top's taps are not matched to the slice's insertion. The top's registers lie +5.7 to +73.9 ps from the slice's mean insertion at SS and -8.2 to +34.9 ps at FF, against a limit of 20 ps (runs/skew_budget.rst). The minimum budgets that follow from this are derived in the Greip-CNN port budgets document (Measured skew and minimum budgets). Flat timing finds every crossing between the levels met for hold, by at least 80.5 ps at FF and 176.5 ps at SS (flat timing, tap_hold.txt).
+The subtrees below the top's taps are not matched to the slice's insertion. The top's registers lie -5.6 to +58.4 ps from the slice's mean insertion at SS and -8.9 to +46.4 ps at FF, against a limit of 20 ps (runs/skew_budget.rst, and ``make skew-budget`` in the clean run's build folder). The minimum budgets that follow from this are derived in the Greip-CNN port budgets document (Measured skew and minimum budgets). Flat timing finds every crossing between the levels met for hold, by at least 86.7 ps at FF and 188.6 ps at SS (flat timing, tap_hold.txt).
 
 The H-tree is built by the scripts in ``build/handoff/htree``, copies of ``flow/scripts/htree_*.tcl``. The top's clock tree stage sources ``htree_build.tcl`` from its pre-tree hook and ``htree_insertion.tcl``, ``htree_draw.tcl`` and ``htree_parasitics.tcl`` from its post-tree hook. Global routing prices the drawn tree with ``htree_parasitics.tcl`` again, and after detailed routing ``htree_restore.tcl`` turns the drawn tree into ordinary wires. ``htree_wires.tcl`` holds the procedures that drawing and restoring share, and ``htree_arrivals.tcl`` writes the flow's tap report. The scripts run as hooks of the flow and read the parameters below from its environment, and the hooks that source them (``top_pre_cts.tcl``, ``top_post_cts.tcl``) are not part of the hand-off.
 
@@ -244,12 +244,12 @@ The block has one asynchronous input, ``rst_n``. It is asserted asynchronously a
 
 ``rst_n`` has no port budget. Its paths are bounded to 1,000 ps from the pin without clock latency, and they have no hold or removal check. The sequencer is not reset with the array and may keep streaming through a reset.
 
-The four-state reset check (``make reset-x``) simulates the RTL of these layouts with the memory and clock gate models, and passes. All 21 control outputs are known in each of 1,000 cycles after 8 cycles of reset (runs/flat_timing_3.rst, ``build/verify/reset_x/simulation.log``).
+The four-state reset check (``make reset-x``) simulates the RTL of these layouts with the memory and clock gate models, and passes. All 21 control outputs are known in each of 1,000 cycles after 8 cycles of reset (runs/clean_signoff_2.rst, ``build/verify/reset_x/simulation.log``).
 
 Port budgets
 ------------
 
-The array's budgets are the specification's. A budget is counted from the mean clock arrival at the top's own registers, which the hand-off SDC fixes as the clock arrival at one register's clock pin (``-reference_pin``). At SS that mean is 478.05 ps after the edge at ``clk`` (hand-off build, reports/sdc_check.txt). Sign-off's own extraction and timer put the mean at the top's registers at 504.8 ps (runs/top_signoff_3.rst). The chip's timer counts from the SDC's reference pin. An input budget is the time after that edge by which the data must reach the pin, and an output budget is the time that the outside needs after the pin. Every minimum delay is 0, every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF.
+The array's budgets are the specification's. A budget is counted from the mean clock arrival at the top's own registers, which the hand-off SDC fixes as the clock arrival at one register's clock pin (``-reference_pin``). At SS that mean is 472.22 ps after the edge at ``clk`` (hand-off build, reports/sdc_check.txt). Sign-off's own extraction and timer put the mean at the top's port registers at 497.9 ps (runs/top_signoff_5.rst). The chip's timer counts from the SDC's reference pin. An input budget is the time after that edge by which the data must reach the pin, and an output budget is the time that the outside needs after the pin. Every minimum delay is 0, every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +288,7 @@ The array's budgets are the specification's. A budget is counted from the mean c
      - 500
      - 2,000
 
-With these budgets the top meets setup and hold at SS, TT and FF in both modes at sign-off. The worst setup slack is 64.8 ps at SS (``seq_valid`` to ``u_parser.in_valid``) and the worst hold slack 6.7 ps at FF, both in the functional mode (runs/top_signoff_3.rst, the top with each slice as its Liberty view). The hand-off SDC check reads 78.2 ps for setup and 43.7 ps for hold at SS (hand-off build, reports/sdc_check.txt).
+With these budgets the top meets setup and hold at SS, TT and FF in both modes at sign-off. The worst setup slack is 80.4 ps at SS (``seq_data[16]`` to ``u_parser.in_word[16]``) and the worst hold slack 9.9 ps at FF (``u_channel23.u_stage.edge_feat_rd_data[36]`` to the scan input of ``u_center.u_stage2.slice_feat_rd_addr[7]``), both in the functional mode (runs/top_signoff_5.rst, the top with each slice as its Liberty view). The hand-off SDC check reads 94.6 ps for setup and 40.9 ps for hold at SS (hand-off build, reports/sdc_check.txt).
 
 Test
 ----
@@ -316,7 +316,7 @@ Test
      - 854
      - true
 
-``make scan-shift`` traces every chain on these layouts and shifts it in simulation. It passes through all 25 chains and 22,618 flip-flops (runs/flat_timing_3.rst, chain lengths from ``build/verify/scan_top/simulation.log``).
+``make scan-shift`` traces every chain on these layouts and shifts it in simulation. It passes through all 25 chains and 22,618 flip-flops (runs/clean_signoff_2.rst, chain lengths from ``build/verify/scan_top/simulation.log``).
 
 The constraints have two modes for the chip's use, ``func`` (``scan_en`` and ``test_mode`` held at 0 by case analysis, 1,000 ps period) and ``shift`` (both held at 1, 10,000 ps period).
 
@@ -415,17 +415,17 @@ The check reads each written file into a fresh session of its level at SS, with 
      - 40.25 / 40.25
      - 319.82
    * - ``greip_top`` func
-     - 78.16 / 78.16
-     - 43.68 / 43.68
-     - 478.05
+     - 94.61 / 94.61
+     - 40.91 / 40.91
+     - 472.22
    * - ``greip_top`` shift
-     - 670.83 / 670.83
-     - 43.68 / 43.68
-     - 478.05
+     - 753.54 / 753.54
+     - 40.91 / 40.91
+     - 472.22
 
 All figures are from the hand-off build, reports/sdc_check.txt. Each written file gives the same slacks as the project's constraints.
 
-The slice's setup slack at SS in the functional mode is -0.52 ps in this check and +2.8 ps at sign-off (runs/slice_signoff_6.rst). The check extracts the layout with the flow's own rules and times it with the flow's timer, while sign-off extracts and times the same layout on its own. The sign-off figure decides, and the slice passes it, with hold +3.4 ps at FF. The top's figures differ in the same way (78.2 ps here, 64.8 ps at sign-off).
+The slice's setup slack at SS in the functional mode is -0.52 ps in this check and +2.8 ps at sign-off (runs/slice_signoff_8.rst). The check extracts the layout with the flow's own rules and times it with the flow's timer, while sign-off extracts and times the same layout on its own. The sign-off figure decides, and the slice passes it, with hold +3.4 ps at FF. In the same way the hand-off session of the slice at FF reads a hold slack of -7.0 ps, without the driving cells of the constraints (hand-off build, logs/greip_slice_fast.log), where sign-off reads +3.4 ps. The top's figures differ too (94.6 ps here, 80.4 ps at sign-off).
 
 In flat timing of the whole array both modes meet setup at SS and hold at FF. The worst slacks are +13.4 ps for setup at SS and +12.7 ps for hold at FF, both in the functional mode (flat timing, summary.txt).
 
@@ -439,20 +439,22 @@ Not checked
    * - Item
      - State
    * - Top sign-off
-     - Not signed off (runs/top_signoff_3.rst). IR drop, DRC and slew are open. The levels and record checks failed on a stale pending row and on the previous layout's recorded figures, which were corrected after the run (commit a7c8399 and runs/signoff.csv). Every other check that applies passes. Sign-off has not been run again since.
+     - Signed off: SIGNOFF PASS, 29 checks (runs/top_signoff_5.rst), repeated by the clean run (runs/clean_signoff_2.rst). In a folder outside the project's own, as in the clean run, sign-off's lock check has nothing to compare and is not applicable.
    * - Slew
-     - No pin of either level exceeds the 0.32 ns limit (runs/top_signoff_4.rst). The top's crossing repeaters are sized, and their longest spans split, from where they stand after placement.
+     - No pin of either level exceeds the 0.32 ns limit; the top's worst is 0.259 ns at SS (runs/top_signoff_5.rst). The top's crossing repeaters are sized by their whole routed span (runs/top_margins.rst).
    * - DRC
-     - Sign-off's DRC runs on a sample of windows chosen by seed. The slice's 42 of 208 windows have no marker (runs/slice_signoff_6.rst). The top's 193 of 962 windows have no marker beyond the rules that stock blocks break (runs/top_signoff_4.rst); the grid's stacks keep to two columns of cuts, which removed the M7.W.3 markers of release 1.0. The rest of the die was not checked.
+     - Sign-off's DRC runs on a sample of windows chosen by seed. The slice's 42 of 208 windows (runs/slice_signoff_8.rst) and the top's 193 of 962 (runs/top_signoff_5.rst) have no marker beyond the rules that stock blocks break. The rest of the die was not checked.
    * - Memory timing
      - The memories have a typical Liberty view only, read at every corner with a 10% derate. Every figure and Liberty arc through a memory is an estimate.
    * - Memory layout
      - The memories have no layout in the kit and are empty cells in both GDS files. ASAP7 has no LVS deck, so sign-off's LVS traces the metal and vias to the cells' pins and extracts no device. Both levels pass it.
    * - IR drop
-     - Met: the top 1.79% (VDD) and 1.60% (VSS) against 2% (runs/top_signoff_4.rst), the slice 0.38% against 1% on its whole straps and 0.81% fed at its pads.
+     - Met: the top 1.79% (VDD) and 1.78% (VSS) against 2% (runs/top_signoff_5.rst), the slice 0.38% against 1% on its whole straps and 0.81% fed at its pads (runs/top_margins.rst).
    * - Clock subtrees of the top
-     - The top's registers lie up to 78.2 ps from the slice's mean insertion at SS against 20 ps (runs/skew_budget.rst). By the port budgets document the slice's output minimum delay is then about 45 ps short at SS and 12 ps at FF, and flat timing's hold margins cover it. The top's port skew is 52.6 ps at SS against 50 (runs/top_signoff_4.rst).
+     - The top's registers lie up to 58.4 ps from the slice's mean insertion at SS and 46.4 ps at FF, against 20 ps (runs/skew_budget.rst). By the port budgets document the slice's output minimum delay is then about 25 ps short at SS and 8 ps at FF, and flat timing's hold margins cover it (+188.6 ps at SS, +86.7 ps at FF at the crossings). The top's port skew meets its 50 ps (43.0 ps at SS).
+   * - Unloaded clock buffer
+     - ``clkbuf_leaf_3_clk_branch_slice2_south`` in the top drives no load: the centre stage's return gate climbed off that leaf and left the tree builder's buffer behind (runs/top_signoff_5.rst). It costs area and power only.
    * - Scan shift and reset
      - The shift is simulated on the layouts' netlists without cell delays, so its timing rests on the shift mode's sign-off at 10 ns. The reset check simulates the RTL, not the layouts.
    * - Flat timing at TT
-     - Not run. Flat timing covers SS and FF. Its sessions report 79 drivers without parasitics, which were not examined (runs/flat_timing_3.rst).
+     - Not run. Flat timing covers SS and FF. Its sessions report 77 drivers without parasitics: 76 unloaded carry outputs of half adders and the unloaded clock buffer above (runs/top_signoff_5.rst).

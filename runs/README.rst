@@ -356,3 +356,13 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - n/a
      - 0 (193 windows)
      - 91,252 (die)
+   * - clean_signoff_2
+     - 260708f (layouts d3f7ce7 and 825d12d)
+     - slice and top
+     - GDS from a clean checkout, sign-off PASS at both levels, own checks pass
+     - +2.8 (slice), +80.4 (top)
+     - 0
+     - +3.4 (slice, FF), +9.9 (top, FF)
+     - n/a
+     - 0 (42 and 193 windows)
+     - 18,363 and 91,252 (die)
