@@ -100,3 +100,16 @@ folder, ``FLOW_THREADS=4`` and ``SIGNOFF_CORES=4``, passed all seven of its
 steps in about ten minutes (lint, bench, place, placed, equivalence, early,
 floorplan). Its eighth step, ``make views-check-cases``, came with commit
 a59feeb and was run in the working folder only.
+
+Floorplan check
+---------------
+
+At commit 260708f ``make signoff`` did not run the floorplan checks; they
+ran only with the placement targets and CI. They now belong to its own
+checks (``slice-check`` and ``top-check``, commit after 6684ae5). Run from
+the project's folder on the same build, which that folder's path makes the
+flow redo from synthesis (the slice again to GDS, byte for byte equal,
+md5 79771e51..., and the top through placement), both pass: the slice's,
+and the top's with utilization 51.4% of the top region, die 91,252 um2,
+channels 9.666 um, five memories upright, 557 pins on their edges, five
+chains of 854 flip-flops, and the aspect (5.9:1) listed as pending.
