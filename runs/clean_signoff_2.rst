@@ -99,7 +99,8 @@ CI
 folder, ``FLOW_THREADS=4`` and ``SIGNOFF_CORES=4``, passed all seven of its
 steps in about ten minutes (lint, bench, place, placed, equivalence, early,
 floorplan). Its eighth step, ``make views-check-cases``, came with commit
-a59feeb and was run in the working folder only.
+a59feeb. In a fresh clone of commit 6684ae5, with an empty home folder and
+8 threads, ``.ci/run`` passed all eight steps (``8 passed, 0 failed``).
 
 Floorplan check
 ---------------
