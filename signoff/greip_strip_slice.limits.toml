@@ -1,0 +1,33 @@
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[limits]
+ir_drop_pct = 1.0
+
+[power]
+macro_mw.fakeram_256x128 = 6.0
+macro_mw.fakeregfile_128x64 = 4.0
+macro_mw.fakeram_256x64 = 4.0
+macro_mw.fakeram7_128x64 = 4.0
+macro_mw.fakeregfile_64x64 = 4.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[goal]]
+figure = "die_area_um2"
+max = 19000
