@@ -82,4 +82,4 @@ SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff
 signoff: slice-final slice-views top-final
 	$(SIGNOFF) run signoff/greip_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/greip_slice
 	$(SIGNOFF) run signoff/greip_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/greip_top
-	$(MAKE) --no-print-directory slice-check top-check scan-shift reset-x flat-timing tap-hold-report views-check
+	$(MAKE) --no-print-directory slice-check top-check top-clock-report check-clock-database-case scan-shift reset-x flat-timing tap-hold-report views-check

@@ -443,7 +443,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.
 	$(ORFS_TOP) ADDITIONAL_GDS=$(SLICE_RESULTS)/6_final.gds do-gds
 
 .PHONY: top-final
-top-final: $(TOP_RESULTS)/6_final.gds
+top-final: $(TOP_RESULTS)/6_final.gds $(TOP_REPORTS)/6_final_slow.txt $(TOP_REPORTS)/6_final_fast.txt
 
 $(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
 	$(call def_file,$<,$@)
@@ -512,6 +512,27 @@ top-clock-report: $(foreach corner,slow fast,$(TOP_REPORTS)/$(TOP_CLOCK_STAGE)_c
 
 # the clock report passes the good case, and fails each bad one on the check in its name
 CLOCK_CASES := $(PROJECT_ROOT)/tests/cases/clock
+
+# and fails a copy of the routed top that keeps a clock buffer without a load;
+# the copy is timed on placement estimates, since the added buffer has no wires
+CLOCK_CASE_INPUT ?= $(TOP_RESULTS)/5_2_route.odb
+CLOCK_CASE_WORK := $(TOP_WORK)/cases/clock
+.PHONY: check-clock-database-case
+check-clock-database-case:
+	@test -f $(CLOCK_CASE_INPUT) || (echo "FAIL: no $(CLOCK_CASE_INPUT); build the top first"; false)
+	@rm -rf $(CLOCK_CASE_WORK) && mkdir -p $(CLOCK_CASE_WORK)
+	CASE_INPUT=$(CLOCK_CASE_INPUT) CASE_OUTPUT=$(CLOCK_CASE_WORK)/case_unloaded.odb \
+	  $(PNR_EXE) -exit $(CLOCK_CASES)/unloaded_buffer.tcl > $(CLOCK_CASE_WORK)/unloaded_buffer.log 2>&1 \
+	  || (tail -5 $(CLOCK_CASE_WORK)/unloaded_buffer.log; false)
+	$(foreach corner,slow fast,$(ORFS_TOP) run RESULTS_DIR=$(CLOCK_CASE_WORK) RUN_SCRIPT=$(FLOW_DIR)/scripts/htree_arrivals.tcl \
+	  RUN_LOG_NAME_STEM=case_clock_$(corner) CORNERS=$(corner) REPORT_STAGE=case_unloaded \
+	  CLOCK_ARRIVALS=$(CLOCK_CASE_WORK)/clock_$(corner).txt > /dev/null;)
+	@verdict=$$($(CLOCK_REPORT) --arrivals $(foreach corner,slow fast,$(CLOCK_CASE_WORK)/clock_$(corner).txt) \
+	  --slice $(foreach corner,slow fast,$(SLICE_REPORTS)/$(SLICE_VIEW_STAGE)_$(corner).txt) | tail -1); \
+	case "$$verdict" in \
+	  FAIL*"unloaded clock buffers at slow"*) echo "ok   unloaded clock buffer: $$verdict" ;; \
+	  *) echo "FAIL unloaded clock buffer: the clock report gave '$$verdict'"; exit 1 ;; \
+	esac
 check-clock-cases:
 	@for case in $(CLOCK_CASES)/*_arrivals_slow.txt; do \
 	  name=$$(basename $$case _arrivals_slow.txt); \

@@ -5,7 +5,7 @@ The top's clock arrivals (flow/scripts/htree_arrivals.tcl, one file a corner)
 give every H-tree tap and the top's own registers. A slice's registers are
 clocked at its tap plus the slice's own register latency, which its report
 of the same corner gives. Exits 1 when a figure breaks the specification's
-limit.
+limit, or when a clock buffer or inverter of the top drives no load.
 
     clock_report.py --arrivals TOP_SLOW TOP_FAST --slice SLICE_SLOW SLICE_FAST
 """
@@ -20,7 +20,7 @@ SKEW = 100.0
 
 
 def read_arrivals(path):
-    figures = {"taps": {}, "wires": {}}
+    figures = {"taps": {}, "wires": {}, "unloaded": []}
     with open(path) as lines:
         for line in lines:
             words = line.split()
@@ -32,16 +32,23 @@ def read_arrivals(path):
                 figures["stage"] = words[1]
             elif words[0] == "tap":
                 figures["taps"][words[2]] = float(words[3])
+            elif words[0] == "clock_buffers":
+                figures["clock_buffers"] = (int(words[1]), int(words[2]))
+            elif words[0] == "unloaded":
+                figures["unloaded"].append(words[1])
             elif words[0] == "wire":
                 figures["wires"][words[1]] = float(words[2])
             elif words[0] in ("registers", "memories"):
                 count, earliest, latest, mean = words[1:5]
                 figures[words[0]] = (int(count), float(earliest), float(latest), float(mean))
-    for key in ("corner", "registers"):
+    for key in ("corner", "registers", "clock_buffers"):
         if key not in figures:
             raise SystemExit(f"clock_report.py: {path} has no {key} line")
     if not figures["taps"]:
         raise SystemExit(f"clock_report.py: {path} has no taps")
+    if figures["clock_buffers"][1] != len(figures["unloaded"]):
+        raise SystemExit(f"clock_report.py: {path} counts {figures['clock_buffers'][1]} unloaded clock buffers "
+                         f"and names {len(figures['unloaded'])}")
     return figures
 
 
@@ -111,6 +118,13 @@ def main():
         if "memories" in top:
             memories = top["memories"]
             print(f"  top memories       {memories[0]:6d}   {memories[1]:7.1f} to {memories[2]:7.1f} ps")
+
+        buffers, unloaded = top["clock_buffers"]
+        print(f"  clock buffers      {buffers:6d}   without a load: {unloaded}")
+        for name in top["unloaded"]:
+            print(f"    {name}")
+        if unloaded:
+            failures.append(f"unloaded clock buffers at {corner}")
 
         checks = [
             ("tap spread", figures["tap_spread"], TAP_SPREAD),

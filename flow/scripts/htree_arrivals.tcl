@@ -4,20 +4,27 @@ set stage $::env(REPORT_STAGE)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stage.odb
 set ::clock_tree_built 1
-read_sdc $::env(GREIP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
-
-if { [string match 5_2_* $stage] } {
+# Routed parasitics come before the constraints, whose port budgets count
+# from the registers' mean clock arrival on the parasitics then loaded, as
+# sign-off's do; read before them, the register taken at the top arrived
+# about 45 ps before sign-off's (runs/handoff_timing.rst).
+set routed [expr { [string match 5_2_* $stage] }]
+if { $routed } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/${stage}_clock_$::env(CORNERS).spef
   read_spef $::env(RESULTS_DIR)/${stage}_clock_$::env(CORNERS).spef
-} elseif { [string match 5_1_* $stage] } {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
+}
+read_sdc $::env(GREIP_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+if { !$routed } {
+  if { [string match 5_1_* $stage] } {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 set block [ord::get_db_block]
@@ -54,6 +61,39 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
       puts $out [format "tap %s %s/%s %.2f" [$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName] [arrival $iterm]]
     }
   }
+}
+
+# clock buffers and inverters, and those among them whose output reaches no
+# load: a gate that climbs off a leaf must not leave the leaf's buffer behind
+set clock_buffers 0
+set unloaded {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set input [$inst findITerm A]
+  if { $input eq "NULL" || [$input getNet] eq "NULL" || ![sta::is_clock [sta::db_to_sta_pin $input]] } {
+    continue
+  }
+  incr clock_buffers
+  set loads 0
+  set output [$inst findITerm Y]
+  if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+    set net [$output getNet]
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+  }
+  if { $loads == 0 } {
+    lappend unloaded [$inst getName]
+  }
+}
+puts $out "clock_buffers $clock_buffers [llength $unloaded]"
+foreach name [lsort $unloaded] {
+  puts $out "unloaded $name"
 }
 
 # the top's own registers and memories, late arrival from the clock port

@@ -113,6 +113,36 @@ proc net_above { net tap { through_chain 0 } } {
   return [[$upper findITerm A] getNet]
 }
 
+# A buffer or inverter of the tree whose output reaches no load, as a leaf
+# buffer does once the gate that was its only load has climbed off it, is
+# removed with its net, and so on up while the one above is left without a
+# load; the H-tree's own cells stay
+proc remove_unloaded { net } {
+  global block
+  while { $net ne "NULL" } {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads > 0 } {
+      return
+    }
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || [string match htree_* [$driver getName]] || [$driver isDoNotTouch]
+         || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]] } {
+      return
+    }
+    set above [[$driver findITerm A] getNet]
+    puts [format "htree_insertion.tcl: removes %s (%s), left without a load" \
+      [$driver getName] [[$driver getMaster] getName]]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
 # A clock gate's registers hang a whole gate and its own tree below the
 # leaf that the gate sits on, so they came 100 to 250 ps after the free
 # registers of the same tap. Each gate climbs the tree, a buffer or a pair
@@ -122,6 +152,7 @@ proc raise_gate { gate tap free { through_chain 0 } } {
   set gated [registers_below [[$gate findITerm GCLK] getNet]]
   set clock [$gate findITerm CLK]
   set climbs 0
+  set first_net [$clock getNet]
   estimate_parasitics -placement
   set late [expr { [mean_arrival $gated] - [mean_arrival $free] }]
   while { $climbs < 16 } {
@@ -141,6 +172,9 @@ proc raise_gate { gate tap free { through_chain 0 } } {
     }
     set late $now
     incr climbs
+  }
+  if { $climbs > 0 } {
+    remove_unloaded $first_net
   }
   return [list $climbs $late]
 }
