@@ -6,7 +6,12 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
-HANDOFF_RULES := $(ASAP7)/rcx_patterns.rules
+# the sign-off runs whose parasitics and port references the views take
+HANDOFF_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff
+HANDOFF_SIGNOFF_CHECK := python3 -B $(PROJECT_ROOT)/scripts/handoff_signoff.py
+HANDOFF_SIGNOFF_CORNER_slow := SS
+HANDOFF_SIGNOFF_CORNER_typical := TT
+HANDOFF_SIGNOFF_CORNER_fast := FF
 
 # ends each canned recipe that a foreach repeats
 define handoff_newline
@@ -42,10 +47,10 @@ define handoff_database
 	@test ! $(1:.odb=.gds) -ot $(1) || (echo "FAIL: $(1:.odb=.gds) is older than its database"; false)
 endef
 
-.PHONY: handoff handoff-inputs handoff-gds handoff-lef handoff-slice-views handoff-top-views handoff-netlists \
+.PHONY: handoff handoff-inputs handoff-parasitics handoff-timing handoff-gds handoff-lef handoff-slice-views handoff-top-views handoff-netlists \
   handoff-sdc handoff-htree handoff-manifest check-handoff-cases
 
-handoff: handoff-gds handoff-lef handoff-netlists handoff-sdc handoff-htree
+handoff: handoff-gds handoff-lef handoff-netlists handoff-sdc handoff-timing handoff-htree
 	@$(MAKE) --no-print-directory handoff-manifest
 	@echo "hand-off views in $(HANDOFF)"
 
@@ -54,6 +59,8 @@ handoff-inputs:
 	$(call handoff_database,$(HANDOFF_TOP_ODB))
 	@test ! $(HANDOFF_TOP_ODB:.odb=.gds) -ot $(HANDOFF_SLICE_ODB:.odb=.gds) \
 	  || (echo "FAIL: the top's GDS is older than the slice's, so it holds an earlier slice"; false)
+	@$(HANDOFF_SIGNOFF_CHECK) check --report $(HANDOFF_SIGNOFF)/greip_slice/report.json --def $(HANDOFF_SLICE_ODB:.odb=.def)
+	@$(HANDOFF_SIGNOFF_CHECK) check --report $(HANDOFF_SIGNOFF)/greip_top/report.json --def $(HANDOFF_TOP_ODB:.odb=.def)
 	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc \
 	  $(HANDOFF)/htree $(HANDOFF_WORK) $(HANDOFF_LOGS) $(HANDOFF_REPORTS)
 
@@ -72,14 +79,21 @@ handoff-lef: handoff-inputs
 	python3 $(PROJECT_ROOT)/scripts/handoff_pins.py $(HANDOFF)/lef/greip_slice.lef > $(HANDOFF_REPORTS)/greip_slice_pins.txt
 	python3 $(PROJECT_ROOT)/scripts/handoff_pins.py $(HANDOFF)/lef/greip_top.lef > $(HANDOFF_REPORTS)/greip_top_pins.txt
 
-# $(call handoff_view,LEVEL,CORNER,VIEW SDC): extraction, SPEF and Liberty of
-# one level at one corner in a session of its own; the slow session also
-# writes the level's netlist
+# Each level's SPEF of each corner is the one that its sign-off run extracted,
+# on the layout that the run passed (handoff-inputs), so that the views time
+# as sign-off does.
+handoff-parasitics: handoff-inputs
+	$(foreach level,greip_slice greip_top,$(foreach corner,$(HANDOFF_CORNERS),\
+	  cp $(HANDOFF_SIGNOFF)/$(level)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(corner)).spef $(HANDOFF)/spef/$(level)_$(corner).spef$(handoff_newline)))
+
+# $(call handoff_view,LEVEL,CORNER,VIEW SDC): the Liberty view of one level
+# at one corner from that corner's SPEF, in a session of its own; the slow
+# session also writes the level's netlist
 define handoff_view
 	HANDOFF_CORNER=$(2) HANDOFF_CELL=$(1) HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	  HANDOFF_LIBERTY='$(call handoff_liberty,$(1),$(2))' HANDOFF_ODB=$(call handoff_odb,$(1)) \
 	  $(if $(filter slow,$(2)),HANDOFF_NETLIST=$(HANDOFF)/netlist/$(1).v HANDOFF_PHYSICAL_CELLS='$(HANDOFF_PHYSICAL_CELLS)') \
-	  HANDOFF_VIEW_SDC=$(3) HANDOFF_RULES=$(HANDOFF_RULES) \
+	  HANDOFF_VIEW_SDC=$(3) \
 	  HANDOFF_SPEF=$(HANDOFF)/spef/$(1)_$(2).spef HANDOFF_VIEW=$(HANDOFF)/lib/$(1)_$(2).lib \
 	  HANDOFF_CLOCK=$(HANDOFF_REPORTS)/$(1)_$(2)_clock.txt \
 	  $(PNR_EXE) -exit $(PROJECT_ROOT)/scripts/handoff_views.tcl > $(HANDOFF_LOGS)/$(1)_$(2).log 2>&1 \
@@ -87,7 +101,7 @@ define handoff_view
 	@grep -h '^setup worst slack' $(HANDOFF_LOGS)/$(1)_$(2).log | sed 's/^/$(1): /'
 endef
 
-handoff-slice-views: handoff-inputs
+handoff-slice-views: handoff-parasitics
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,greip_slice,$(corner),$(PROJECT_ROOT)/constraints/greip_slice_views.sdc)$(handoff_newline))
 
 # The top's constraints set driving cells unconditionally, so its views read
@@ -110,35 +124,51 @@ handoff-netlists: handoff-top-views
 	  || (tail -20 $(HANDOFF_LOGS)/greip_top_flat.log; false)
 	@grep -h '^flat netlist' $(HANDOFF_LOGS)/greip_top_flat.log
 
-# $(call handoff_timing,LEVEL,MODE,SDC,SLACKS,WRITTEN SDC,LOG): worst slacks
-# of one level and mode at SS on the slow extraction. With WRITTEN SDC the
-# session reads the project's constraints and writes them out; without it,
-# it reads SDC as a file that stands alone. LOG defaults to SLACKS as .log.
+# $(call handoff_timing,LEVEL,MODE,CORNER,SDC,SLACKS,WRITTEN SDC,LOG): worst
+# slacks of one level and mode at one corner, on that corner's SPEF and
+# views. With WRITTEN SDC the session reads the project's constraints, with
+# the port budgets counted from the register that sign-off counted them from
+# at that mode and corner, and writes them out; without it, it reads SDC as a
+# file that stands alone. LOG defaults to SLACKS as .log.
 define handoff_timing
-HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBERTY='$(call handoff_liberty,$(1),slow)' \
-  HANDOFF_ODB=$(call handoff_odb,$(1)) HANDOFF_SPEF=$(HANDOFF)/spef/$(1)_slow.spef \
-  HANDOFF_MODE=$(2) HANDOFF_SDC=$(3) HANDOFF_SLACK=$(4) \
-  $(if $(5),HANDOFF_SDC_OUT=$(5),HANDOFF_READ_BACK=1) \
-  $(PNR_EXE) -exit $(PROJECT_ROOT)/scripts/handoff_sdc.tcl > $(or $(6),$(4:.txt=.log)) 2>&1
+HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBERTY='$(call handoff_liberty,$(1),$(3))' \
+  HANDOFF_ODB=$(call handoff_odb,$(1)) HANDOFF_SPEF=$(HANDOFF)/spef/$(1)_$(3).spef \
+  HANDOFF_MODE=$(2) HANDOFF_SDC=$(4) HANDOFF_SLACK=$(5) \
+  $(if $(6),HANDOFF_SDC_OUT=$(6) GREIP_PORT_REFERENCE='$(shell $(HANDOFF_SIGNOFF_CHECK) reference \
+    --sdc $(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(HANDOFF_SIGNOFF_CORNER_$(3))/effective.sdc)',HANDOFF_READ_BACK=1) \
+  $(PNR_EXE) -exit $(PROJECT_ROOT)/scripts/handoff_sdc.tcl > $(or $(7),$(5:.txt=.log)) 2>&1
 endef
 
-# $(call handoff_sdc,LEVEL,MODE,SDC): the level's constraints written out,
-# then read back into a fresh session and compared at SS
+# $(call handoff_sdc,LEVEL,MODE,CORNER,SDC): the level's constraints of one
+# mode and corner written out, then read back into a fresh session and compared
 define handoff_sdc
-	rm -f $(HANDOFF_WORK)/$(1)_$(2)_reference.txt $(HANDOFF_WORK)/$(1)_$(2)_read_back.txt
-	$(call handoff_timing,$(1),$(2),$(3),$(HANDOFF_WORK)/$(1)_$(2)_reference.txt,$(HANDOFF)/sdc/$(1)_$(2).sdc) \
-	  || (tail -20 $(HANDOFF_WORK)/$(1)_$(2)_reference.log; false)
-	-$(call handoff_timing,$(1),$(2),$(HANDOFF)/sdc/$(1)_$(2).sdc,$(HANDOFF_WORK)/$(1)_$(2)_read_back.txt)
-	@python3 $(PROJECT_ROOT)/scripts/handoff_sdc_check.py --name '$(1) $(2)' --sdc $(HANDOFF)/sdc/$(1)_$(2).sdc \
-	  --reference $(HANDOFF_WORK)/$(1)_$(2)_reference.txt --read-back $(HANDOFF_WORK)/$(1)_$(2)_read_back.txt \
+	rm -f $(HANDOFF_WORK)/$(1)_$(2)_$(3)_reference.txt $(HANDOFF_WORK)/$(1)_$(2)_$(3)_read_back.txt
+	$(call handoff_timing,$(1),$(2),$(3),$(4),$(HANDOFF_WORK)/$(1)_$(2)_$(3)_reference.txt,$(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc) \
+	  || (tail -20 $(HANDOFF_WORK)/$(1)_$(2)_$(3)_reference.log; false)
+	-$(call handoff_timing,$(1),$(2),$(3),$(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc,$(HANDOFF_WORK)/$(1)_$(2)_$(3)_read_back.txt)
+	@python3 $(PROJECT_ROOT)/scripts/handoff_sdc_check.py --name '$(1) $(2) $(3)' --sdc $(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc \
+	  --reference $(HANDOFF_WORK)/$(1)_$(2)_$(3)_reference.txt --read-back $(HANDOFF_WORK)/$(1)_$(2)_$(3)_read_back.txt \
 	  | tee -a $(HANDOFF_REPORTS)/sdc_check.txt
 endef
 
 handoff-sdc: handoff-top-views
 	@rm -f $(HANDOFF_REPORTS)/sdc_check.txt
-	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,greip_slice,$(mode),$(SLICE_SDC))$(handoff_newline))
-	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,greip_top,$(mode),$(TOP_SDC))$(handoff_newline))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,greip_slice,$(mode),$(corner),$(SLICE_SDC))$(handoff_newline)))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,greip_top,$(mode),$(corner),$(TOP_SDC))$(handoff_newline)))
 	@! grep -q '^FAIL' $(HANDOFF_REPORTS)/sdc_check.txt
+
+# the worst slacks through the views and the standalone constraints against
+# sign-off's, each level, mode and corner, with the flow's final reports
+# beside them; a row listed here differs by more than 1 ps for the cause
+# recorded in runs/handoff_timing.rst
+HANDOFF_LISTED := greip_top/shift/SS/setup greip_top/shift/TT/setup greip_top/shift/FF/setup
+handoff-timing: handoff-sdc
+	$(HANDOFF_SIGNOFF_CHECK) table --handoff-work $(HANDOFF_WORK) --signoff $(HANDOFF_SIGNOFF) \
+	  $(foreach row,$(HANDOFF_LISTED),--listed $(row)) \
+	  $(foreach level,slice top,$(foreach corner,slow fast,\
+	    --flow greip_$(level) $(corner) $(if $(filter slice,$(level)),$(SLICE_REPORTS),$(TOP_REPORTS))/6_final_$(corner).txt)) \
+	  > $(HANDOFF_REPORTS)/signoff_timing.txt; \
+	  status=$$?; cat $(HANDOFF_REPORTS)/signoff_timing.txt; exit $$status
 
 # the H-tree scripts as the top's clock tree stage sources them
 handoff-htree: handoff-inputs
@@ -155,14 +185,14 @@ handoff-manifest:
 # again. Each must fail the check.
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
 check-handoff-cases:
-	@test -f $(HANDOFF)/sdc/greip_slice_func.sdc || (echo "FAIL: no $(HANDOFF)/sdc/greip_slice_func.sdc; run make handoff first"; false)
-	python3 $(PROJECT_ROOT)/tests/cases/handoff/make_cases.py --sdc $(HANDOFF)/sdc/greip_slice_func.sdc --output $(HANDOFF_CASES)
+	@test -f $(HANDOFF)/sdc/greip_slice_func_slow.sdc || (echo "FAIL: no $(HANDOFF)/sdc/greip_slice_func_slow.sdc; run make handoff first"; false)
+	python3 $(PROJECT_ROOT)/tests/cases/handoff/make_cases.py --sdc $(HANDOFF)/sdc/greip_slice_func_slow.sdc --output $(HANDOFF_CASES)
 	@status=0; \
 	for case in ideal_clock sourced; do \
-	  sdc=$(HANDOFF_CASES)/greip_slice_func_$$case.sdc; report=$(HANDOFF_CASES)/$$case.txt; rm -f $$report; \
-	  $(call handoff_timing,greip_slice,func,$$sdc,$$report,,$(HANDOFF_CASES)/$$case.log); \
+	  sdc=$(HANDOFF_CASES)/greip_slice_func_slow_$$case.sdc; report=$(HANDOFF_CASES)/$$case.txt; rm -f $$report; \
+	  $(call handoff_timing,greip_slice,func,slow,$$sdc,$$report,,$(HANDOFF_CASES)/$$case.log); \
 	  if verdict=$$(python3 $(PROJECT_ROOT)/scripts/handoff_sdc_check.py --name $$case --sdc $$sdc \
-	    --reference $(HANDOFF_WORK)/greip_slice_func_reference.txt --read-back $$report); then \
+	    --reference $(HANDOFF_WORK)/greip_slice_func_slow_reference.txt --read-back $$report); then \
 	    echo "FAIL $$case: the check passed a bad file ($$verdict)"; status=1; \
 	  else \
 	    echo "ok   $$case: $$verdict"; \

@@ -42,7 +42,15 @@ set_load 5 [all_outputs]
 
 # port budgets
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# The register nearest the mean arrival at each corner, as the helper finds
+# it; the hand-off names the register that sign-off found at the corner
+# instead, since a register picked on other parasitics or by the placer's
+# timer can arrive a few ps apart
+if {[info exists ::env(GREIP_PORT_REFERENCE)]} {
+  set outside [list -clock clk -reference_pin [get_pins $::env(GREIP_PORT_REFERENCE)]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 set budget {pixels 350 halo 350 south 500 reset 300 test 660}
 if {$timing_mode eq "shift"} {
   set budget [dict map {group delay} $budget {expr 2500}]

@@ -347,13 +347,13 @@ Hand-off views
    * - Liberty
      - ``lib/greip_top_CORNER.lib``, ``lib/greip_slice_CORNER.lib``
      - chip timing at SS, TT and FF
-     - 6_final.odb with its extraction, one session a corner
+     - 6_final.odb and the SPEF below, one session a corner
      - ``handoff-slice-views``, ``handoff-top-views``
    * - SPEF
      - ``spef/greip_top_CORNER.spef``, ``spef/greip_slice_CORNER.spef``
      - parasitics for the netlists
-     - 6_final.odb, extracted in the same session as the Liberty
-     - same
+     - the level's sign-off run, which extracted it at that corner
+     - ``handoff-parasitics``
    * - Netlist
      - ``netlist/greip_top.v``, ``netlist/greip_slice.v``
      - the top with the slices as cells, the slice
@@ -365,9 +365,9 @@ Hand-off views
      - the two netlists above
      - ``handoff-netlists``
    * - SDC
-     - ``sdc/greip_top_MODE.sdc``, ``sdc/greip_slice_MODE.sdc``
-     - constraints of each level in ``func`` and ``shift``
-     - the project's constraints read at SS and written out
+     - ``sdc/greip_top_MODE_CORNER.sdc``, ``sdc/greip_slice_MODE_CORNER.sdc``
+     - constraints of each level in ``func`` and ``shift`` at each corner
+     - the project's constraints read at that corner and written out
      - ``handoff-sdc``
    * - H-tree scripts
      - ``htree/htree_*.tcl``
@@ -380,7 +380,7 @@ Hand-off views
 Liberty
 ~~~~~~~
 
-Each Liberty view is written in a session that loads one corner only, because with several corners loaded the fast view takes the slow corner's clock-to-output. The session reads the level's routed database, extracts its parasitics, writes them as that corner's SPEF and reads them back before the model is written. The constraints are the flow's mode (``scan_en`` and ``test_mode`` free, ten cycles for setup from the test inputs) without driving cells, because the model writer adds the driving cell's delay to every arc. The slice's session reads ``constraints/greip_slice_views.sdc``. The top's reads a run-time copy of ``constraints/greip_top.sdc`` with its ``set_driving_cell`` lines removed, and times each slice on the slice's Liberty view of the same corner, as sign-off times the top. The model writer leaves out path exceptions given with ``-through`` or ``-to``, and reports it in the logs.
+Each Liberty view is written in a session that loads one corner only, because with several corners loaded the fast view takes the slow corner's clock-to-output. The session reads the level's routed database and that corner's SPEF, then the constraints, and writes the model. The constraints are the flow's mode (``scan_en`` and ``test_mode`` free, ten cycles for setup from the test inputs) without driving cells, because the model writer adds the driving cell's delay to every arc. The slice's session reads ``constraints/greip_slice_views.sdc``. The top's reads a run-time copy of ``constraints/greip_top.sdc`` with its ``set_driving_cell`` lines removed, and times each slice on the slice's Liberty view of the same corner, as sign-off times the top. The model writer leaves out path exceptions given with ``-through`` or ``-to``, and reports it in the logs.
 
 ``handoff-top-views`` then compares each level's three views corner against corner (``scripts/check_views.py``): the views must hold the same clock-to-output, setup and hold arcs, and each clock-to-output arc of the fast view must lie at least 5% below the typical view's, and the typical view's 5% below the slow view's. A fast view written with the slow corner loaded carries the slow clock-to-output and fails. The flow's own views of the slice, which the top's layout and sign-off read, get the same check from ``make views-check``, which ``make signoff`` runs with the project's other checks. ``make views-check-cases`` shows it failing on three bad fast views in tests/cases/views (the slow corner's delays, a lost clock-to-output arc, a file cut off) and on a missing file. On the flow's slice views of commit 260708f, rebuilt from a clean checkout, it compares 274 clock-to-output, 804 setup and 804 hold arcs and passes, with the fast clock-to-output 0.47 to 0.58 times the slow one (runs/clean_signoff_2.rst).
 
@@ -389,43 +389,45 @@ The memories have a typical view only, which every corner reads with a 10% derat
 SPEF
 ~~~~
 
-The kit's extraction rules hold one process corner, so the three SPEF files of a level carry the same parasitics. They are written per corner so that each corner's set of views is complete.
+Each level's SPEF of each corner is the file that the level's sign-off run extracted for that corner (``build/signoff/LEVEL/parasitics``). ``make handoff`` takes them only from a run that ended SIGNOFF PASS on the same layout, by the DEF checksum in the run's report, so ``make signoff`` must come first. The flow's own extraction is not used, because it prices the H-tree's wide wires at about a quarter of sign-off's resistance and brings the top's clock about 24 ps early (runs/handoff_timing.rst). The kit's extraction rules hold one process corner, so the three SPEF files of a level carry the same parasitics.
 
 SDC
 ~~~
 
-Each SDC is written by the timing tool after it has read the project's constraints (``constraints/greip_slice.sdc`` or ``constraints/greip_top.sdc``) with the mode that sign-off names in ``SIGNOFF_MODE`` and the clock tree taken as built, on the level's routed netlist and its SS extraction. Every port budget is resolved to a number with a reference pin, the clock is propagated, and nothing is sourced. The slice's minimum delays are those of sign-off, -90 ps. The reference pin is chosen at SS.
+Each SDC is written by the timing tool after it has read the level's SPEF of one corner and then the project's constraints (``constraints/greip_slice.sdc`` or ``constraints/greip_top.sdc``), with the mode that sign-off names in ``SIGNOFF_MODE`` and the clock tree taken as built. Every port budget is resolved to a number with a reference pin, the clock is propagated, and nothing is sourced. The reference pin is the register from which sign-off counted the port budgets at that mode and corner, taken from sign-off's constraints as read (``timing/MODE/CORNER/effective.sdc``) and given to the constraints in ``GREIP_PORT_REFERENCE``. Sign-off picks another register at each corner, so there is one file for each mode and corner. The slice's minimum delays are those of sign-off, -90 ps.
 
-The check reads each written file into a fresh session of its level at SS, with nothing else defined, and compares the worst slacks with those of the project's constraints. ``handoff-sdc`` fails when a file sources anything or leaves a value to the machine, or when a slack differs by more than 1 ps. ``make check-handoff-cases`` shows it failing on two bad copies of the slice's functional SDC, one without its propagated clock and one that sources the sign-off helper.
+The check reads each written file into a fresh session of its level at its corner, with nothing else defined, and compares the worst slacks with those of the project's constraints. ``handoff-sdc`` fails when a file sources anything or leaves a value to the machine, or when a slack differs by more than 1 ps. ``make check-handoff-cases`` shows it failing on two bad copies of the slice's functional SDC, one without its propagated clock and one that sources the sign-off helper.
+
+``handoff-timing`` then compares the worst setup and hold slacks through the hand-off's SPEF, Liberty views and written SDC with the items of sign-off's report, at every level, mode and corner, and fails on a difference over 1 ps that is not listed. Every one agrees within 0.06 ps, input port paths included, but the top's setup in the shift mode, the reset input's path under ``set_max_delay``, where the hand-off's timer reads 3.7 to 7.5 ps less than sign-off's on one cell whose other inputs the mode holds constant. Those three rows are listed. The output ports' slacks are shown and not judged: sign-off's items stand 3 to 81 ps above the timer's reading of the same constraints, from a cause inside sign-off's output check. The table and its causes are in runs/handoff_timing.rst, and the build's figures in ``reports/signoff_timing.txt``.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 26 26 26
 
    * - Level and mode
-     - Setup at SS, constraints / written (ps)
-     - Hold at SS, constraints / written (ps)
-     - Mean clock arrival at SS (ps)
+     - Setup at SS, sign-off / hand-off (ps)
+     - Hold at FF, sign-off / hand-off (ps)
+     - Reference register at SS
    * - ``greip_slice`` func
-     - -0.52 / -0.52
-     - 40.25 / 40.25
-     - 319.82
+     - 2.80 / 2.78
+     - 3.39 / 3.39
+     - ``u_ingest.companded[12]``
    * - ``greip_slice`` shift
-     - 6,821.07 / 6,821.07
-     - 40.25 / 40.25
-     - 319.82
+     - 6,828.90 / 6,828.88
+     - 3.39 / 3.39
+     - ``u_ingest.companded[12]``
    * - ``greip_top`` func
-     - 94.61 / 94.61
-     - 40.91 / 40.91
-     - 472.22
+     - 77.79 / 77.73
+     - 9.46 / 9.48
+     - ``u_parser.weight_write_data[104]``
    * - ``greip_top`` shift
-     - 753.54 / 753.54
-     - 40.91 / 40.91
-     - 472.22
+     - 762.31 / 754.78 (listed)
+     - 9.46 / 9.48
+     - ``u_parser.weight_write_data[104]``
 
-All figures are from the hand-off build, reports/sdc_check.txt. Each written file gives the same slacks as the project's constraints.
+The flow's final reports read the top's setup at SS 14.2 ps and its hold at FF 3.8 ps better than sign-off, and the slice's setup 3.3 ps worse and hold 1.9 ps better (runs/handoff_timing.rst). They guide the work between sign-off runs, and sign-off decides.
 
-The slice's setup slack at SS in the functional mode is -0.52 ps in this check and +2.8 ps at sign-off (runs/slice_signoff_8.rst). The check extracts the layout with the flow's own rules and times it with the flow's timer, while sign-off extracts and times the same layout on its own. The sign-off figure decides, and the slice passes it, with hold +3.4 ps at FF. In the same way the hand-off session of the slice at FF reads a hold slack of -7.0 ps, without the driving cells of the constraints (hand-off build, logs/greip_slice_fast.log), where sign-off reads +3.4 ps. The top's figures differ too (94.6 ps here, 80.4 ps at sign-off).
+The Liberty sessions time the flow's mode (``scan_en`` and ``test_mode`` free) without driving cells, which no sign-off mode does, so their own slack lines in the logs are not sign-off's figures.
 
 In flat timing of the whole array both modes meet setup at SS and hold at FF. The worst slacks are +13.4 ps for setup at SS and +12.7 ps for hold at FF, both in the functional mode (flat timing, summary.txt).
 
@@ -452,9 +454,7 @@ Not checked
      - Met: the top 1.79% (VDD) and 1.78% (VSS) against 2% (runs/top_signoff_5.rst), the slice 0.38% against 1% on its whole straps and 0.81% fed at its pads (runs/top_margins.rst).
    * - Clock subtrees of the top
      - The top's registers lie up to 58.4 ps from the slice's mean insertion at SS and 46.4 ps at FF, against 20 ps (runs/skew_budget.rst). By the port budgets document the slice's output minimum delay is then about 25 ps short at SS and 8 ps at FF, and flat timing's hold margins cover it (+188.6 ps at SS, +86.7 ps at FF at the crossings). The top's port skew meets its 50 ps (43.0 ps at SS).
-   * - Unloaded clock buffer
-     - ``clkbuf_leaf_3_clk_branch_slice2_south`` in the top drives no load: the centre stage's return gate climbed off that leaf and left the tree builder's buffer behind (runs/top_signoff_5.rst). It costs area and power only.
    * - Scan shift and reset
      - The shift is simulated on the layouts' netlists without cell delays, so its timing rests on the shift mode's sign-off at 10 ns. The reset check simulates the RTL, not the layouts.
    * - Flat timing at TT
-     - Not run. Flat timing covers SS and FF. Its sessions report 77 drivers without parasitics: 76 unloaded carry outputs of half adders and the unloaded clock buffer above (runs/top_signoff_5.rst).
+     - Not run. Flat timing covers SS and FF. Its sessions report 76 drivers without parasitics, all unloaded carry outputs of half adders (runs/handoff_timing.rst).

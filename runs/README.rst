@@ -366,3 +366,13 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - n/a
      - 0 (42 and 193 windows)
      - 18,363 and 91,252 (die)
+   * - handoff_timing
+     - e581af1 with its changes (the commit of this record)
+     - slice and top
+     - GDS, sign-off PASS at both levels; hand-off views from sign-off's parasitics agree with sign-off within 0.06 ps but three listed rows
+     - +2.8 (slice), +77.8 (top)
+     - 0
+     - +3.4 (slice, FF), +9.5 (top, FF)
+     - n/a
+     - 0 (42 and 193 windows)
+     - 18,363 and 91,252 (die)

@@ -101,6 +101,13 @@ if { $tree_built } {
   note "clock: no clock tree at the top ([llength $clock_loads] loads on the clock port, $direct_sinks of them clock pins)"
 }
 
+# parasitics, ahead of the constraints, whose port budgets count from the
+# mean clock arrival on the parasitics then loaded, as in sign-off
+foreach slice $slices {
+  read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+}
+read_spef $::env(FLAT_TOP_SPEF)
+
 # constraints
 # With a tree the port budgets count from the mean clock arrival at the
 # registers, as in sign-off, which the sign-off helper finds only with
@@ -118,11 +125,6 @@ if { [llength $register_files] } {
   set_timing_derate -late -cell_delay 1.10 $register_files
 }
 
-# parasitics
-foreach slice $slices {
-  read_spef -path $slice $::env(FLAT_SLICE_SPEF)
-}
-read_spef $::env(FLAT_TOP_SPEF)
 # Outputs that drive no load, such as the unused carry of a half adder,
 # count as unannotated too, so only a loaded net without parasitics fails.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }

@@ -25,6 +25,40 @@ foreach {name kind} {setup max hold min} {
   puts $result "$name $slack"
 }
 
+# the worst slack of each kind that sign-off reports: setup and hold at the
+# registers' and memories' inputs, paths under a set_max_delay among them,
+# and at the output ports; and the worst of the paths from the input ports
+proc worst_ends { side args } {
+  return [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack {*}$args]
+}
+foreach {side check} {max setup min hold} {
+  set found {}
+  foreach end [worst_ends $side] {
+    if { [$end is_output_delay] } {
+      set kind output_$check
+    } elseif { [$end is_path_delay] || ([$end is_check] && [$end check_role] eq $check) } {
+      set kind $check
+    } else {
+      continue
+    }
+    if { ![dict exists $found $kind] } {
+      dict set found $kind [$end slack]
+    }
+  }
+  set inputs [lmap port [all_inputs] { if { [get_full_name $port] eq "clk" } continue; set port }]
+  set ends [worst_ends $side -from $inputs]
+  if { [llength $ends] } {
+    dict set found input_$check [[lindex $ends 0] slack]
+  }
+  foreach kind [list $check output_$check input_$check] {
+    if { [dict exists $found $kind] } {
+      set slack [format %.2f [expr { 1e12 * [dict get $found $kind] }]]
+      puts "$kind worst path slack $slack ps"
+      puts $result "${kind}_path $slack"
+    }
+  }
+}
+
 # the mean clock arrival at the registers, from which the port budgets count
 if { !$written } {
   puts $result "mean_arrival [format %.2f [mean_clock_arrival clk]]"

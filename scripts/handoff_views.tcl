@@ -13,16 +13,15 @@ if { [info exists ::env(HANDOFF_NETLIST)] } {
   write_verilog -remove_cells $::env(HANDOFF_PHYSICAL_CELLS) $::env(HANDOFF_NETLIST)
 }
 
+# the parasitics that the level's sign-off extracted at this corner, read
+# ahead of the constraints, whose port budgets count from the mean clock
+# arrival on the parasitics then loaded
+read_spef $::env(HANDOFF_SPEF)
+
 # constraints without driving cells, which the model writer would add to every arc
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_VIEW_SDC)
 set_propagated_clock [all_clocks]
-
-# parasitics of the routed metal
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-write_spef $::env(HANDOFF_SPEF)
-read_spef $::env(HANDOFF_SPEF)
 
 with_output_to_variable annotation { report_parasitic_annotation }
 puts [string trim $annotation]

@@ -10,20 +10,27 @@ set stage $::env(REPORT_STAGE)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stage.odb
 set ::clock_tree_built 1
-read_sdc $::env(GREIP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
-
-if { [string match 5_2_* [file tail $stage]] } {
+# Routed parasitics come before the constraints, whose port budgets count
+# from the registers' mean clock arrival on the parasitics then loaded, as
+# sign-off's do; read before them, the register taken at the top arrived
+# about 45 ps before sign-off's (runs/handoff_timing.rst).
+set routed [expr { [string match 5_2_* [file tail $stage]] }]
+if { $routed } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/${stage}_ports_$::env(CORNERS).spef
   read_spef $::env(RESULTS_DIR)/${stage}_ports_$::env(CORNERS).spef
-} elseif { [string match 5_1_* [file tail $stage]] } {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
+}
+read_sdc $::env(GREIP_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+if { !$routed } {
+  if { [string match 5_1_* [file tail $stage]] } {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 set block [ord::get_db_block]

@@ -9,22 +9,28 @@ set tree_built [expr { ![string match {[23]_*} $stage] }]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stage.odb
 set ::clock_tree_built $tree_built
-read_sdc $::env(GREIP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Routed parasitics come before the constraints, whose port budgets count
+# from the registers' mean clock arrival on the parasitics then loaded, as
+# sign-off's do; read before them, the register taken at the top arrived
+# about 45 ps before sign-off's (runs/handoff_timing.rst).
+if { $routed } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$stage.spef
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+}
+read_sdc $::env(GREIP_SDC)
 
 # parasitics as far as the stage has wires
 if { $tree_built } {
   set_propagated_clock [all_clocks]
   set_wire_rc -clock -layer M5
 }
-if { $routed } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$stage.spef
-  read_spef $::env(RESULTS_DIR)/$stage.spef
-} elseif { $global_routes } {
+if { $global_routes } {
   estimate_parasitics -global_routing
-} else {
+} elseif { !$routed } {
   estimate_parasitics -placement
 }
 

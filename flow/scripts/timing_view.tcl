@@ -12,22 +12,29 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 # the views' constraints have no driving cells, which the model writer
 # would add to every arc; port budgets count from the built tree
 set ::clock_tree_built [expr { ![string match {[23]_*} $stage] }]
-read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if { $::clock_tree_built } {
-  set_propagated_clock [all_clocks]
-  set_wire_rc -clock -layer M5
-}
-
-if { [regexp {^(5_2|6)_} $stage] } {
+# Routed parasitics come before the constraints, whose port budgets count
+# from the registers' mean clock arrival on the parasitics then loaded, as
+# sign-off's do; read before them, the register taken at the top arrived
+# about 45 ps before sign-off's (runs/handoff_timing.rst).
+set routed [expr { [regexp {^(5_2|6)_} $stage] }]
+if { $routed } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$stage.spef
   read_spef $::env(RESULTS_DIR)/$stage.spef
-} elseif { [string match 5_1_* $stage] } {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
+}
+read_sdc $::env(VIEW_SDC)
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+}
+if { !$routed } {
+  if { [string match 5_1_* $stage] } {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 # the top's tree reaches the clock pin, so the view holds no source latency
