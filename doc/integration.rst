@@ -3,7 +3,7 @@ Greip-CNN integration notes
 
 Greip-CNN is delivered as one hardened top, ``greip_top``, with its four slices (``greip_slice``, instances ``u_slice0`` to ``u_slice3``) placed inside it. Chip integration sees only the top's pins, its supplies and the hand-off views listed below. The ports and their protocols are in the Greip-CNN interface document, and the derivation of the port budgets in the Greip-CNN port budgets document.
 
-The layouts are the slice's of commit d3f7ce7 and the top's of commit 825d12d. They were rebuilt from a clean checkout of commit 260708f, byte for byte equal to those that the sign-off records judged, by one ``make signoff``, which also ran both sign-offs and the project's own checks (runs/clean_signoff_2.rst). Figures marked *hand-off build* come from ``make handoff`` at commit a59feeb, which changes no flow file, in the same build folder, on the routed databases that ``build/handoff/manifest.txt`` lists with their dates, and each names the report in ``build/handoff`` that holds it. Sign-off figures come from the sign-off runs on these layouts (runs/slice_signoff_8.rst and runs/top_signoff_5.rst; the clean run repeated every figure, runs/clean_signoff_2.rst). Flat figures come from the project's checks of the same clean run, written to ``build/flat`` (runs/clean_signoff_2.rst).
+The layouts are the slice's of commit d3f7ce7 and the top's of commit 9fe71a9. Figures marked *hand-off build* come from ``make handoff`` at commit 371273b in the build of runs/handoff_timing.rst, on the routed databases that ``build/handoff/manifest.txt`` lists with their dates, and each names the report in ``build/handoff`` that holds it. Sign-off figures come from the sign-off runs of that build (runs/slice_signoff_8.rst for the slice, whose figures it repeated, and runs/handoff_timing.rst for the top). Flat figures come from the project's checks of the same build, written to ``build/flat``.
 
 Both levels are signed off: each sign-off ends SIGNOFF PASS. Two of the project's goals stay open: the die's aspect, and the skew budget's share for the top's clock subtrees (Clock below).
 
@@ -119,12 +119,12 @@ The static drop limit of 3% per rail is shared as 2% for the top and 1% for a sl
      - 1.79% (12.5 mV)
      - 2%
      - ``u_weight_store.g_bank[2].u_memory.u_macro``
-     - runs/top_signoff_5.rst, report.json
+     - runs/handoff_timing.rst, report.json
    * - ``greip_top``
      - VSS
-     - 1.78% (12.4 mV)
+     - 1.71% (12.0 mV)
      - 2%
-     - ``repeater_1669``, in the south margin rows
+     - ``repeater_2958``, in the south margin rows
      - same
 
 Both levels meet their shares. Fed at its pads, as the top feeds it, the slice drops 0.72% (VDD) and 0.81% (VSS), so the two levels add to at most 2.6% against the 3% per rail. The top's margin rows above and below the slices, which dropped up to 6% at release 1.0, are fed from an M8 strap over each margin (runs/top_margins.rst).
@@ -144,49 +144,56 @@ Clock
      - FF (ps)
      - Source
    * - Arrival at the 13 taps, from the clock pin
-     - 106.7 to 114.9
-     - 79.6 to 86.0
-     - 64.0 to 69.5
+     - 132.2 to 157.1
+     - 108.3 to 131.0
+     - 93.3 to 114.6
      - hand-off build, reports/greip_top_CORNER_clock.txt
    * - Spread of the tap arrivals
-     - 8.2
-     - 6.4
-     - 5.5
+     - 24.9
+     - 22.7
+     - 21.3
      - same
-   * - Spread of the tap arrivals, flat (limit 15)
-     - 9.6
+   * - Spread of the tap arrivals, flat on the flow's extraction (limit 15)
+     - 9.7
      - not run
-     - 6.9
+     - 7.0
      - flat timing, tap_hold.txt
+   * - Spread of the tap arrivals, flat on sign-off's parasitics (limit 15, listed miss)
+     - 26.2
+     - not run
+     - 22.8
+     - runs/handoff_timing.rst
    * - Slice's own latency, its clock pin to its registers
-     - 292.9 to 372.9
-     - 212.2 to 262.9
-     - 163.5 to 200.7
+     - 293.9 to 374.8
+     - 214.0 to 265.3
+     - 164.5 to 203.3
      - hand-off build, reports/greip_slice_CORNER_clock.txt
    * - Top's own registers, from the clock pin
-     - 425.6 to 494.0
-     - 309.1 to 369.4
-     - 235.6 to 295.2
+     - 455.0 to 524.6
+     - 337.6 to 391.2
+     - 265.3 to 314.8
      - hand-off build, reports/greip_top_CORNER_clock.txt
    * - Mean arrival at the top's 501 port registers, sign-off
-     - 497.9
-     - 366.3
-     - 288.7
-     - runs/top_signoff_5.rst, report.json
+     - 497.7
+     - 366.1
+     - 288.5
+     - runs/handoff_timing.rst, report.json
    * - Insertion, clock pin to any register, flat (limit 595)
-     - 504.7
+     - 499.8
      - not run
-     - 296.2
+     - 272.8
      - flat timing, summary.txt
    * - Skew over all 22,620 registers, flat (limit 100)
-     - 75.3
+     - 70.4
      - not run
-     - 58.3
+     - 34.8
      - flat timing, summary.txt
 
-Flat timing drives ``clk`` through the constraints' ``BUFx2_ASAP7_75t_R``, which the hand-off sessions leave out, and reads the taps at 153.2 to 162.8 ps at SS and 84.6 to 90.0 ps at FF (flat timing, tap_hold.txt). At both corners ``u_slice1/clk`` is the latest tap. The top's sign-off passes its clock checks with a register skew of 78.1 ps, the port registers within 43.0 ps of their mean at SS, 33.3 ps at TT and 27.6 ps at FF (limit 50), and a clock slew of 31.5 ps at the registers (runs/top_signoff_5.rst).
+Flat timing drives ``clk`` through the constraints' ``BUFx2_ASAP7_75t_R``, which the hand-off sessions leave out, and reads the taps at 153.2 to 163.0 ps at SS and 84.7 to 91.6 ps at FF (flat timing, tap_hold.txt). At both corners ``u_slice1/clk`` is the latest tap. The top's sign-off passes its clock checks with a register skew of 62.0 ps, the port registers within 31.8 ps of their mean at SS, 25.0 ps at TT and 21.3 ps at FF (limit 50), and a clock slew of 26.5 ps at the registers (runs/handoff_timing.rst).
 
-The subtrees below the top's taps are not matched to the slice's insertion. The top's registers lie -5.6 to +58.4 ps from the slice's mean insertion at SS and -8.9 to +46.4 ps at FF, against a limit of 20 ps (runs/skew_budget.rst, and ``make skew-budget`` in the clean run's build folder). The minimum budgets that follow from this are derived in the Greip-CNN port budgets document (Measured skew and minimum budgets). Flat timing finds every crossing between the levels met for hold, by at least 86.7 ps at FF and 188.6 ps at SS (flat timing, tap_hold.txt).
+The hand-off's clock figures above are on sign-off's parasitics, and the flat ones on the flow's extraction, which prices the H-tree's wide wires at about a quarter of sign-off's resistance. On sign-off's parasitics the taps spread over 26.2 ps at SS and 22.8 ps at FF, against 15 ps, a listed miss (runs/handoff_timing.rst).
+
+The subtrees below the top's taps are not matched to the slice's insertion. The top's registers lie -6.2 to +56.3 ps from the slice's mean insertion at SS and -9.4 to +25.0 ps at FF, against a limit of 20 ps (``make skew-budget``, runs/handoff_timing.rst). The minimum budgets that follow from this are derived in the Greip-CNN port budgets document (Measured skew and minimum budgets). Flat timing finds every crossing between the levels met for hold, by at least 86.9 ps at FF and 187.0 ps at SS (flat timing, tap_hold.txt), and by 84.0 and 185.1 ps on sign-off's parasitics.
 
 The H-tree is built by the scripts in ``build/handoff/htree``, copies of ``flow/scripts/htree_*.tcl``. The top's clock tree stage sources ``htree_build.tcl`` from its pre-tree hook and ``htree_insertion.tcl``, ``htree_draw.tcl`` and ``htree_parasitics.tcl`` from its post-tree hook. Global routing prices the drawn tree with ``htree_parasitics.tcl`` again, and after detailed routing ``htree_restore.tcl`` turns the drawn tree into ordinary wires. ``htree_wires.tcl`` holds the procedures that drawing and restoring share, and ``htree_arrivals.tcl`` writes the flow's tap report. The scripts run as hooks of the flow and read the parameters below from its environment, and the hooks that source them (``top_pre_cts.tcl``, ``top_post_cts.tcl``) are not part of the hand-off.
 
@@ -249,7 +256,7 @@ The four-state reset check (``make reset-x``) simulates the RTL of these layouts
 Port budgets
 ------------
 
-The array's budgets are the specification's. A budget is counted from the mean clock arrival at the top's own registers, which the hand-off SDC fixes as the clock arrival at one register's clock pin (``-reference_pin``). At SS that mean is 472.22 ps after the edge at ``clk`` (hand-off build, reports/sdc_check.txt). Sign-off's own extraction and timer put the mean at the top's port registers at 497.9 ps (runs/top_signoff_5.rst). The chip's timer counts from the SDC's reference pin. An input budget is the time after that edge by which the data must reach the pin, and an output budget is the time that the outside needs after the pin. Every minimum delay is 0, every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF.
+The array's budgets are the specification's. A budget is counted from the mean clock arrival at the top's own registers, which the hand-off SDC fixes as the clock arrival at one register's clock pin (``-reference_pin``). At SS that mean is 497.63 ps after the edge at ``clk`` in the hand-off's session (hand-off build, reports/sdc_check.txt) and 497.7 ps at sign-off (runs/handoff_timing.rst), and the SDC of each corner names the register that sign-off took. The chip's timer counts from the SDC's reference pin. An input budget is the time after that edge by which the data must reach the pin, and an output budget is the time that the outside needs after the pin. Every minimum delay is 0, every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +295,7 @@ The array's budgets are the specification's. A budget is counted from the mean c
      - 500
      - 2,000
 
-With these budgets the top meets setup and hold at SS, TT and FF in both modes at sign-off. The worst setup slack is 80.4 ps at SS (``seq_data[16]`` to ``u_parser.in_word[16]``) and the worst hold slack 9.9 ps at FF (``u_channel23.u_stage.edge_feat_rd_data[36]`` to the scan input of ``u_center.u_stage2.slice_feat_rd_addr[7]``), both in the functional mode (runs/top_signoff_5.rst, the top with each slice as its Liberty view). The hand-off SDC check reads 94.6 ps for setup and 40.9 ps for hold at SS (hand-off build, reports/sdc_check.txt).
+With these budgets the top meets setup and hold at SS, TT and FF in both modes at sign-off. The worst setup slack is 77.8 ps at SS (``seq_data[17]`` to ``u_parser.in_word[17]``) and the worst hold slack 9.5 ps at FF (``scan_in[20]`` to the scan input of ``u_edge_west.stage_wgt_data[57]``), both in the functional mode (runs/handoff_timing.rst, the top with each slice as its Liberty view). The hand-off's views and standalone SDC give the same slacks within 0.06 ps (SDC, below).
 
 Test
 ----
@@ -441,19 +448,19 @@ Not checked
    * - Item
      - State
    * - Top sign-off
-     - Signed off: SIGNOFF PASS, 29 checks (runs/top_signoff_5.rst), repeated by the clean run (runs/clean_signoff_2.rst). In a folder outside the project's own, as in the clean run, sign-off's lock check has nothing to compare and is not applicable.
+     - Signed off: SIGNOFF PASS, 30 checks, lock included (runs/handoff_timing.rst).
    * - Slew
-     - No pin of either level exceeds the 0.32 ns limit; the top's worst is 0.259 ns at SS (runs/top_signoff_5.rst). The top's crossing repeaters are sized by their whole routed span (runs/top_margins.rst).
+     - No pin of either level exceeds the 0.32 ns limit; the top's worst is 0.247 ns at SS (runs/handoff_timing.rst). The top's crossing repeaters are sized by their whole routed span (runs/top_margins.rst).
    * - DRC
-     - Sign-off's DRC runs on a sample of windows chosen by seed. The slice's 42 of 208 windows (runs/slice_signoff_8.rst) and the top's 193 of 962 (runs/top_signoff_5.rst) have no marker beyond the rules that stock blocks break. The rest of the die was not checked.
+     - Sign-off's DRC runs on a sample of windows chosen by seed. The slice's 42 of 208 windows (runs/slice_signoff_8.rst) and the top's 193 of 962 (runs/handoff_timing.rst) have no marker beyond the rules that stock blocks break. The rest of the die was not checked.
    * - Memory timing
      - The memories have a typical Liberty view only, read at every corner with a 10% derate. Every figure and Liberty arc through a memory is an estimate.
    * - Memory layout
      - The memories have no layout in the kit and are empty cells in both GDS files. ASAP7 has no LVS deck, so sign-off's LVS traces the metal and vias to the cells' pins and extracts no device. Both levels pass it.
    * - IR drop
-     - Met: the top 1.79% (VDD) and 1.78% (VSS) against 2% (runs/top_signoff_5.rst), the slice 0.38% against 1% on its whole straps and 0.81% fed at its pads (runs/top_margins.rst).
+     - Met: the top 1.79% (VDD) and 1.71% (VSS) against 2% (runs/handoff_timing.rst), the slice 0.38% against 1% on its whole straps and 0.81% fed at its pads (runs/top_margins.rst).
    * - Clock subtrees of the top
-     - The top's registers lie up to 58.4 ps from the slice's mean insertion at SS and 46.4 ps at FF, against 20 ps (runs/skew_budget.rst). By the port budgets document the slice's output minimum delay is then about 25 ps short at SS and 8 ps at FF, and flat timing's hold margins cover it (+188.6 ps at SS, +86.7 ps at FF at the crossings). The top's port skew meets its 50 ps (43.0 ps at SS).
+     - The top's registers lie up to 56.3 ps from the slice's mean insertion at SS and 25.0 ps at FF, against 20 ps (runs/handoff_timing.rst, ``make skew-budget``). On the previous layout the port budgets document's sum left the slice's output minimum delay about 25 ps short at SS and 8 ps at FF (runs/skew_budget.rst); flat timing's hold margins cover every crossing (+187.0 ps at SS, +86.9 ps at FF). The top's port skew meets its 50 ps (31.8 ps at SS).
    * - Scan shift and reset
      - The shift is simulated on the layouts' netlists without cell delays, so its timing rests on the shift mode's sign-off at 10 ns. The reset check simulates the RTL, not the layouts.
    * - Flat timing at TT

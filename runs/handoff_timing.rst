@@ -277,5 +277,28 @@ cross-slice hold +187.0 and +86.9 ps, the scan shift and the reset check. The
 skew budget's share for the top's subtrees stays missed, now -6.2 to +56.3 ps
 at SS and -9.4 to +25.0 ps at FF (``make skew-budget``).
 
+The H-tree's taps on sign-off's parasitics
+------------------------------------------
+
+The hand-off's clock reports, now on sign-off's SPEF, put the 13 taps 24.9 ps
+apart at SS (132.2 to 157.1 ps from the clock pin), where the flow's reports
+give 5.6 ps on its own extraction. The project's tap and cross-slice hold
+report, run on the same build with sign-off's SPEF of both levels in place
+of the flow's extraction, confirms it::
+
+    tap spread 26.2 ps (limit 15) over 13 taps, htree_delay_26/A first, u_slice1/clk last
+      slow              26.2     185.1  slice2-top             FAIL (taps)
+      fast              22.8      84.0  slice2-top             FAIL (taps)
+
+The three taps of the centre trunk (177 um) arrive first, about 20 ps ahead
+of those of the outer trunks (208 um). The tree is drawn and balanced on the
+flow's extraction, which prices its wide wires at about a quarter of
+sign-off's resistance, so the difference in trunk length hardly shows there
+(9.7 ps at SS, 7.0 ps at FF). The tap spread of 15 ps is therefore missed on
+sign-off's parasitics, and listed in signoff/pending as ``tap_spread``.
+Cross-slice hold stays met on them (+185.1 ps at SS, +84.0 ps at FF). The
+project's own checks in ``make signoff`` still read the flow's extraction.
+
 Not done: the flow's extraction was not brought to sign-off's, so the flow's
-reports of the top stay optimistic by the figures above.
+reports of the top stay optimistic by the figures above, and the H-tree was
+not rebalanced on sign-off's parasitics.
