@@ -1,3 +1,76 @@
+Release 1.1
+===========
+
+Release 1.1 is commit 28943de, tagged ``v1.1``. It holds the layouts that release 1.0 left open at the top, now closed: the top's supply grid, crossing repeaters and clock tree were reworked (runs/top_margins.rst, runs/top_clock_3.rst), and the clock tree's insertion step no longer leaves a clock buffer without a load. The hand-off views are built from the parasitics that each level's sign-off extracted, and the standalone SDC names the register from which sign-off counts the port budgets, so that a chip team reads sign-off's slacks from them (runs/handoff_timing.rst).
+
+It was built from a clean checkout beside the project's locked set, with an empty build folder, by one ``make signoff FLOW_THREADS=8 SIGNOFF_CORES=12`` (30 minutes) and then ``make handoff HANDOFF_THREADS=4``. The release sign-off (``signoff run --release``) then ran on each level of that build. Both final layouts equal byte for byte those of the figures in the README (runs/release_1_1.rst).
+
+Both levels are signed off.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Contents
+   * - RTL and testbench
+     - rtl/, tb/ (the locked bench and model), models/ (the memories' models), frozen at 834d797 apart from assertions
+   * - Constraints and limits
+     - constraints/, signoff/ (the locked limits, the sign-off configuration and the pending list)
+   * - Flow
+     - flow/, tools/ and the make files; the slice as a comb of upright memories over a 34 um band, the top with the H-tree drawn as fixed wires
+   * - Hand-off views
+     - built by ``make handoff`` into build/handoff after ``make signoff``: GDS, LEF, Liberty and SPEF of each corner from sign-off's parasitics, netlists, a standalone SDC for each mode and corner, and the H-tree scripts (doc/integration.rst)
+   * - Documents
+     - doc/plan.rst (specification), doc/interface.rst, doc/budgets.rst, doc/design_review.rst, doc/integration.rst, this note, and runs/
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - ``make signoff``
+     - ``signoff run --release``
+   * - Slice
+     - SIGNOFF PASS, 29 checks pass
+     - SIGNOFF PASS, 29 checks pass
+   * - Top
+     - SIGNOFF PASS, 30 checks pass
+     - SIGNOFF PASS, 30 checks pass
+
+The project's own checks in the same run pass: flat timing in both modes at SS and FF, the tap and cross-slice hold report, the top's clock report with no clock buffer left without a load, the scan shift through all 25 chains, the four-state reset check, the floorplan checks and the timing views' check. ``make handoff`` passes, with every setup and hold slack through its views within 0.06 ps of sign-off's but the three listed rows of the top's reset path in the shift mode.
+
+Listed misses
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Miss
+     - Figure
+     - Cause
+   * - Aspect
+     - 5.9:1 (731.5 x 124.7 um) against about 18:1
+     - The upright 84 um partial-sum memory and the 34 um logic band set the slice's height; utilization stays at 52%.
+   * - Skew budget, top subtrees
+     - up to 56.3 ps (SS) and 25.0 ps (FF) from the slice's mean, against 20 ps
+     - The insertion step matches each tap's mean latency to the slice's, not its spread; the centre tap's 1,875 registers alone spread over 51.6 ps at SS. The overall skew of 70.4 ps meets its 100 ps.
+   * - H-tree tap spread on sign-off's parasitics
+     - 26.2 ps at SS, 22.8 ps at FF, against 15 ps
+     - The tree is balanced on the flow's extraction, which prices its wide wires at about a quarter of sign-off's resistance; on sign-off's parasitics the centre trunk's taps come about 20 ps early. Cross-slice hold stays met.
+   * - Hand-off timing, the top's reset path in the shift mode
+     - 3.7 to 7.5 ps below sign-off's setup slack
+     - The two timers delay one cell whose other inputs the mode holds constant differently; every other setup and hold slack agrees within 0.06 ps.
+
+Not checked: DRC outside the sampled windows (42 of 208 on the slice, 193 of 962 on the top); every timing and power figure through a memory rests on its typical-only view; the output ports' slacks in the hand-off, which sign-off reads 3 to 81 ps higher than the timer does on the same constraints, from a cause inside sign-off's output check.
+
 Release 1.0
 ===========
 

@@ -376,3 +376,13 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - n/a
      - 0 (42 and 193 windows)
      - 18,363 and 91,252 (die)
+   * - release_1_1
+     - 28943de
+     - slice and top
+     - GDS from a clean checkout, sign-off PASS at both levels, also with --release; hand-off passes
+     - +2.8 (slice), +77.8 (top)
+     - 0
+     - +3.4 (slice, FF), +9.5 (top, FF)
+     - n/a
+     - 0 (42 and 193 windows)
+     - 18,363 and 91,252 (die)

@@ -281,8 +281,8 @@ The H-tree's taps on sign-off's parasitics
 ------------------------------------------
 
 The hand-off's clock reports, now on sign-off's SPEF, put the 13 taps 24.9 ps
-apart at SS (132.2 to 157.1 ps from the clock pin), where the flow's reports
-give 5.6 ps on its own extraction. The project's tap and cross-slice hold
+apart at SS (132.2 to 157.1 ps from the clock pin), where the flow's clock
+report gives 8.2 ps on its own extraction. The project's tap and cross-slice hold
 report, run on the same build with sign-off's SPEF of both levels in place
 of the flow's extraction, confirms it::
 
@@ -298,6 +298,9 @@ sign-off's resistance, so the difference in trunk length hardly shows there
 sign-off's parasitics, and listed in signoff/pending as ``tap_spread``.
 Cross-slice hold stays met on them (+185.1 ps at SS, +84.0 ps at FF). The
 project's own checks in ``make signoff`` still read the flow's extraction.
+Flat timing on sign-off's parasitics, run once on the same build, passes in
+both modes: setup +20.2 ps at SS, hold +8.0 ps at FF, insertion 529.7 ps at
+SS and 318.8 ps at FF (limit 595), skew 62.3 and 53.6 ps (limit 100).
 
 Not done: the flow's extraction was not brought to sign-off's, so the flow's
 reports of the top stay optimistic by the figures above, and the H-tree was
