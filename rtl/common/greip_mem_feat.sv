@@ -9,6 +9,10 @@ module greip_mem_feat (
 );
 
   // scan shift and capture never touch the array
+  always_ff @(posedge clk) begin
+    assert (!test_mode || !(u_macro.ce_in || u_macro.we_in));
+  end
+
   fakeram_256x64 u_macro (
     .rd_out  (read_data),
     .addr_in (address),

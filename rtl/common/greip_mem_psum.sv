@@ -9,6 +9,10 @@ module greip_mem_psum (
 );
 
   // scan shift and capture never touch the array
+  always_ff @(posedge clk) begin
+    assert (!test_mode || !(u_macro.ce_in || u_macro.we_in));
+  end
+
   fakeram_256x128 u_macro (
     .rd_out  (read_data),
     .addr_in (address),

@@ -52,11 +52,6 @@ module greip_feature (
       .write_data (feature),
       .read_data  (read_word[m])
     );
-
-    // in test_mode scan shift and capture never read or write the array
-    always_ff @(posedge clk) begin
-      assert (!test_mode || !(u_memory.u_macro.ce_in || u_memory.u_macro.we_in));
-    end
   end
 
   always_ff @(posedge clk) begin

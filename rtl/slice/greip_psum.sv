@@ -81,11 +81,6 @@ module greip_psum
       .write_data (write_word[128*m +: 128]),
       .read_data  (read_word[128*m +: 128])
     );
-
-    // in test_mode scan shift and capture never read or write the array
-    always_ff @(posedge clk) begin
-      assert (!test_mode || !(u_memory.u_macro.ce_in || u_memory.u_macro.we_in));
-    end
   end
 
   logic [7:0][23:0] read_older;
