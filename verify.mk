@@ -223,3 +223,53 @@ views-check-cases:
 	  fi; \
 	  echo "ok   $$case, failed as it must: $$(grep -m1 '^FAIL' $(VIEWS_CASES_LOG))"; \
 	done; rm -f $(VIEWS_CASES_LOG)
+
+# the banked wrappers of the strip configuration against the release
+# wrappers, compared on every cycle that returns read data
+STRIP_MEMORY_BENCH := $(PROJECT_ROOT)/tests/strip/memory_tb.sv
+STRIP_MEMORY_RTL := $(wildcard $(PROJECT_ROOT)/rtl/strip/*.sv)
+STRIP_MEMORY_BUILD := $(VERIFY_BUILD)/strip_memory
+STRIP_MEMORY_CASES := $(wildcard $(PROJECT_ROOT)/tests/cases/strip_memory/*.patch)
+
+# $(call strip_memory,COPY,FOLDER): the bench and the banked wrappers from
+# COPY, the release wrappers renamed, in a subshell whose status is the verdict
+define strip_memory
+( mkdir -p $(2); \
+  for memory in psum feat; do \
+    sed "s/^module greip_mem_$$memory /module release_greip_mem_$$memory /" \
+      $(PROJECT_ROOT)/rtl/common/greip_mem_$$memory.sv > $(2)/release_greip_mem_$$memory.sv; \
+    grep -q "^module release_greip_mem_$$memory " $(2)/release_greip_mem_$$memory.sv || exit 1; \
+  done; \
+  ( echo $(1)/tests/strip/memory_tb.sv; echo $(2)/release_greip_mem_psum.sv; echo $(2)/release_greip_mem_feat.sv; \
+    for file in $(patsubst $(PROJECT_ROOT)/%,$(1)/%,$(STRIP_MEMORY_RTL)) $(RESET_X_MODELS); do echo $$file; done ) > $(2)/files.f; \
+  $(VERIFY_CORES) $(call simulate,$(2)/files.f,memory_tb,$(VERIFY_SEED)) > $(2)/simulation.log 2>&1; status=$$?; \
+  grep -h '^strip memory\|^STRIP MEMORY' $(2)/simulation.log || tail -5 $(2)/simulation.log; \
+  [ $$status -eq 0 ] )
+endef
+
+.PHONY: strip-memory-bench strip-memory-cases
+strip-memory-bench: $(STRIP_MEMORY_BENCH) $(STRIP_MEMORY_RTL)
+	@rm -rf $(STRIP_MEMORY_BUILD)
+	@$(call strip_memory,$(PROJECT_ROOT),$(STRIP_MEMORY_BUILD)) || { echo "FAIL strip memory bench"; exit 1; }
+
+# each patch breaks a copy of the banked wrappers or of the bench, which must then fail
+STRIP_MEMORY_CASE_BUILD := $(VERIFY_BUILD)/strip_memory_cases
+
+strip-memory-cases: $(STRIP_MEMORY_BENCH) $(STRIP_MEMORY_RTL)
+	@rm -rf $(STRIP_MEMORY_CASE_BUILD) && mkdir -p $(STRIP_MEMORY_CASE_BUILD)
+	@[ -n "$(STRIP_MEMORY_CASES)" ] || { echo "FAIL no cases in tests/cases/strip_memory"; exit 1; }
+	@for patch in $(STRIP_MEMORY_CASES); do \
+	  case=$$(basename $$patch .patch); \
+	  mkdir -p $(STRIP_MEMORY_CASE_BUILD)/$$case/rtl $(STRIP_MEMORY_CASE_BUILD)/$$case/tests; \
+	  cp -r $(PROJECT_ROOT)/rtl/strip $(STRIP_MEMORY_CASE_BUILD)/$$case/rtl/; \
+	  cp -r $(PROJECT_ROOT)/tests/strip $(STRIP_MEMORY_CASE_BUILD)/$$case/tests/; \
+	  if ! patch -s -p1 -d $(STRIP_MEMORY_CASE_BUILD)/$$case < $$patch; then \
+	    echo "FAIL $$case: the patch does not apply"; exit 1; \
+	  fi; \
+	  if $(call strip_memory,$(STRIP_MEMORY_CASE_BUILD)/$$case,$(STRIP_MEMORY_CASE_BUILD)/$$case/run) \
+	    > $(STRIP_MEMORY_CASE_BUILD)/$$case.log 2>&1; then \
+	    echo "FAIL $$case: the bench passed"; exit 1; \
+	  fi; \
+	  echo "ok   $$case, failed as it must:"; \
+	  grep -m1 -h '^ERROR\|^FATAL' $(STRIP_MEMORY_CASE_BUILD)/$$case/run/simulation.log | sed 's/^/       /'; \
+	done

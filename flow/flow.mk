@@ -2,7 +2,10 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 include $(PROJECT_ROOT)/tools/tools.mk
 
-FLOW_BUILD := $(PROJECT_ROOT)/build/flow
+# CONFIG=strip builds the 256-deep memories from 128-deep banks, in a build
+# folder of its own; empty is release 1.x
+CONFIG ?=
+FLOW_BUILD := $(PROJECT_ROOT)/build$(if $(CONFIG),/$(CONFIG))/flow
 FLOW_THREADS ?= 8
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIBERTY := $(ASAP7)/lib/NLDM
@@ -51,6 +54,11 @@ define check_floorplan
 endef
 
 RTL_COMMON := $(PROJECT_ROOT)/rtl/common/greip_pkg.sv $(filter-out %/greip_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))
+ifeq ($(CONFIG),strip)
+RTL_COMMON := $(filter-out %/greip_mem_psum.sv %/greip_mem_feat.sv,$(RTL_COMMON)) $(wildcard $(PROJECT_ROOT)/rtl/strip/*.sv)
+else ifneq ($(CONFIG),)
+$(error CONFIG is empty or strip, not $(CONFIG))
+endif
 
 # A stage runs again when the hash of the scripts, files and settings that
 # it reads changes, not when a file's date does. Each stage keeps its hash in
@@ -75,7 +83,7 @@ SLICE_LOGS := $(SLICE_WORK)/logs/asap7/greip_slice/base
 SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/greip_slice/base
 SLICE_RTL := $(RTL_COMMON) $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv)
 SLICE_SDC := $(PROJECT_ROOT)/constraints/greip_slice.sdc
-SLICE_MEMORIES := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+SLICE_MEMORIES := $(if $(CONFIG),fakeram7_128x64,fakeram_256x128 fakeram_256x64) fakeregfile_128x64
 SLICE_MEMORY_LIBERTY := $(foreach memory,$(SLICE_MEMORIES),$(ASAP7_LIBERTY)/$(memory).lib)
 
 SLICE_MEMORY_LEFS := $(foreach memory,$(SLICE_MEMORIES),$(ASAP7)/lef/$(memory).lef)
@@ -307,7 +315,7 @@ TOP_LOGS := $(TOP_WORK)/logs/asap7/greip_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/greip_top/base
 TOP_RTL := $(RTL_COMMON) $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv) $(PROJECT_ROOT)/rtl/slice/greip_slice.sv
 TOP_SDC := $(PROJECT_ROOT)/constraints/greip_top.sdc
-TOP_MEMORIES := fakeram7_128x64 fakeram_256x64
+TOP_MEMORIES := fakeram7_128x64 $(if $(CONFIG),,fakeram_256x64)
 TOP_END_MARGIN := 5.0
 TOP_MEMORY_LIBERTY := $(foreach memory,$(TOP_MEMORIES),$(ASAP7_LIBERTY)/$(memory).lib)
 
