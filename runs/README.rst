@@ -386,3 +386,13 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - n/a
      - 0 (42 and 193 windows)
      - 18,363 and 91,252 (die)
+   * - strip_memories
+     - 1d56bc6
+     - strip RTL
+     - function checks (lock, design, bench, mutants, coverage) at both levels; not synthesized
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
