@@ -52,9 +52,10 @@ release configurations pass lock, design and bench after the move. The
 strip top's mutant draw left two survivors in the banked wrappers, a bank
 enable stuck at 1 (``rtl/strip/greip_mem_psum.sv``, line 36, and
 ``rtl/strip/greip_mem_bank.sv``, line 10): the stuck bank only reads, and
-the registered select never takes its output outside test mode. They have
-no case of their own yet; in test mode the wrapper's check catches such a
-bank (below).
+the registered select never takes its output outside test mode. Each has a
+case of its own in ``make strip-memory-cases``, which the equivalence bench
+fails: a bank left enabled reads again at idle cycles and changes read data
+that the release wrapper holds (mismatch at cycle 774 in both).
 
 Equivalence
 -----------
@@ -69,10 +70,10 @@ eight::
     strip memory: 41188 cycles, 25924 read words compared, reads 9089/9155 and writes 5344/5486 in banks 0/1, 8753 bank changes between reads, 3927 test_mode requests
     STRIP MEMORY PASS
 
-``make strip-memory-cases`` fails on each bad copy: the select taken from the
-unregistered address (mismatch at cycle 774), an inverted select (cycle
-258), and a second bank of each wrapper enabled in test mode, which its
-assertion stops.
+``make strip-memory-cases`` fails on each of six bad copies: the select taken
+from the unregistered address (mismatch at cycle 774), an inverted select
+(cycle 258), a second bank of each wrapper enabled in test mode, which its
+assertion stops, and the two surviving mutants above.
 
 Not done: synthesis and layout of the strip configuration, the floorplan and
 crossing count, the supply and clock planning, and the specification's
