@@ -273,3 +273,8 @@ strip-memory-cases: $(STRIP_MEMORY_BENCH) $(STRIP_MEMORY_RTL)
 	  echo "ok   $$case, failed as it must:"; \
 	  grep -m1 -h '^ERROR\|^FATAL' $(STRIP_MEMORY_CASE_BUILD)/$$case/run/simulation.log | sed 's/^/       /'; \
 	done
+
+# the strip outline's tables of the specification, from the core outward
+.PHONY: strip-outline
+strip-outline:
+	python3 $(PROJECT_ROOT)/scripts/strip_outline.py --check

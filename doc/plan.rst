@@ -430,6 +430,113 @@ Test
 
 Full scan: five chains in each slice and five in the top, 25 in all, each under 1,000 flip-flops. The plan had four chains a level, which served at LANES = 16 (3,731 flip-flops in a slice and 3,754 in the top). At LANES = 24 a slice has about 4,600 flip-flops and the top about 4,300, so four chains would exceed 1,000 flip-flops each, and each level takes a fifth chain. Flops are swapped to scan flops after the floorplan and stitched by location after global placement. Scan flops have no asynchronous reset, so all logic uses a synchronous reset and only the reset synchronizer has an asynchronous clear; its two flops stay out of the chains. Clock gates are instantiated behind a wrapper around the ASAP7 integrated clock gate, with the test enable on ``scan_en``. The memory wrappers hold every enable of their memory low while ``test_mode`` is high, so scan shift and capture neither read nor write an array.
 
+Strip configuration
+-------------------
+
+The strip configuration builds every 256-deep memory from 128-deep banks so that the slice's core can fall to the height that the requirements' outline of about 18:1 allows (``make CONFIG=strip``). Release 1.x keeps the requirements' memories. Both are built from the same sources. The banked wrappers keep the release wrappers' ports, latency and test-mode gating, and the bank of a read is the registered address bit.
+
+The outline is derived from the core outward. The slice's core area stays that of release 1.x at 52% utilization (17,778 um2), so a core height gives its width. The slice's die adds 2.16 um in each dimension. The top's die is the slice's die plus 3.51 um of the top's rows north and south of the slices, and its width is four slice dies, four channels of 9.67 um, the top region (9,218 um2 at 52%, as tall as the die) and 13.1 um of end margins. The first row reproduces release 1.x's die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core
+     - Core height (um, rows)
+     - Slice core width (um)
+     - Slice die (um, um2)
+     - Top region width (um)
+     - Top die (um, um2)
+     - Aspect
+   * - release 1.x
+     - 119.07 (441)
+     - 149.3
+     - 151.5 x 121.23, 18,362
+     - 73.9
+     - 731.5 x 124.74, 91,253
+     - 5.9:1
+   * - strip
+     - 60.21 (223)
+     - 295.3
+     - 297.4 x 62.37, 18,550
+     - 139.9
+     - 1,381.4 x 65.88, 91,007
+     - 21.0:1
+   * - strip
+     - 65.07 (241)
+     - 273.2
+     - 275.4 x 67.23, 18,513
+     - 130.3
+     - 1,283.6 x 70.74, 90,801
+     - 18.1:1
+   * - strip
+     - 70.20 (260)
+     - 253.2
+     - 255.4 x 72.36, 18,481
+     - 121.5
+     - 1,194.9 x 75.87, 90,658
+     - 15.7:1
+   * - strip
+     - 75.06 (278)
+     - 236.9
+     - 239.0 x 77.22, 18,456
+     - 114.2
+     - 1,122.0 x 80.73, 90,579
+     - 13.9:1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory set of a slice
+     - Memory row with keep-outs (um)
+     - Core width (um)
+     - Row to stack (um)
+     - Band under a bank (um)
+     - Band under a holding memory (um)
+     - Band where two banks stack (um)
+   * - A: 16 x ``fakeram7_128x64`` and 2 holding memories
+     - 302.2
+     - 273.2
+     - 29.0
+     - 42.5
+     - 30.5
+     - 19.9
+   * - B: 16 x ``fakeregfile_128x64`` and 2 holding memories
+     - 168.5
+     - 273.2
+     - 0.0
+     - 30.5
+     - 30.5
+     - no stack
+
+A core of 65 um (241 rows) gives a slice die of 275.4 x 67.23 um and a top die of 1,283.6 x 70.74 um, 18.1:1, within the die area goals of 19,000 and 92,000 um2. Every um of core height moves the aspect by about 0.5. The core must hold the tallest memory at each x, its 1 um keep-out and the logic band that the crossing wires need there (34 um in release 1.x's comb).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory set of a slice
+     - Memory row with keep-outs (um)
+     - Core width (um)
+     - Row to stack (um)
+     - Band under a bank (um)
+     - Band under a holding memory (um)
+     - Band where two banks stack (um)
+   * - A: 16 x ``fakeram7_128x64`` and 2 holding memories
+     - 302.2
+     - 273.2
+     - 29.0
+     - 42.5
+     - 30.5
+     - 19.9
+   * - B: 16 x ``fakeregfile_128x64`` and 2 holding memories
+     - 168.5
+     - 273.2
+     - 0.0
+     - 30.5
+     - 30.5
+     - no stack
+
+The memories stand in rows along the north and south edges. Set A's, north and south together, are 29 um longer than the core is wide, so over at least 29 um of x a north and a south bank stand at the same x, where the band falls to 19.9 um. Set B's fit with no two at one x, and leave a band of 30.5 um under every memory. The choice between them is made from the count of crossing wires at every x against the band's tracks there, before the first layout trial. The tables are written by ``scripts/strip_outline.py`` (``make strip-outline``), which fails when a die breaks its area goal or a channel its width.
+
 RTL freeze
 ----------
 
