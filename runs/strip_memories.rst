@@ -75,6 +75,41 @@ from the unregistered address (mismatch at cycle 774), an inverted select
 (cycle 258), a second bank of each wrapper enabled in test mode, which its
 assertion stops, and the two surviving mutants above.
 
-Not done: synthesis and layout of the strip configuration, the floorplan and
+Synthesis
+---------
+
+``make CONFIG=strip slice-synth`` synthesizes the slice with the banked
+wrappers into ``build/strip``. Against release 1.x's slice (synthesis
+reports, ideal clocks, before any repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.x
+     - Strip
+   * - Cells
+     - 16,686
+     - 17,312
+   * - Registers
+     - 4,587
+     - 4,592 (a bank select in each of five wrappers)
+   * - Area (um2)
+     - 8,719.8
+     - 8,768.3
+   * - Memories
+     - 7
+     - 18 (16 ``fakeram7_128x64``, 2 ``fakeregfile_128x64``)
+   * - Worst slack at synthesis (ps)
+     - -168.0
+     - -141.7
+
+The layout's first stage then stops, because the slice's flow settings name
+release 1.x's memories (``flow/slice/config.mk``) and so lack the bank's LEF::
+
+    [ERROR ORD-2013] instance u_feature.g_buffer\[1\].u_memory.g_row\[0\].u_bank.u_macro LEF master fakeram7_128x64 not found.
+
+Not done: the slice's flow settings and floorplan for the strip memories, the
+top's synthesis, the layout of the strip configuration, the floorplan and
 crossing count, the supply and clock planning, and the specification's
 memory table for this configuration.
