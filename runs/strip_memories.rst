@@ -104,10 +104,9 @@ reports, ideal clocks, before any repair):
      - -168.0
      - -141.7
 
-The layout's first stage then stops, because the slice's flow settings name
-release 1.x's memories (``flow/slice/config.mk``) and so lack the bank's LEF::
-
-    [ERROR ORD-2013] instance u_feature.g_buffer\[1\].u_memory.g_row\[0\].u_bank.u_macro LEF master fakeram7_128x64 not found.
+The layout's first stage then stops on the first bank, whose LEF master it
+does not find, because the slice's flow settings name release 1.x's memories
+(``flow/slice/config.mk``).
 
 Not done: the slice's flow settings and floorplan for the strip memories, the
 top's synthesis, the layout of the strip configuration, the floorplan and
