@@ -1,4 +1,4 @@
-FLAT_BUILD := $(PROJECT_ROOT)/build/flat
+FLAT_BUILD := $(PROJECT_ROOT)/build$(if $(CONFIG),/$(CONFIG))/flat
 FLAT_THREADS ?= 4
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast

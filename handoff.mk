@@ -1,4 +1,4 @@
-HANDOFF ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF ?= $(PROJECT_ROOT)/build$(if $(CONFIG),/$(CONFIG))/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -6,12 +6,16 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
-# the sign-off runs whose parasitics and port references the views take
-HANDOFF_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff
+# the sign-off runs whose parasitics and port references the views take,
+# each level's in the folder of its sign-off configuration
+HANDOFF_SIGNOFF ?= $(PROJECT_ROOT)/build$(if $(CONFIG),/$(CONFIG))/signoff
 HANDOFF_SIGNOFF_CHECK := python3 -B $(PROJECT_ROOT)/scripts/handoff_signoff.py
 HANDOFF_SIGNOFF_CORNER_slow := SS
 HANDOFF_SIGNOFF_CORNER_typical := TT
 HANDOFF_SIGNOFF_CORNER_fast := FF
+handoff_signoff_run = $(if $(filter greip_slice,$(1)),$(SIGNOFF_SLICE),$(SIGNOFF_TOP))
+HANDOFF_SIGNOFF_RUNS := $(foreach level,greip_slice greip_top,\
+  $(if $(filter-out $(level),$(call handoff_signoff_run,$(level))),--run $(level) $(call handoff_signoff_run,$(level))))
 
 # ends each canned recipe that a foreach repeats
 define handoff_newline
@@ -59,8 +63,8 @@ handoff-inputs:
 	$(call handoff_database,$(HANDOFF_TOP_ODB))
 	@test ! $(HANDOFF_TOP_ODB:.odb=.gds) -ot $(HANDOFF_SLICE_ODB:.odb=.gds) \
 	  || (echo "FAIL: the top's GDS is older than the slice's, so it holds an earlier slice"; false)
-	@$(HANDOFF_SIGNOFF_CHECK) check --report $(HANDOFF_SIGNOFF)/greip_slice/report.json --def $(HANDOFF_SLICE_ODB:.odb=.def)
-	@$(HANDOFF_SIGNOFF_CHECK) check --report $(HANDOFF_SIGNOFF)/greip_top/report.json --def $(HANDOFF_TOP_ODB:.odb=.def)
+	@$(HANDOFF_SIGNOFF_CHECK) check --report $(HANDOFF_SIGNOFF)/$(SIGNOFF_SLICE)/report.json --def $(HANDOFF_SLICE_ODB:.odb=.def)
+	@$(HANDOFF_SIGNOFF_CHECK) check --report $(HANDOFF_SIGNOFF)/$(SIGNOFF_TOP)/report.json --def $(HANDOFF_TOP_ODB:.odb=.def)
 	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc \
 	  $(HANDOFF)/htree $(HANDOFF_WORK) $(HANDOFF_LOGS) $(HANDOFF_REPORTS)
 
@@ -84,7 +88,7 @@ handoff-lef: handoff-inputs
 # as sign-off does.
 handoff-parasitics: handoff-inputs
 	$(foreach level,greip_slice greip_top,$(foreach corner,$(HANDOFF_CORNERS),\
-	  cp $(HANDOFF_SIGNOFF)/$(level)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(corner)).spef $(HANDOFF)/spef/$(level)_$(corner).spef$(handoff_newline)))
+	  cp $(HANDOFF_SIGNOFF)/$(call handoff_signoff_run,$(level))/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(corner)).spef $(HANDOFF)/spef/$(level)_$(corner).spef$(handoff_newline)))
 
 # $(call handoff_view,LEVEL,CORNER,VIEW SDC): the Liberty view of one level
 # at one corner from that corner's SPEF, in a session of its own; the slow
@@ -135,7 +139,7 @@ HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBERTY='$(call handoff_liberty,$(1),
   HANDOFF_ODB=$(call handoff_odb,$(1)) HANDOFF_SPEF=$(HANDOFF)/spef/$(1)_$(3).spef \
   HANDOFF_MODE=$(2) HANDOFF_SDC=$(4) HANDOFF_SLACK=$(5) \
   $(if $(6),HANDOFF_SDC_OUT=$(6) GREIP_PORT_REFERENCE='$(shell $(HANDOFF_SIGNOFF_CHECK) reference \
-    --sdc $(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(HANDOFF_SIGNOFF_CORNER_$(3))/effective.sdc)',HANDOFF_READ_BACK=1) \
+    --sdc $(HANDOFF_SIGNOFF)/$(call handoff_signoff_run,$(1))/timing/$(2)/$(HANDOFF_SIGNOFF_CORNER_$(3))/effective.sdc)',HANDOFF_READ_BACK=1) \
   $(PNR_EXE) -exit $(PROJECT_ROOT)/scripts/handoff_sdc.tcl > $(or $(7),$(5:.txt=.log)) 2>&1
 endef
 
@@ -164,7 +168,7 @@ handoff-sdc: handoff-top-views
 HANDOFF_LISTED := greip_top/shift/SS/setup greip_top/shift/TT/setup greip_top/shift/FF/setup
 handoff-timing: handoff-sdc
 	$(HANDOFF_SIGNOFF_CHECK) table --handoff-work $(HANDOFF_WORK) --signoff $(HANDOFF_SIGNOFF) \
-	  $(foreach row,$(HANDOFF_LISTED),--listed $(row)) \
+	  $(strip $(HANDOFF_SIGNOFF_RUNS) $(foreach row,$(HANDOFF_LISTED),--listed $(row))) \
 	  $(foreach level,slice top,$(foreach corner,slow fast,\
 	    --flow greip_$(level) $(corner) $(if $(filter slice,$(level)),$(SLICE_REPORTS),$(TOP_REPORTS))/6_final_$(corner).txt)) \
 	  > $(HANDOFF_REPORTS)/signoff_timing.txt; \

@@ -1,4 +1,4 @@
-VERIFY_BUILD := $(PROJECT_ROOT)/build/verify
+VERIFY_BUILD := $(PROJECT_ROOT)/build$(if $(CONFIG),/$(CONFIG))/verify
 VERIFY_THREADS ?= 4
 VERIFY_SEED ?= 1
 

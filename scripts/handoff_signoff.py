@@ -5,14 +5,16 @@
         the run passed on this very layout (its recorded DEF checksum)
     handoff_signoff.py reference --sdc effective.sdc
         the one register clock pin from which the run counted the port budgets
-    handoff_signoff.py table --handoff-work DIR --signoff DIR [--flow LEVEL CORNER FILE ...]
+    handoff_signoff.py table --handoff-work DIR --signoff DIR [--run LEVEL RUN ...] [--flow LEVEL CORNER FILE ...]
         the worst slacks read through the hand-off's views and standalone
         constraints against the run's, for each level, mode and corner; fails
         when a setup or hold slack differs by more than the tolerance, unless
-        listed, or is missing. The output ports' slacks are shown and not
-        judged: sign-off's output items stand 5 to 81 ps above the timer's
-        reading of the same constraints (runs/handoff_timing.rst), from a
-        cause inside sign-off's output check that was not examined.
+        listed, or is missing. A level's run is the folder of the level's
+        name under DIR unless --run names another. The output ports' slacks
+        are shown and not judged: sign-off's output items stand 5 to 81 ps
+        above the timer's reading of the same constraints
+        (runs/handoff_timing.rst), from a cause inside sign-off's output
+        check that was not examined.
 
 Exits 1 on a failed check and 2 on a file that can't be read.
 """
@@ -110,11 +112,16 @@ def session_slacks(path):
     return found
 
 
+def level_report(arguments, level):
+    run = dict(arguments.run or []).get(level, level)
+    return read_report(pathlib.Path(arguments.signoff) / run / "report.json")
+
+
 def table(arguments):
     rows = []
     failures = []
     for level in LEVELS:
-        report = read_report(pathlib.Path(arguments.signoff) / level / "report.json")
+        report = level_report(arguments, level)
         signoff = signoff_slacks(report)
         for mode in MODES:
             for corner, short in CORNERS:
@@ -153,7 +160,7 @@ def table(arguments):
         print(f"{level:12s} {mode:5s} {short:6s} {kind:13s} {signed} {ours:9.2f} {diff}  {verdict}")
 
     for level, corner, path in arguments.flow or []:
-        report = read_report(pathlib.Path(arguments.signoff) / level / "report.json")
+        report = level_report(arguments, level)
         signoff = signoff_slacks(report)
         short = dict(CORNERS).get(corner)
         flow = session_slacks(path)
@@ -187,6 +194,8 @@ def main():
     one = commands.add_parser("table")
     one.add_argument("--handoff-work", required=True)
     one.add_argument("--signoff", required=True)
+    one.add_argument("--run", nargs=2, action="append", metavar=("LEVEL", "RUN"),
+                     help="the folder of the level's sign-off run under --signoff")
     one.add_argument("--tolerance", type=float, default=1.0, help="ps")
     one.add_argument("--flow", nargs=3, action="append", metavar=("LEVEL", "CORNER", "FILE"))
     one.add_argument("--listed", action="append", metavar="LEVEL/MODE/CORNER/KIND",
