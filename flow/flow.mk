@@ -491,15 +491,44 @@ $(TOP_STAMPS)/final: $(TOP_COMMON_FILES) $(FLOW_DIR)/scripts/top_final_rc.tcl FO
 # The strip configuration's top has an ECO stage on the routed layout, by
 # the slice's ECO script: a repeater in the margin for each crossing wire
 # routed longer than ECO_SPLIT_LENGTH, setup repair and delay cells for
-# hold; it places the filler cells too.
-TOP_ECO_SETTINGS := HOLD_SLACK_MARGIN ECO_HOLD_MARGIN ECO_SPLIT_LENGTH ECO_SETUP_REPAIR
+# hold; it places the filler cells too. Ahead of it the routed clock is
+# balanced (top_clock_balance.tcl): each head of the H-tree gains or loses
+# delay stages as its registers' mean latency on the routed extraction
+# asks, and the result, in a folder of its own, is what the ECO script
+# reads as the routed layout. The ECO script then runs twice, the second
+# time on the first's layout without its filler cells: one round left
+# sign-off three crossing wires over the slew limit. A last step resizes
+# the buffers that the script puts after hold delay cells
+# (top_eco_slew.tcl).
+# The ECO session reads the constraints with a tighter slew limit
+# (TOP_ECO_MAX_TRANSITION, ps), since sign-off read crossing wires' slew up
+# to 34 ps above the ECO's own extraction.
+TOP_ECO_SETTINGS := HOLD_SLACK_MARGIN ECO_HOLD_MARGIN ECO_SPLIT_LENGTH ECO_SETUP_REPAIR CLOCK_LIFT_REGISTERS CLOCK_BALANCE_HOLD_MARGIN \
+  HTREE_TAP_CELL
+TOP_ECO_MAX_TRANSITION := 280
+TOP_BALANCE := $(TOP_RESULTS)/balance
 $(TOP_STAMPS)/eco: $(TOP_COMMON_FILES) FORCE
-	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(FLOW_DIR)/scripts/slice_eco.tcl $(TOP_STAGE_INPUTS) \
+	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(FLOW_DIR)/scripts/top_clock_balance.tcl $(FLOW_DIR)/scripts/slice_eco.tcl \
+	  $(FLOW_DIR)/scripts/remove_fillers.tcl $(FLOW_DIR)/scripts/top_eco_slew.tcl \
+	  $(SLICE_LATENCY_REPORT) $(TOP_STAGE_INPUTS) 'max_transition=$(TOP_ECO_MAX_TRANSITION)' \
 	  'fill_cells=$(TOP_FILL_CELLS)' --settings $(TOP_LIBRARY_SETTINGS) $(TOP_ECO_SETTINGS)
 
-$(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/eco
-	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=5_3_eco \
-	  ECO_REPORT=$(TOP_REPORTS)/5_3_eco.txt FILL_CELLS='$(TOP_FILL_CELLS)' > /dev/null
+$(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/4_cts_htree_signoff.spef $(TOP_STAMPS)/eco
+	mkdir -p $(TOP_BALANCE)
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_clock_balance.tcl RUN_LOG_NAME_STEM=5_3_balance \
+	  HTREE_PRICED_SPEF=$(TOP_RESULTS)/4_cts_htree_signoff.spef \
+	  CLOCK_BALANCE_REPORT=$(TOP_REPORTS)/5_3_balance.txt BALANCE_RESULTS=$(TOP_BALANCE) > /dev/null
+	{ cat $(TOP_SDC); echo 'set_max_transition $(TOP_ECO_MAX_TRANSITION) [current_design]'; } > $(TOP_BALANCE)/eco.sdc
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=5_3_eco RESULTS_DIR=$(TOP_BALANCE) \
+	  GREIP_SDC=$(TOP_BALANCE)/eco.sdc ECO_REPORT=$(TOP_REPORTS)/5_3_eco.txt FILL_CELLS='$(TOP_FILL_CELLS)' > /dev/null
+	mkdir -p $(TOP_BALANCE)/second
+	ECO_INPUT=$(TOP_BALANCE)/5_3_eco.odb ECO_OUTPUT=$(TOP_BALANCE)/second/5_2_route.odb \
+	  $(PNR_EXE) -exit $(FLOW_DIR)/scripts/remove_fillers.tcl > $(TOP_LOGS)/5_3_eco_fillers.log 2>&1
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=5_3_eco_2 RESULTS_DIR=$(TOP_BALANCE)/second \
+	  GREIP_SDC=$(TOP_BALANCE)/eco.sdc ECO_REPORT=$(TOP_REPORTS)/5_3_eco_2.txt FILL_CELLS='$(TOP_FILL_CELLS)' > /dev/null
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_eco_slew.tcl RUN_LOG_NAME_STEM=5_3_eco_slew \
+	  ECO_INPUT=$(TOP_BALANCE)/second/5_3_eco.odb ECO_OUTPUT=$(TOP_RESULTS)/5_3_eco.odb ECO_SPEF=$(TOP_RESULTS)/5_3_eco.spef \
+	  GREIP_SDC=$(TOP_BALANCE)/eco.sdc ECO_REPORT=$(TOP_REPORTS)/5_3_eco_slew.txt FILL_CELLS='$(TOP_FILL_CELLS)' > /dev/null
 
 ifeq ($(CONFIG),strip)
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def &: $(TOP_RESULTS)/5_3_eco.odb $(TOP_STAMPS)/final
@@ -521,7 +550,9 @@ $(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
 
 # Clock arrivals at the H-tree's taps and the top's registers, one corner a
 # session, and the report that adds the slice's own latency to its taps
-TOP_CLOCK_STAGE ?= 5_2_route
+# The strip configuration's top is judged after its ECO stage, which
+# balances the routed clock.
+TOP_CLOCK_STAGE ?= $(if $(CONFIG),6_final,5_2_route)
 define top_clock_arrivals
 $(TOP_REPORTS)/%_clock_$(1).txt: $(TOP_RESULTS)/%.odb $(FLOW_DIR)/scripts/htree_arrivals.tcl
 	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/htree_arrivals.tcl RUN_LOG_NAME_STEM=$$*_clock_$(1) \

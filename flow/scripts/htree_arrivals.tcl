@@ -9,7 +9,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # from the registers' mean clock arrival on the parasitics then loaded, as
 # sign-off's do; read before them, the register taken at the top arrived
 # about 45 ps before sign-off's (runs/handoff_timing.rst).
-set routed [expr { [string match 5_2_* $stage] }]
+set routed [regexp {^(5_2_|5_3_|6_)} $stage]
 if { $routed } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)

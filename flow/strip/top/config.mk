@@ -56,10 +56,22 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/repair_do
 export HOLD_SLACK_MARGIN = 15
 
 # ECO on the routed top: sign-off read 72 crossing repeaters' inputs over
-# the slew limit, 5 setup misses and 18 hold misses at the pixel inputs
-export ECO_SPLIT_LENGTH = 250
+# the slew limit, 5 setup misses and 18 hold misses at the pixel inputs.
+# A split length of 250 um left three crossing wires of 257 to 273 um, each
+# rerouted longer after its driver was upsized, at 0.33 to 0.38 ns of slew.
+export ECO_SPLIT_LENGTH = 200
 export ECO_SETUP_REPAIR = 1
 export ECO_HOLD_MARGIN = 8
+# The routed clock is balanced ahead of the ECO (top_clock_balance.tcl).
+# Two registers that drive wires across much of the strip take their
+# clock one level of the tree earlier: the reset's, and the east edge's
+# return select (return_outer, 0.93 ns to its return registers at SS).
+# Hold is repaired there on the tree as sign-off prices it: with a margin of
+# 20 ps in the ECO on the flow's own extraction of the tree, sign-off read
+# the pixel inputs' hold 27 ps lower (-8.2 ps); with 20 ps on the priced
+# tree, one path between the west edge and the centre 19 ps lower (-1.6 ps).
+export CLOCK_LIFT_REGISTERS = u_reset.top_rst_n* u_edge_east.return_outer*
+export CLOCK_BALANCE_HOLD_MARGIN = 22
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_cts.tcl
@@ -69,10 +81,12 @@ export HTREE_TAP_CELL = BUFx12_ASAP7_75t_R
 # sizes that the top delay stage of each tap may take, to trim its latency
 export HTREE_TRIM_CELLS = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export HTREE_WIDTH = 0.16
-# The trunks are drawn equally long. Priced as sign-off prices the tree's
-# wires (make htree-price), the centre's taps came 20 ps before the others
-# with the release's fold of 0.85, and 5 ps after them with none.
-export HTREE_CENTER_FOLD = 1.0
+# Priced as sign-off prices the tree's wires (make htree-price), the
+# centre's taps came 20 ps before the others with the release's fold of
+# 0.85, and 5 ps after them with none; on the routed top with none they
+# came 17.3 ps after them on the flow's extraction and 18.5 ps on
+# sign-off's, so the centre's trunk is drawn a tenth shorter.
+export HTREE_CENTER_FOLD = 0.9
 
 # routing: M6 and M7 over the slices, M8 and M9 for the supply only; the
 # drawn H-tree is priced before the global-route repairs and held as
