@@ -640,7 +640,8 @@ top-clock-report: $(foreach corner,slow fast,$(TOP_REPORTS)/$(TOP_CLOCK_STAGE)_c
 CLOCK_CASES := $(PROJECT_ROOT)/tests/cases/clock
 
 # and fails a copy of the routed top that keeps a clock buffer without a load;
-# the copy is timed on placement estimates, since the added buffer has no wires
+# the copy is timed on placement estimates, since the added buffer has no
+# wires, with the drawn tree's extraction of the clock-tree stage
 CLOCK_CASE_INPUT ?= $(TOP_RESULTS)/5_2_route.odb
 CLOCK_CASE_WORK := $(TOP_WORK)/cases/clock
 .PHONY: check-clock-database-case
@@ -651,7 +652,7 @@ check-clock-database-case:
 	  $(PNR_EXE) -exit $(CLOCK_CASES)/unloaded_buffer.tcl > $(CLOCK_CASE_WORK)/unloaded_buffer.log 2>&1 \
 	  || (tail -5 $(CLOCK_CASE_WORK)/unloaded_buffer.log; false)
 	$(foreach corner,slow fast,$(ORFS_TOP) run RESULTS_DIR=$(CLOCK_CASE_WORK) RUN_SCRIPT=$(FLOW_DIR)/scripts/htree_arrivals.tcl \
-	  RUN_LOG_NAME_STEM=case_clock_$(corner) CORNERS=$(corner) REPORT_STAGE=case_unloaded \
+	  RUN_LOG_NAME_STEM=case_clock_$(corner) CORNERS=$(corner) REPORT_STAGE=case_unloaded HTREE_SPEF=$(TOP_RESULTS)/4_cts_htree.spef \
 	  CLOCK_ARRIVALS=$(CLOCK_CASE_WORK)/clock_$(corner).txt > /dev/null;)
 	@verdict=$$($(CLOCK_REPORT) --arrivals $(foreach corner,slow fast,$(CLOCK_CASE_WORK)/clock_$(corner).txt) \
 	  --slice $(foreach corner,slow fast,$(SLICE_REPORTS)/$(SLICE_VIEW_STAGE)_$(corner).txt) | tail -1); \

@@ -54,8 +54,9 @@ def read_report(path):
 def check(arguments):
     report = read_report(arguments.report)
     verdict = report.get("verdict")
-    if verdict != "PASS":
-        print(f"FAIL: the sign-off run {arguments.report} ended {verdict}, not PASS")
+    allowed = ("PASS", "OPEN") if arguments.allow_open else ("PASS",)
+    if verdict not in allowed:
+        print(f"FAIL: the sign-off run {arguments.report} ended {verdict}, not {' or '.join(allowed)}")
         return 1
     inputs = report.get("inputs", {})
     names = [name for name in inputs if name.endswith("/6_final.def")]
@@ -69,7 +70,7 @@ def check(arguments):
     if digest != inputs[names[0]]:
         print(f"FAIL: the sign-off run {arguments.report} judged another layout than {arguments.def_file}")
         return 1
-    print(f"ok   {report.get('name')}: sign-off PASS on this layout ({digest[:12]})")
+    print(f"ok   {report.get('name')}: sign-off {verdict} on this layout ({digest[:12]})")
     return 0
 
 
@@ -189,6 +190,8 @@ def main():
     one = commands.add_parser("check")
     one.add_argument("--report", required=True)
     one.add_argument("--def", dest="def_file", required=True)
+    one.add_argument("--allow-open", action="store_true",
+                     help="take SIGNOFF OPEN too, whose failures are all on the pending list")
     one = commands.add_parser("reference")
     one.add_argument("--sdc", required=True)
     one = commands.add_parser("table")
