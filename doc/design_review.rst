@@ -111,7 +111,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A slice as high as the top leaves no room for the top's margins.
      - medium
      - The outline from the core outward: a 65.07 um core, slice die 281.2 x 67.23 um, top die 1,299.2 x 70.74 um with 8 um channels and the release's margins.
-     - The floorplan check of both strip levels (aspect 18.4:1, 91,908 um2 against 92,000, top region 51.9 %); the top's slew at sign-off is still over its limit on crossing wires (runs/strip_top.rst).
+     - The floorplan check of both strip levels (aspect 18.4:1, 91,908 um2 against 92,000, top region 51.9 %); the top's sign-off passes slack, clocks and slew in its margins (runs/strip_top_clock.rst).
    * - D3
      - Eighteen memories draw about 145 mW a slice; fed at its pads, the release grid would drop about 1.7 %.
      - high

@@ -1,3 +1,82 @@
+Release 2.0
+===========
+
+Release 2.0 is the strip configuration of the same design, tagged ``v2.0``. Every 256-deep memory is built from 128-deep banks, so that the slice's core is 65.07 um high and the top's die 1,299.2 x 70.74 um, 18.4:1, the requirements' outline of about 18:1. Release 1.x keeps the requirements' memories and builds unchanged from the same checkout with plain ``make``. The strip configuration's flow and layouts are those of commit cf8e7bf; the tagged commit adds only the records of its release run.
+
+It was built from a clean checkout beside the project's locked set, with an empty build folder, by ``make -k signoff CONFIG=strip FLOW_THREADS=8 SIGNOFF_CORES=12`` (48 minutes) and then ``make handoff CONFIG=strip HANDOFF_THREADS=4``. The release sign-off (``signoff run --release``) then ran on each level of that build. Both final layouts equal byte for byte those of the figures in the README (runs/release_2_0.rst).
+
+Neither level is signed off: sign-off's power and IR checks stop on memories that the locked limits of this configuration price and its layouts do not contain.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Contents
+   * - Memories
+     - per slice 16 ``fakeram7_128x64`` banks and two ``fakeregfile_128x64`` holding memories, in the top seven ``fakeram7_128x64`` banks; 79 memories against the requirements' 32 (doc/plan.rst, section Strip configuration)
+   * - RTL
+     - the banked memory wrappers in rtl/strip/, the rest shared with release 1.x
+   * - Flow
+     - flow/strip/ and the shared scripts; memory rows along the slice's north and south edges, the top's ECO stage with its clock balance (runs/strip_top_clock.rst)
+   * - Hand-off views
+     - built by ``make handoff CONFIG=strip`` into build/strip/handoff from the OPEN sign-off runs of the same layouts
+   * - Documents
+     - doc/plan.rst (section Strip configuration), doc/design_review.rst (D1 to D5), this note, runs/strip_*.rst and runs/release_2_0.rst
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - ``make signoff CONFIG=strip``
+     - ``signoff run --release``
+   * - Slice
+     - SIGNOFF OPEN, 27 checks pass, power and IR open
+     - SIGNOFF FAIL, 27 checks pass, power and IR fail
+   * - Top
+     - SIGNOFF OPEN, 27 checks pass, power, IR and levels open
+     - SIGNOFF FAIL, 27 checks pass, power, IR and levels fail
+
+The project's own checks in the same run pass but three: the floorplan checks, the clock report's case with an unloaded buffer, the scan shift through all 25 chains, the four-state reset check and the timing views' check pass, and the top's clock report, flat timing and the tap and cross-slice hold report fail at SS on the H-tree's tap spread (16.2 and 17.9 ps against 15) and the skew over all registers (103.5 and 115.6 ps against 100). ``make handoff CONFIG=strip`` passes, with every setup and hold slack through its views within 0.47 ps of sign-off's but five listed rows of the reset input's path in the shift mode.
+
+Listed misses
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Miss
+     - Figure
+     - Cause
+   * - Power and IR drop, both levels
+     - not measured by sign-off
+     - The locked limits price memories that the layouts lack (slice: ``fakeram_256x128``, ``fakeram_256x64``; top: ``fakeram_256x64``, ``fakeregfile_128x64``), and sign-off requires each priced memory in the layout. The project's own analysis gives the slice 0.53 % and 0.61 % fed at its pads; the top is not measured.
+   * - H-tree tap spread at SS
+     - 16.2 ps (clock report), 17.9 ps (tap and hold report), against 15 ps
+     - The east trunk's taps come last: slice 3's clock pin 16 ps after slice 0's. The centre trunk is drawn a tenth shorter; no setting draws the outer trunks apart.
+   * - Skew over all registers at SS
+     - 115.6 ps flat, 103.5 ps in the clock report, against 100 ps
+     - Slice 0's earliest register against the east edge's return registers, below a clock gate four levels deep on the latest trunk.
+   * - Crossing count of the placed slice
+     - 0.523 nets a track at one line, against 0.52
+     - The stacked east end of the slice (review finding D1); the slice routes with no marker.
+   * - Memories
+     - 79 against 32
+     - The banks that the outline needs (D1).
+   * - Hand-off timing, the reset input's path in the shift mode
+     - 2.3 to 8.2 ps below sign-off's setup slack, five rows
+     - The two timers delay one cell whose other inputs the mode holds constant differently.
+
+Not checked: DRC outside the sampled windows (41 of 203 on the slice, 208 of 1,040 on the top); the top's power and drop; every timing and power figure through a memory rests on its typical-only view.
+
 Release 1.1
 ===========
 

@@ -426,3 +426,33 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - 1,553 over the reserve, none beyond the tracks
      - 0 (router)
      - 91,908 (die)
+   * - strip_top_clock (run 2, clock balance)
+     - 77b48e5 (its first form)
+     - strip top
+     - GDS; sign-off fails setup at one pixel input, hold and slew
+     - -14.8 (sign-off)
+     - -14.8
+     - -1.6 (sign-off, FF)
+     - 1,553 over the reserve, none beyond the tracks
+     - 0 (router)
+     - 91,908 (die)
+   * - strip_top_clock (run 5, centre trunk 0.9)
+     - 77b48e5 (its first form)
+     - strip top
+     - GDS; sign-off fails slew only (3 pins)
+     - met (sign-off)
+     - 0
+     - met (sign-off, FF)
+     - 1,386 over the reserve, none beyond the tracks
+     - 0 (router)
+     - 91,908 (die)
+   * - strip_top_clock (run 7, slew step)
+     - 77b48e5
+     - strip top
+     - GDS; sign-off 26 passed, power, IR and levels open
+     - +27.3 (sign-off)
+     - 0
+     - +0.3 (sign-off, FF)
+     - 1,386 over the reserve, none beyond the tracks
+     - 0 (router)
+     - 91,908 (die)

@@ -125,12 +125,16 @@ run. With the slice signed off again on that GDS (SIGNOFF OPEN, 27
 passed, power and IR open) the same top's run gives the same figures,
 levels open on the slice's listed items::
 
-    SIGNOFF FAIL greip_strip_top (not signed off): 23 passed; failed: slack, clocks, electrical, record; open: power, ir, levels A step that delayed the early margin branches by buffers ahead of
-their branch buffers, against the setup and port skew misses, did not end
-within 15 minutes of the ECO session and was taken out again.
+    SIGNOFF FAIL greip_strip_top (not signed off): 23 passed; failed: slack, clocks, electrical, record; open: power, ir, levels
 
-Not done: the insertion over 595 ps and the register skew, the slew of the
-crossing wires, the pixel inputs' hold and the reset path's setup. The
+A step that delayed the early margin branches by buffers ahead of their
+branch buffers, against the setup and port skew misses, did not end within
+15 minutes of the ECO session and was taken out again. The setup, hold,
+slew and port skew misses were closed later by a clock balance on the
+routed layout (runs/strip_top_clock.rst).
+
+Not done here: the insertion over 595 ps and the register skew, the slew
+of the crossing wires, the pixel inputs' hold and the reset path's setup. The
 top's drop was not measured: the project's own analysis reads release
 1.1's top at 28.65 % where sign-off reads 1.79 %, so it does not stand in
 for the top.
