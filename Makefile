@@ -18,7 +18,7 @@ help:
 	@echo "make top-place   top through global placement, on the slice's abstract"
 	@echo "make ci          what CI runs on every landing"
 	@echo "make signoff     every level to GDS, its sign-off and the own checks"
-	@echo "make handoff     the chip's views of both routed levels into build/handoff"
+	@echo "make handoff     the chip's views of both routed levels into build/handoff (build/strip/handoff with CONFIG=strip)"
 	@echo "make views-check the slice's timing views, corner against corner"
 
 # lint
