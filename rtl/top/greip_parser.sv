@@ -68,6 +68,7 @@ module greip_parser
   logic                  weight_complete;
   logic                  reject;
   logic                  discard;
+  logic                  parser_waits;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -96,14 +97,15 @@ module greip_parser
     end
   end
 
-  // ready is registered, so it leaves room for the word in the pin register and one more
+  // ready is registered, so it leaves room for the word in the pin register
+  // and one more; it also falls while a weight word or a marker waits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
       seq_ready <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
-      seq_ready <= (3'(queue_count_next) + 3'(seq_ready)) <= 3'(QUEUE_DEPTH - 1);
+      seq_ready <= !parser_waits && (3'(queue_count_next) + 3'(seq_ready)) <= 3'(QUEUE_DEPTH - 1);
     end
   end
 
@@ -221,6 +223,9 @@ module greip_parser
       endcase
     end
   end
+
+  // a weight word waits for a cycle without a pass read, a marker for the broadcast
+  assign parser_waits = (weight_write_valid && !weight_write_done) || (marker_valid && !pop);
 
   assign marker_start = head_type == PKT_FRAME_START;
   assign marker_close = frame_open;
