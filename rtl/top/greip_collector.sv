@@ -41,9 +41,8 @@ module greip_collector
   localparam int ROW_WORDS = 4 * QUADS;
   localparam int ROW_BEATS = ROW_WORDS / 2;
 
-  // jobs: a feature row, or a status beat for a frame without one
-  logic         job_status [JOBS];
-  logic         job_last [JOBS];
+  // row jobs, each with the number of its frame; status beats take no entry
+  logic [15:0]  job_frame [JOBS];
   logic         job_sel [JOBS];
   logic         job_closed [JOBS];
   logic         job_error [JOBS];
@@ -53,6 +52,8 @@ module greip_collector
   logic         job_full;
   logic         enqueue;
   logic         job_dropped;
+  logic         status_event;
+  logic [15:0]  status_frame;
 
   // word issue
   logic [1:0]   issue_entry;
@@ -93,7 +94,6 @@ module greip_collector
   logic         ready_q;
   logic [1:0]   head_entry;
   logic         head_valid;
-  logic         status_phase;
   logic         status_turn;
   logic         send_status;
   logic         send_beat;
@@ -120,23 +120,31 @@ module greip_collector
     return value > 16'hFFFF - 16'(increment) ? 16'hFFFF : value + 16'(increment);
   endfunction
 
-  // job queue
+  // job queue; a dropped row still ends its frame
   assign job_full = job_tail - job_head == 3'(JOBS);
-  assign enqueue = row_readable || frame_done;
+  assign enqueue = row_readable && !job_full;
   assign job_dropped = row_readable && job_full;
+  assign status_event = frame_done || (row_readable && row_last);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_frame <= 16'd1;
+    end else if (status_event) begin
+      status_frame <= status_frame + 16'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < JOBS; j++) begin
-      if (window_close && !job_status[j] && job_sel[j] == window_sel) begin
+      if (window_close && job_sel[j] == window_sel) begin
         job_closed[j] <= 1'b1;
       end
     end
     if (issue_word && issue_closed) begin
       job_error[issue_entry] <= 1'b1;
     end
-    if (enqueue && !job_full) begin
-      job_status[job_tail[1:0]] <= frame_done;
-      job_last[job_tail[1:0]] <= row_last;
+    if (enqueue) begin
+      job_frame[job_tail[1:0]] <= status_frame;
       job_sel[job_tail[1:0]] <= row_sel;
       job_closed[job_tail[1:0]] <= 1'b0;
       job_error[job_tail[1:0]] <= 1'b0;
@@ -147,8 +155,8 @@ module greip_collector
   assign issue_entry = job_issue[1:0];
   assign issue_valid = job_issue != job_tail;
   assign issue_closed = job_closed[issue_entry] || (window_close && window_sel == job_sel[issue_entry]);
-  assign issue_word = issue_valid && !job_status[issue_entry] && fifo_words < 10'(FIFO_WORDS);
-  assign issue_advance = issue_valid && (job_status[issue_entry] || (issue_word && word_count == 10'(ROW_WORDS - 1)));
+  assign issue_word = issue_valid && fifo_words < 10'(FIFO_WORDS);
+  assign issue_advance = issue_word && word_count == 10'(ROW_WORDS - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,7 +166,7 @@ module greip_collector
       request_valid <= 1'b0;
       feat_rd_en <= 1'b0;
     end else begin
-      if (enqueue && !job_full) begin
+      if (enqueue) begin
         job_tail <= job_tail + 3'd1;
       end
       if (issue_advance) begin
@@ -331,10 +339,12 @@ module greip_collector
     assign queue_head[m] = entry[0];
   end
 
-  // link, ready latency two: ready_q holds the pin of the cycle before
+  // link, ready latency two: ready_q holds the pin of the cycle before; the
+  // status beats of earlier frames go ahead of a row, so a frame's beat
+  // follows its rows that were not dropped and comes before the next frame's
   assign head_entry = job_head[1:0];
   assign head_valid = job_head != job_tail;
-  assign status_turn = head_valid && (job_status[head_entry] || status_phase);
+  assign status_turn = frame_number != (head_valid ? job_frame[head_entry] : status_frame);
   assign send_status = ready_q && status_turn;
   assign send_beat = ready_q && head_valid && !status_turn && queue_count[0] != 2'd0 && queue_count[1] != 2'd0;
   assign row_end = send_beat && beat_count == 9'(ROW_BEATS - 1);
@@ -348,7 +358,6 @@ module greip_collector
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_head <= '0;
-      status_phase <= 1'b0;
       beat_count <= '0;
       isp_valid <= 1'b0;
       isp_first <= 1'b0;
@@ -358,12 +367,7 @@ module greip_collector
       if (send_beat) begin
         beat_count <= beat_count + 9'd1;
       end
-      if (row_end && job_last[head_entry]) begin
-        status_phase <= 1'b1;
-      end else if (send_status) begin
-        status_phase <= 1'b0;
-      end
-      if ((row_end && !job_last[head_entry]) || send_status) begin
+      if (row_end) begin
         job_head <= job_head + 3'd1;
       end
       isp_valid <= send_status || send_beat;
