@@ -18,6 +18,7 @@ package greip_pkg;
   localparam logic [7:0] REG_PASS = 8'h00;
   localparam logic [7:0] REG_KSET = 8'h00;
   localparam logic [7:0] REG_FRAME = 8'h01;
+  localparam logic [7:0] REG_KEEP = 8'h02;
   localparam logic [7:0] REG_BORDER = 8'h04;
   localparam logic [7:0] REG_COMPAND = 8'h08;
   localparam logic [7:0] REG_RQ = 8'h10;

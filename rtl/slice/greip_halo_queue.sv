@@ -6,6 +6,8 @@ module greip_halo_queue (
   input  logic [31:0] halo_data,
 
   input  logic        pop,
+  input  logic        trim,
+  input  logic [1:0]  trim_count,
   output logic [31:0] head
 );
 
@@ -26,9 +28,12 @@ module greip_halo_queue (
   // two entries, one per holding memory
   logic [31:0] entry [2];
   logic [1:0]  count;
+  logic [1:0]  popped;
   logic [1:0]  kept;
 
-  assign kept = (pop && count != 2'd0) ? count - 2'd1 : count;
+  // a trim drops the youngest entries, those of rows left over from a closed frame
+  assign popped = (pop && count != 2'd0) ? count - 2'd1 : count;
+  assign kept = (trim && popped > trim_count) ? trim_count : popped;
   assign head = entry[0];
 
   always_ff @(posedge clk) begin

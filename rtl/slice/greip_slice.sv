@@ -48,6 +48,8 @@ module greip_slice
   logic            frame_open;
   logic            frame_opening;
   logic            frame_closing;
+  logic            keep_write;
+  logic [1:0]      keep_rows;
   logic [31:0]     border;
   logic [3:0][7:0] compand_base;
   logic [3:0][2:0] compand_shift;
@@ -65,6 +67,8 @@ module greip_slice
     .frame_open    (frame_open),
     .frame_opening (frame_opening),
     .frame_closing (frame_closing),
+    .keep_write    (keep_write),
+    .keep_rows     (keep_rows),
     .border        (border),
     .compand_base  (compand_base),
     .compand_shift (compand_shift),
@@ -74,6 +78,8 @@ module greip_slice
 
   // ingest
   logic [1:0]  memory_free;
+  logic [1:0]  memory_drop;
+  logic        memory_in_use;
   logic        row_start;
   logic        row_start_memory;
   logic        row_drop;
@@ -141,7 +147,11 @@ module greip_slice
     .row_drop         (row_drop),
     .row_finish       (row_finish),
     .fill_memory      (fill_memory),
+    .keep_write       (keep_write),
+    .keep_rows        (keep_rows),
     .memory_free      (memory_free),
+    .memory_drop      (memory_drop),
+    .memory_in_use    (memory_in_use),
     .word_valid       (word_valid),
     .word_group       (word_group),
     .word_step        (word_step),
@@ -232,6 +242,10 @@ module greip_slice
     .pass_memory       (pass_memory),
     .candidate_valid   (candidate_valid),
     .candidate         (candidate),
+    .keep_write        (keep_write),
+    .keep_rows         (keep_rows),
+    .memory_drop       (memory_drop),
+    .memory_in_use     (memory_in_use),
     .hold_read         (hold_read),
     .hold_read_address (hold_read_address),
     .hold_read_data    (hold_read_data),

@@ -16,7 +16,11 @@ module greip_slice_ctrl
   input  logic       row_drop,
   input  logic       row_finish,
   input  logic       fill_memory,
+  input  logic       keep_write,
+  input  logic [1:0] keep_rows,
   output logic [1:0] memory_free,
+  output logic [1:0] memory_drop,
+  output logic       memory_in_use,
 
   // word in the weight port register
   output logic       word_valid,
@@ -152,6 +156,13 @@ module greip_slice_ctrl
   assign memory_free[1] = state[1] == FREE;
   assign candidate_valid = complete != 2'b00;
   assign candidate = (complete == 2'b11) ? oldest : complete[1];
+  assign memory_in_use = state[0] == IN_USE || state[1] == IN_USE;
+
+  // rows beyond the kept ones are the youngest, left over from a closed frame
+  for (genvar m = 0; m < 2; m++) begin : g_drop
+    assign memory_drop[m] = keep_write && complete[m]
+                            && (keep_rows == 2'd0 || (keep_rows == 2'd1 && complete == 2'b11 && oldest != 1'(m)));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -170,6 +181,9 @@ module greip_slice_ctrl
         end
         else if (row_finish && fill_memory == 1'(m)) begin
           state[m] <= COMPLETE;
+        end
+        else if (memory_drop[m]) begin
+          state[m] <= FREE;
         end
         else if (pass_start_row && candidate_valid && candidate == 1'(m)) begin
           state[m] <= IN_USE;

@@ -13,6 +13,8 @@ module greip_slice_regs
   output logic            frame_open,
   output logic            frame_opening,
   output logic            frame_closing,
+  output logic            keep_write,
+  output logic [1:0]      keep_rows,
   output logic [31:0]     border,
   output logic [3:0][7:0] compand_base,
   output logic [3:0][2:0] compand_shift,
@@ -102,5 +104,9 @@ module greip_slice_regs
   end
 
   assign frame_open = frame_flag;
+
+  // the top names the complete rows that still get a pass once a closed frame settles
+  assign keep_write = write_valid && write_address == REG_KEEP;
+  assign keep_rows = write_data[1:0];
 
 endmodule

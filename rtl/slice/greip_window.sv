@@ -23,6 +23,10 @@ module greip_window
   input  logic            pass_memory,
   input  logic            candidate_valid,
   input  logic            candidate,
+  input  logic            keep_write,
+  input  logic [1:0]      keep_rows,
+  input  logic [1:0]      memory_drop,
+  input  logic            memory_in_use,
 
   output logic [1:0]      hold_read,
   output logic [6:0]      hold_read_address,
@@ -35,6 +39,10 @@ module greip_window
   // halo quads of the complete rows, oldest at the head
   logic [31:0] west_head;
   logic [31:0] east_head;
+  logic [1:0]  halo_kept;
+
+  // the row in use keeps its entries until its pass ends
+  assign halo_kept = keep_rows + 2'(memory_in_use && !pass_end_row);
 
   greip_halo_queue u_west (
     .clk        (clk),
@@ -42,6 +50,8 @@ module greip_window
     .halo_valid (halo_w_in_valid),
     .halo_data  (halo_w_in_data),
     .pop        (pass_end_row),
+    .trim       (keep_write),
+    .trim_count (halo_kept),
     .head       (west_head)
   );
 
@@ -51,6 +61,8 @@ module greip_window
     .halo_valid (halo_e_in_valid),
     .halo_data  (halo_e_in_data),
     .pop        (pass_end_row),
+    .trim       (keep_write),
+    .trim_count (halo_kept),
     .head       (east_head)
   );
 
@@ -79,8 +91,12 @@ module greip_window
   logic       window_primed;
   logic       prime_load;
 
+  logic       prime_dropped;
+
+  // a dropped row loses its read-ahead, and the next candidate is fetched anew
   assign prime_go = prime_phase == 2'd0 && !fetch_primed && candidate_valid && fetch_free
-                    && !pass_start_row;
+                    && !pass_start_row && !memory_drop[candidate];
+  assign prime_dropped = memory_drop[prime_memory] && (prime_phase != 2'd0 || fetch_primed);
   assign prime_load = fetch_primed && !window_primed && (!window_busy || last_shift);
 
   always_ff @(posedge clk) begin
@@ -90,7 +106,7 @@ module greip_window
       fetch_primed <= 1'b0;
       window_primed <= 1'b0;
     end
-    else if (pass_start_row) begin
+    else if (pass_start_row || prime_dropped) begin
       prime_phase <= '0;
       fetch_primed <= 1'b0;
       window_primed <= 1'b0;

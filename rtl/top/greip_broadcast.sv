@@ -92,6 +92,11 @@ module greip_broadcast
   logic                 active_settle_event;
   logic                 captured_settle_event;
 
+  // rows that only some slices completed are dropped once a closed frame settles
+  logic                 keep_pending;
+  logic                 keep_due;
+  logic                 keep_write;
+
   // complete rows not yet taken
   logic [1:0]           row_count [4];
   logic [1:0]           rows_available;
@@ -123,7 +128,7 @@ module greip_broadcast
   logic                 row_pending_last;
 
   // markers; a frame start also waits for the previous frame's first pass
-  assign end_ready = cfg_state == CFG_IDLE;
+  assign end_ready = cfg_state == CFG_IDLE && !keep_due;
   assign start_ready = end_ready && !captured_valid;
   assign marker_accept = marker_valid && (marker_start ? start_ready : end_ready);
   assign capture = marker_accept && marker_start;
@@ -152,8 +157,20 @@ module greip_broadcast
     end
   end
 
+  // the keep write waits until a pass just started has taken its row in the slices
+  assign keep_due = keep_pending || active_settle_event || captured_settle_event;
+  assign keep_write = keep_due && cfg_state == CFG_IDLE && !pass_begin && !(running && quad == 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      keep_pending <= 1'b0;
+    end else begin
+      keep_pending <= keep_due && !keep_write;
+    end
+  end
+
   // pass decision
-  assign decide = cfg_state == CFG_IDLE && !running && !marker_accept && !active_settle_event && !captured_settle_event;
+  assign decide = cfg_state == CFG_IDLE && !running && !marker_accept && !keep_due;
 
   always_comb begin
     start_leading = 1'b0;
@@ -182,10 +199,13 @@ module greip_broadcast
   assign frame_close_write = cfg_state == CFG_MARKER && cfg_step == STEP_FRAME_CLOSE;
 
   always_comb begin
-    next_cfg_valid = cfg_state != CFG_IDLE;
+    next_cfg_valid = cfg_state != CFG_IDLE || keep_write;
     next_cfg_addr = REG_FRAME;
     next_cfg_data = '0;
-    if (cfg_state == CFG_MARKER) begin
+    if (keep_write) begin
+      next_cfg_addr = REG_KEEP;
+      next_cfg_data = 32'(rows_available);
+    end else if (cfg_state == CFG_MARKER) begin
       if (cfg_step == STEP_FRAME_CLOSE) begin
         next_cfg_addr = REG_FRAME;
         next_cfg_data = 32'd0;
@@ -343,7 +363,9 @@ module greip_broadcast
       since_report <= 4'(HALO_WAIT);
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (row_ready[s] && !start_row && row_count[s] != 2'd3) begin
+        if (keep_write) begin
+          row_count[s] <= rows_available;
+        end else if (row_ready[s] && !start_row && row_count[s] != 2'd3) begin
           row_count[s] <= row_count[s] + 2'd1;
         end else if (!row_ready[s] && start_row) begin
           row_count[s] <= row_count[s] - 2'd1;
