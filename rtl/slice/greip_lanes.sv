@@ -123,9 +123,10 @@ module greip_lanes
     end
   end
 
-  // the lane clock ticks only with a word in the port register or a stage behind it
+  // the lane clock ticks only with a word in the port register or a stage
+  // behind it, or in scan shift, where the gate's test enable opens it
   always_ff @(posedge lane_clk) begin
-    assert (!reset_seen || !rst_n || word_valid || stage_valid || multiply_valid || product_valid);
+    assert (!reset_seen || !rst_n || scan_en || word_valid || stage_valid || multiply_valid || product_valid);
   end
 
 endmodule

@@ -135,9 +135,10 @@ module greip_requant (
     end
   end
 
-  // the pack register loads only with a channel from the round stage
+  // the pack register loads only with a channel from the round stage, or in
+  // scan shift, where the gate's test enable opens its clock
   always_ff @(posedge pack_clk) begin
-    assert (!reset_seen || !rst_n || round_valid);
+    assert (!reset_seen || !rst_n || scan_en || round_valid);
   end
 
 endmodule
