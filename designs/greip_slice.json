@@ -67,7 +67,9 @@
       "+test=errors",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=port_waits",
+      "+test=carry_and_scan"
     ],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"

@@ -96,6 +96,7 @@ package greip_model;
     longint row_cycle [$];
     bit closed;
     int rows_out;
+    int rows_dropped;
     bit status_out;
 
     function void unpack_kernel();
@@ -172,6 +173,7 @@ package greip_model;
     bit [79:0] first_line [SLICES][BEATS];
     slice_row_t slice_rows [SLICES][$];
     longint slice_row_cycle [SLICES][$];
+    longint beat_cycle [SLICES];
     bit hold_full [SLICES];
     bit empty_frames;
 
@@ -181,6 +183,9 @@ package greip_model;
     bit [127:0] row_beats [ROW_BEATS];
     longint row_beat_cycle [ROW_BEATS];
     int overrun_policy [string];
+    bit dropped_rows [string];
+    int drops_counted [int];
+    int deferred_rejects [int];
     bit in_reset;
     longint cycle;
 
@@ -223,10 +228,15 @@ package greip_model;
         line_beats[s] = 0;
         slice_rows[s].delete();
         slice_row_cycle[s].delete();
+        beat_cycle[s] = 0;
         hold_full[s] = 0;
       end
       out_frame = 0;
       row_position = 0;
+      overrun_policy.delete();
+      dropped_rows.delete();
+      drops_counted.delete();
+      deferred_rejects.delete();
       in_reset = 0;
     endfunction
 
@@ -390,11 +400,13 @@ package greip_model;
       close_frame();
     endfunction
 
-    // a dropped half row counts once per slice
+    // a half row dropped by the close counts once per slice, and so does a line
+    // still open whose last beat came at least 16 cycles before. Complete rows
+    // that not every slice has are discarded without an error
     function void close_frame();
       for (int s = 0; s < SLICES; s++) begin
         if (line_open[s] && !line_long[s]) begin
-          if (parity[s] == 1 || line_beats[s] != BEATS)
+          if ((parity[s] == 1 || line_beats[s] != BEATS) && cycle - beat_cycle[s] < 16)
             note_problem($sformatf("frame %0d closed inside a line of slice %0d", open_frame.number, s));
           else
             line_errors++;
@@ -403,7 +415,8 @@ package greip_model;
         end
         line_open[s] = 0;
         parity[s] = 0;
-        if (slice_rows[s].size() != 0) note_problem($sformatf("slice %0d closes frame %0d with a row the others lack", s, open_frame.number));
+        slice_rows[s].delete();
+        slice_row_cycle[s].delete();
       end
       if (open_frame.rows.size() == 0 && !empty_frames) note_problem($sformatf("frame %0d closed without a row", open_frame.number));
       open_frame.closed = 1;
@@ -414,6 +427,7 @@ package greip_model;
 
     function void pixel_beat(int s, bit first, bit frame, bit [79:0] data);
       if (in_reset) return;
+      beat_cycle[s] = cycle;
       if (first) begin
         end_line(s);
         if (frame) begin
@@ -508,6 +522,36 @@ package greip_model;
       return 0;
     endfunction
 
+    // a row dropped whole never reaches the link and counts as an overrun in the
+    // status beat of frame counted_in, the first one sent after the drop
+    function void expect_dropped(int number, int row, int counted_in);
+      dropped_rows[$sformatf("%0d.%0d", number, row)] = 1;
+      if (drops_counted.exists(counted_in)) drops_counted[counted_in]++;
+      else drops_counted[counted_in] = 1;
+    endfunction
+
+    function void skip_dropped(frame_record f);
+      while (f.rows_out < f.rows.size() && dropped_rows.exists($sformatf("%0d.%0d", f.number, f.rows_out))) begin
+        f.rows_out++;
+        f.rows_dropped++;
+      end
+    endfunction
+
+    // a frame start that waits is rejected at its capture, which can come after
+    // the status beat of frame number although the model took the word before it
+    function void defer_rejected(int number);
+      if (deferred_rejects.exists(number)) deferred_rejects[number]++;
+      else deferred_rejects[number] = 1;
+    endfunction
+
+    function int drops_in(int number);
+      return drops_counted.exists(number) ? drops_counted[number] : 0;
+    endfunction
+
+    function int rejects_deferred(int number);
+      return deferred_rejects.exists(number) ? deferred_rejects[number] : 0;
+    endfunction
+
     // ISP beats, in the order the array sends them; returns a mismatch or ""
 
     function frame_record sending_frame();
@@ -525,11 +569,13 @@ package greip_model;
       f = sending_frame();
       if (first && last) begin
         if (row_position != 0) return $sformatf("status beat at beat %0d of a row", row_position);
+        if (f != null) skip_dropped(f);
         if (error) return "isp_error on a status beat";
         return status_beat(data);
       end
       if (error && !last) return "isp_error without isp_last";
       if (first) begin
+        if (f != null) skip_dropped(f);
         if (row_position != 0) return $sformatf("isp_first at beat %0d of a row", row_position);
         if (f == null) return "feature row with no frame open";
         if (f.rows_out == f.rows.size() && f.closed) return $sformatf("feature row %0d of frame %0d where its status beat belongs", f.rows_out, f.number);
@@ -598,7 +644,13 @@ package greip_model;
     endfunction
 
     function bit [127:0] status_expected(frame_record f);
-      return {32'd0, saturate(rejected), saturate(discarded), saturate(line_errors), saturate(overruns), saturate(f.rows.size()), saturate(f.number)};
+      int sent;
+      int overrun_rows;
+      int rejected_now;
+      sent = f.rows.size() - f.rows_dropped;
+      overrun_rows = overruns + drops_in(f.number);
+      rejected_now = rejected - rejects_deferred(f.number);
+      return {32'd0, saturate(rejected_now), saturate(discarded), saturate(line_errors), saturate(overrun_rows), saturate(sent), saturate(f.number)};
     endfunction
 
     function string status_beat(bit [127:0] data);
@@ -615,7 +667,7 @@ package greip_model;
       line_errors_reported += int'(data[63:48]);
       line_errors = 0;
       discarded = 0;
-      rejected = 0;
+      rejected = rejects_deferred(f.number);
       overruns = 0;
       f.status_out = 1;
       out_frame++;

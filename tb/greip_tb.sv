@@ -29,6 +29,9 @@ module greip_tb;
   logic isp_last;
   logic isp_error;
 
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [24:0] scan_in = 25'd0;
   logic [24:0] scan_out;
 
   greip_top dut (
@@ -61,9 +64,9 @@ module greip_tb;
     .isp_first(isp_first),
     .isp_last(isp_last),
     .isp_error(isp_error),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
-    .scan_in(25'd0),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
@@ -72,12 +75,15 @@ module greip_tb;
   random_source isp_random = new(64'd2);
   random_source filler = new(64'd3);
   string test_name = "workload";
+  string part_name = "";
   int seed = 1;
 
   // run control
 
   function automatic void fail(string text);
-    $display("BENCH FAIL: %s (cycle %0d, test %s)", text, cycle, test_name);
+    string part;
+    part = (part_name == "") ? "" : {", part ", part_name};
+    $display("BENCH FAIL: %s (cycle %0d, test %s%s)", text, cycle, test_name, part);
     $error("%s", text);
     $finish;
   endfunction
@@ -120,6 +126,7 @@ module greip_tb;
   int reset_age = 0;
   int release_age = 0;
   longint release_cycle = 0;
+  bit release_bypassed = 1'b0;
   bit seq_pause = 1'b0;
 
   always @(negedge clk) begin
@@ -152,6 +159,7 @@ module greip_tb;
     in_reset = 1'b0;
     release_age = 0;
     release_cycle = cycle;
+    release_bypassed = test_mode;
     seq_pause = 1'b0;
   endtask
 
@@ -425,7 +433,7 @@ module greip_tb;
     end
   endtask
 
-  task automatic finish_run(int limit = 80000);
+  task automatic settle_run(int limit = 80000);
     longint start;
     start = cycle;
     flush_sequencer();
@@ -435,6 +443,10 @@ module greip_tb;
     end
     idle_cycles(300);
     if (reference.problem != "") fail({"bench: ", reference.problem});
+  endtask
+
+  task automatic finish_run(int limit = 80000);
+    settle_run(limit);
     if (reference.status_checked == 0) fail("no status beat checked");
     $display("%s: %0d rows and %0d status beats checked in %0d cycles", test_name, reference.rows_checked, reference.status_checked, cycle);
     if (test_name == "workload") begin
@@ -448,6 +460,7 @@ module greip_tb;
   // ISP link: ready pattern, stalls and checks in one process
 
   int isp_mode = 0;
+  bit isp_hold = 1'b0;
   int isp_max_low = 100;
   int isp_max_high = 100;
   int isp_burst = 0;
@@ -469,15 +482,18 @@ module greip_tb;
 
   always @(negedge clk) begin
     bit ready;
+    longint ready_cycle;
     if (reference.problem != "") fail({"bench: ", reference.problem});
 
     if (in_reset && reset_age >= 10) begin
       if (isp_valid !== 1'b0) fail("isp_valid not low in reset");
       if (seq_ready !== 1'b0) fail("seq_ready not low in reset");
     end
-    // rst_n is first sampled high at edge release_cycle + 1, and seq_ready rises four edges later
-    if (!in_reset && reset_seen && cycle <= release_cycle + 4 && seq_ready !== 1'b0) fail("seq_ready high before the array leaves reset");
-    if (!in_reset && reset_seen && cycle == release_cycle + 5 && seq_ready !== 1'b1) fail("seq_ready not high in the first cycle out of reset");
+    // rst_n is first sampled high at edge release_cycle + 1, and seq_ready rises four
+    // edges later, or two in test_mode, which bypasses the synchronizer
+    ready_cycle = release_cycle + (release_bypassed ? 3 : 5);
+    if (!in_reset && reset_seen && cycle < ready_cycle && seq_ready !== 1'b0) fail("seq_ready high before the array leaves reset");
+    if (!in_reset && reset_seen && cycle == ready_cycle && seq_ready !== 1'b1) fail("seq_ready not high in the first cycle out of reset");
     if (reset_seen && !in_reset && $isunknown({isp_valid, seq_ready})) fail("isp_valid or seq_ready unknown");
 
     if (reset_seen && isp_valid === 1'b1) begin
@@ -497,7 +513,9 @@ module greip_tb;
       if (why != "") fail(why);
     end
 
-    if (isp_stall > 0) begin
+    if (isp_hold) begin
+      ready = 1'b0;
+    end else if (isp_stall > 0) begin
       ready = 1'b0;
       isp_stall--;
     end else if (isp_mode == 0) begin
@@ -1092,14 +1110,313 @@ module greip_tb;
     finish_run();
   endtask
 
+  // sequencer waits, where up to allowed high cycles are accepted before allowed_end
+
+  task automatic expect_ready_low(longint from_cycle, longint to_cycle, string what, int allowed = 0, longint allowed_end = 0);
+    int high;
+    int early;
+    longint first_high;
+    if (cycle > from_cycle) fail("bench: seq_ready check starts too late");
+    high = 0;
+    early = 0;
+    first_high = -1;
+    wait_until(from_cycle);
+    while (cycle <= to_cycle) begin
+      if (seq_ready !== 1'b0) begin
+        if (high == 0) first_high = cycle;
+        high++;
+        if (cycle < allowed_end) early++;
+      end
+      @(negedge clk);
+    end
+    if (high > ((early < allowed) ? early : allowed))
+      fail($sformatf("seq_ready high in %0d of the %0d cycles from %0d to %0d while %s, first at %0d", high, to_cycle - from_cycle + 1, from_cycle, to_cycle, what, first_high));
+  endtask
+
+  task automatic wait_ready_high(int count, longint limit, string what);
+    int run;
+    run = 0;
+    while (run < count) begin
+      if (cycle > limit) fail($sformatf("seq_ready not high for %0d cycles by cycle %0d %s", count, limit, what));
+      run = (seq_ready === 1'b1) ? run + 1 : 0;
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic restart_array();
+    settle_run();
+    reset_pulse(12);
+  endtask
+
+  task automatic test_seq_ready();
+    frame_record first;
+    frame_record second;
+    int index;
+    int count;
+    longint start;
+    longint last;
+    pixel_style = 0;
+    load_set(0);
+    load_set(3);
+    send_requantize(32, 127, 14, 16);
+    send_border(stimulus.word());
+    flush_sequencer();
+
+    // three frame starts back to back. The second waits for the first frame's leading
+    // pass to begin, and the third for the second frame's, which cannot begin before
+    // the first frame's leading pass has ended
+    reference.empty_frames = 1'b1;
+    index = taken_cycle.size();
+    count = reference.frames.size();
+    repeat (3) send_frame_start();
+    flush_sequencer();
+    first = reference.frames[count];
+    start = taken_cycle[index];
+
+    // the third start is rejected when it is captured, after the first frame's status beat
+    reference.defer_rejected(first.number);
+
+    // three words may follow a waiting word before seq_ready falls, and it may rise
+    // for a cycle or two as the second start is captured, some 20 cycles in
+    expect_ready_low(taken_cycle[index + 2] + 4, start + PASS_CYCLES, "the frame starts wait for their capture", 2, start + 200);
+    wait_ready_high(8, start + 3 * PASS_CYCLES, "after the third frame start");
+
+    // rows sent once the sequencer may go on belong to the third frame
+    idle_cycles(100);
+    send_rows(2, 1'b1, 4900, 300, 1);
+    end_frame();
+
+    // a weight word waits for the end of the pass that reads the store, here the
+    // leading pass, which a row pass follows at once
+    restart_array();
+    reference.empty_frames = 1'b0;
+    send_kset(0);
+    send_requantize(32, 127, 14, 16);
+    send_border(stimulus.word());
+    flush_sequencer();
+    begin_frame(first);
+    start = start_taken_cycle;
+    fork
+      begin
+        idle_cycles(200);
+        send_rows(1, 1'b1, 4900, 300, 1);
+      end
+      begin
+        wait_until(start + 500);
+        index = taken_cycle.size();
+        send_weight(3, 5, random_weights(128));
+        flush_sequencer();
+        last = taken_cycle[index + 6];
+        expect_ready_low(last + 4, start + PASS_CYCLES, "a weight word waits for the store");
+        wait_ready_high(1, start + PASS_CYCLES + 300, "after the pass");
+      end
+    join
+    end_frame();
+
+    // the word written in the pass is used by the next frame
+    send_kset(3);
+    begin_frame(second);
+    idle_cycles(200);
+    send_rows(2, 1'b1, 4900, 300, 1);
+    end_frame();
+  endtask
+
+  task automatic test_status_queue();
+    frame_record f;
+    frame_record first;
+    frame_record second;
+    frame_record third;
+    longint boundary;
+    pixel_style = 0;
+    load_set(2);
+    send_kset(2);
+    send_requantize(32, 127, 14, 16);
+    send_border(stimulus.word());
+    flush_sequencer();
+
+    // six frames without a row pass while the ISP holds isp_ready low
+    reference.empty_frames = 1'b1;
+    isp_hold = 1'b1;
+    repeat (6) begin
+      begin_frame(f);
+      idle_cycles(3300);
+      send_frame_end();
+      flush_sequencer();
+    end
+    idle_cycles(300);
+    isp_hold = 1'b0;
+    foreach (reference.frames[i]) wait_status(reference.frames[i], 40000);
+
+    // a stall over three frames. The first frame's four rows fill the queue and lose
+    // their windows, so every row of the next two frames is dropped whole
+    restart_array();
+    reference.empty_frames = 1'b0;
+    send_kset(2);
+    send_requantize(32, 127, 14, 16);
+    send_border(stimulus.word());
+    flush_sequencer();
+    isp_hold = 1'b1;
+    begin_frame(first);
+    for (int r = 0; r < 4; r++) reference.expect_overrun(first.number, r, 2);
+    idle_cycles(4700);
+    send_rows(4, 1'b1, 5000, 2500, 1);
+    boundary = last_row_cycle;
+    end_frame();
+
+    begin_frame(second);
+    for (int r = 0; r < 3; r++) reference.expect_dropped(second.number, r, first.number);
+    wait_until(boundary + 7500);
+    send_rows(3, 1'b1, 5000, 2500, 1);
+    boundary = last_row_cycle;
+    end_frame();
+
+    begin_frame(third);
+    for (int r = 0; r < 2; r++) reference.expect_dropped(third.number, r, first.number);
+    wait_until(boundary + 7500);
+    send_rows(2, 1'b1, 5000, 2500, 1);
+    boundary = last_row_cycle;
+    end_frame();
+
+    // the third frame's last row is readable about 6,300 cycles after its input row
+    wait_until(boundary + 8000);
+    isp_hold = 1'b0;
+    wait_status(second, 20000);
+    wait_status(third, 20000);
+
+    begin_frame(f);
+    idle_cycles(200);
+    send_rows(2, 1'b1, 4900, 300, 1);
+    end_frame();
+  endtask
+
+  task automatic test_frame_carry();
+    frame_record first;
+    frame_record f;
+    longint start;
+    pixel_style = 0;
+    load_set(1);
+    send_kset(1);
+    send_requantize(32, 127, 14, 16);
+    send_border(stimulus.word());
+    flush_sequencer();
+
+    // slice 2 ends the frame halfway through its second row, so the other
+    // slices close it with a complete row that slice 2 lacks
+    begin_frame(first);
+    idle_cycles(200);
+    start = cycle;
+    send_row(1'b1, 1, 300);
+    wait_until(start + 4900);
+    start = cycle;
+    drive_lines(4'hF, 1'b0, BEATS, 1);
+    wait_until(start + 300);
+    drive_lines(4'b0100, 1'b0, 10, 1);
+    drive_lines(4'b1011, 1'b0, BEATS, 1);
+    idle_cycles(20);
+    send_frame_end();
+    flush_sequencer();
+
+    // the next frames start from their own pix_frame in every slice. Each waits for
+    // the status beat of the frame before, so that every beat counts the line errors
+    // of its own frame and no line finds both holding memories taken
+    f = first;
+    repeat (2) begin
+      wait_status(f);
+      begin_frame(f);
+      idle_cycles(200);
+      send_rows(2, 1'b1, 4900, 300, 1);
+      end_frame();
+    end
+  endtask
+
+  task automatic test_scan_shift();
+    frame_record f;
+    pixel_style = 0;
+    load_set(4);
+    flush_sequencer();
+    idle_cycles(100);
+
+    // reset in test_mode, then shift with the clock gates open
+    test_mode = 1'b1;
+    reset_pulse(3);
+    idle_cycles(8);
+    scan_en = 1'b1;
+    for (int i = 0; i < 400; i++) begin
+      scan_in = 25'(filler.word());
+      @(negedge clk);
+      if (isp_valid !== 1'b0) fail("isp_valid not low in scan shift");
+    end
+    scan_en = 1'b0;
+    scan_in = 25'd0;
+    @(negedge clk);
+    test_mode = 1'b0;
+    reset_pulse(12);
+
+    // test_mode holds the memories' enables low, so set 4 is still in the store
+    send_kset(4);
+    send_requantize(32, 127, 14, 16);
+    send_border(stimulus.word());
+    begin_frame(f);
+    idle_cycles(200);
+    send_rows(3, 1'b1, 4900, 300, 1);
+    end_frame();
+  endtask
+
+  // runs of several parts, with a reset between parts
+
+  string part_arg = "";
+  int parts_run = 0;
+
+  function automatic bit part_chosen(string name);
+    return part_arg == "" || part_arg == name;
+  endfunction
+
+  task automatic start_part(string name);
+    if (parts_run != 0) begin
+      restart_array();
+      isp_hold = 1'b0;
+      reference.empty_frames = 1'b0;
+    end
+    part_name = name;
+    parts_run++;
+  endtask
+
+  task automatic test_port_waits();
+    if (!part_chosen("seq_ready") && !part_chosen("status_queue")) fail({"unknown part ", part_arg});
+    if (part_chosen("seq_ready")) begin
+      start_part("seq_ready");
+      test_seq_ready();
+    end
+    if (part_chosen("status_queue")) begin
+      start_part("status_queue");
+      test_status_queue();
+    end
+    finish_run();
+  endtask
+
+  task automatic test_carry_and_scan();
+    if (!part_chosen("frame_carry") && !part_chosen("scan_shift")) fail({"unknown part ", part_arg});
+    if (part_chosen("frame_carry")) begin
+      start_part("frame_carry");
+      test_frame_carry();
+    end
+    if (part_chosen("scan_shift")) begin
+      start_part("scan_shift");
+      test_scan_shift();
+    end
+    finish_run();
+  endtask
+
   // main
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("part=%s", part_arg));
     stimulus = new(64'(seed) * 64'd7919 + 64'd17);
     isp_random = new(64'(seed) * 64'd104729 + 64'd5);
     $display("test %s, seed %0d", test_name, seed);
+    if (part_arg != "" && test_name != "port_waits" && test_name != "carry_and_scan") fail({"test ", test_name, " has no parts"});
 
     rst_n = 1'b0;
     reference.in_reset = 1'b1;
@@ -1119,6 +1436,8 @@ module greip_tb;
       "backpressure": test_backpressure();
       "errors": test_errors();
       "random": test_random();
+      "port_waits": test_port_waits();
+      "carry_and_scan": test_carry_and_scan();
       default: fail({"unknown test ", test_name});
     endcase
   end
