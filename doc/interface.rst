@@ -247,7 +247,7 @@ A packet is rejected, and counted as a packet error, when its type is unknown, i
 
 After reset the parser discards words until one arrives with ``seq_first`` high, and decodes that word as a header. A word without ``seq_first`` where a header is expected is discarded and not counted. Header bits outside the listed fields are ignored, and ``KSET`` is judged on bits [2:0]. A weight write that still waits for the store when reset falls is lost. The sequencer is not reset with the array, so a packet cut by the reset is lost, while a complete packet sent after the reset takes effect.
 
-``seq_ready`` is low during reset and in the first cycle after it. It drops while the parser waits, which happens in three cases: a weight word is waiting for an idle cycle of the weight store, a frame start waits because the previous frame start has not yet begun its first pass, and a frame start or frame end waits for the slices' register writes of the previous marker. A word that waits has been transferred; what waits is its effect, and the words behind it take effect only after it. ``seq_ready`` is registered and follows the parser's decode, so up to three words can be transferred behind the waiting word before it falls; they are held, not acted on. The parser never waits for a frame end.
+``seq_ready`` is low during reset and in the first cycle after it. It drops while the parser waits, which happens in three cases: a weight word is waiting for an idle cycle of the weight store, a frame start waits because the previous frame start has not yet begun its first pass, and a frame start or frame end waits for register writes to the slices. Those are the writes of the previous marker or of a pass that is starting, and the ``KEEP`` write of a frame that has just closed. A word that waits has been transferred; what waits is its effect, and the words behind it take effect only after it. ``seq_ready`` is registered and follows the parser's decode, so up to three words can be transferred behind the waiting word before it falls; they are held, not acted on. ``seq_ready`` rises again once the waiting word has taken effect.
 
 Top registers
 -------------
@@ -302,6 +302,10 @@ The top writes these through ``cfg_*``; they are not reachable from the sequence
      - ``FRAME``
      - 0
      - [0] frame open. Lines are accepted only while it is 1.
+   * - 0x02
+     - ``KEEP``
+     - none
+     - [1:0] complete rows that still get a pass. The slice frees its younger complete rows beyond this number, and each halo queue drops its entries beyond it and the row in use. Written once a closed frame has settled.
    * - 0x04
      - ``BORDER``
      - 0
@@ -322,12 +326,12 @@ ISP link
 
 The link runs with a ready latency of two cycles: the array raises ``isp_valid`` in cycle *t* only if ``isp_ready`` was high in cycle *t-2*, and the ISP takes every beat with ``isp_valid`` high. The array sends at most one beat every cycle. Each row is 512 beats, the first with ``isp_first`` and the last with ``isp_last``.
 
-The collector holds 256 beats. While the ISP holds ``isp_ready`` low, the collector fills and then the rows wait in the slices' feature buffers. A row must have been read from a slice before the second pass after the one that computed it starts writing features. The ISP can therefore stall for up to about 6,200 cycles at the 5,000-cycle row period without loss (derived in the plan, section Collector). When the limit is passed, the unread words of the row are sent as zero, the row's last beat carries ``isp_error``, and the row is counted as an overrun. The collector queues at most four rows and status beats; a fifth row, which takes a stall of about three row periods, is dropped whole and counted as an overrun.
+The collector holds 256 beats. While the ISP holds ``isp_ready`` low, the collector fills and then the rows wait in the slices' feature buffers. A row must have been read from a slice before the second pass after the one that computed it starts writing features. The ISP can therefore stall for up to about 6,200 cycles at the 5,000-cycle row period without loss (derived in the plan, section Collector). When the limit is passed, the unread words of the row are sent as zero, the row's last beat carries ``isp_error``, and the row is counted as an overrun. The collector queues at most four rows, the row being sent among them until its last beat is sent. A fifth row, which takes a stall of about three row periods, is dropped whole and counted as an overrun. Status beats take no place in that queue and are never dropped.
 
 Status beat
 -----------
 
-After the last feature row of a frame, the collector sends one status beat with ``isp_first`` and ``isp_last`` high. A frame with no row pass also gets one. The counters hold the events since the previous status beat and saturate at 0xFFFF; the frame number wraps. Rows and overruns are counted when the row's last beat is sent, line errors when the pulse reaches the top, packets when they are decoded. An event in the cycle of the status beat counts towards the next one.
+After the last feature row of a frame, the collector sends one status beat with ``isp_first`` and ``isp_last`` high. A frame with no row pass also gets one, and so does a frame whose rows were all dropped. The beats come in frame order, each after its frame's rows that were kept and before the next frame's rows. The counters hold the events since the previous status beat and saturate at 0xFFFF; the frame number wraps. Rows and overruns are counted when the row's last beat is sent, and a row dropped whole is counted when it is dropped, in the next status beat sent. Line errors are counted when the pulse reaches the top, packets when they are decoded. An event in the cycle of the status beat counts towards the next one.
 
 .. list-table::
    :header-rows: 1
@@ -359,11 +363,15 @@ A slice pulses ``ctl_error`` once for each of these events:
 - a line ends with fewer than 64 beats (a new ``pix_first`` arrives early), so it is dropped;
 - the first line of a row gets more than 64 beats, so it is dropped;
 - the second line of a row gets more than 64 beats; the row is complete at the 64th beat and is kept, and the further beats are ignored;
-- the frame is closed while a quad row is half received, so that row is dropped.
+- the frame is closed while a quad row is partly received, a line still arriving included, so that row is dropped (one error, also where the close cuts the row's second line).
 
 A dropped line leaves no trace: the line parity does not advance, so the next accepted line takes its place in the row. The error is counted once for each line.
 
 Beats without ``pix_first`` outside an accepted line, lines while ``FRAME`` is 0, and lines of an open frame before its ``pix_frame`` are ignored without an error, because the sensor sends lines in the blanking too. Opening the frame (``FRAME`` from 0 to 1) clears the alignment, so every frame starts at its own ``pix_frame``.
+
+A line whose ``pix_first`` comes up to 4 cycles after the frame end's transfer at the pins is still taken, and is dropped at the close with one line error in each slice. A line from the fifth cycle on is ignored. Where the frame end waits, it counts as transferred in the third cycle before ``seq_ready`` rises again.
+
+Where slices drop different lines, one slice can hold a complete row that another lacks. Until the frame closes, the row passes then pair each slice's oldest complete row, so that slice's rows stay one behind the others. When the closed frame has settled, every slice discards the complete rows that not every slice has, with their halo quads and without a further error, so the next frame starts from its own lines.
 
 Where requests meet
 -------------------
@@ -377,7 +385,7 @@ Where requests meet
    * - Weight write and broadcast read of the weight store
      - The store has one port. A write waits for a cycle in which no pass reads, with ``seq_ready`` low meanwhile. The broadcast is never delayed.
    * - Weight write to a set in use
-     - Discarded and counted, judged when the packet's last word is decoded, without holding the stream. A set is in use from the frame start that captured it until the end of that frame's last pass. Before the first frame start after reset no set is in use.
+     - Discarded and counted, judged when the packet's last word is decoded, without holding the stream. A set is in use from the frame start that captured it until the end of that frame's last pass. An open frame's set is in use at least until its frame end. Before the first frame start after reset no set is in use.
    * - Register write during a frame
      - Lands in the staged set and takes effect at the next frame's first pass. Frame N keeps the values written before its frame start.
    * - Holding-memory write (ingest) and window read
@@ -396,7 +404,7 @@ Where requests meet
 Gated clocks and memory reads
 -----------------------------
 
-Between passes no word is in a slice's lanes or requantizer, and their clocks stand still. A holding memory is read only when the window fetches from it, and no memory is enabled in ``test_mode``. The halo output registers load only with their own beats, and the word position counter only with a word. None of this shows at the ports under their valids, so assertions in the slice's RTL check each rule, in every testbench run and, for ``test_mode``, in a run of the slice alone in test mode.
+Between passes no word is in a slice's lanes or requantizer, and their clocks stand still. A holding memory is read only when the window fetches from it, and no memory is enabled in ``test_mode``. The halo output registers load only with their own beats, and the word position counter only with a word. None of this shows at the ports under their valids, so assertions in the slice's RTL check each rule, in every testbench run and, for ``test_mode``, in a run of the slice alone in test mode. In scan shift, with ``scan_en`` high, the clock gates' test enable opens every gated clock, so the rules for the lanes and the pack register hold while ``scan_en`` is low.
 
 .. list-table::
    :header-rows: 1

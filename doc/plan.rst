@@ -107,10 +107,12 @@ Every output row therefore gets its contribution from the border rows above and 
 
 The top sequences the passes:
 
-1. A frame start, once decoded, copies the staged registers into the captured set and protects the captured kernel set. The top writes the captured ``COMPAND*`` into every slice and then sets their ``FRAME`` bit, so the slices accept the frame's lines. The frame start must be decoded at least 64 cycles before the first beat of line 0 reaches the slices.
+1. A frame start, once decoded, copies the staged registers into the captured set and protects the captured kernel set. The top writes the captured ``COMPAND*`` into every slice and then sets their ``FRAME`` bit, so the slices accept the frame's lines. The first beat of line 0 must come at least 66 cycles after the frame start's transfer at the pins.
 2. The leading border pass starts when the frame start has been decoded, no pass runs, and the previous frame's trailing pass ended at least 64 cycles earlier. The top writes the captured ``BORDER`` and ``RQ*`` into every slice, makes the captured set active, writes ``PASS`` and starts the broadcast.
 3. A row pass starts when every slice has reported a complete row (``ctl_row_ready``) that no pass has taken, no pass runs, and the last of those reports arrived at the top at least 8 cycles earlier, so the halo quads of that row are in place.
-4. A frame end, once decoded, clears the slices' ``FRAME`` bit. The slices then drop a half-received row, so no further row can become complete. After the rows already complete have had their passes, and at least 32 cycles after the ``FRAME`` write, the trailing border pass starts. It is skipped for a frame with no row pass. The frame end must be decoded at least 16 cycles after the last beat of the frame's last line.
+4. A frame end, once decoded, clears the slices' ``FRAME`` bit. The slices then drop a half-received row, so no further row can become complete. Once the frame has settled, 32 cycles after the ``FRAME`` write, the top writes ``KEEP`` with the number of complete rows that every slice holds, and each slice frees the rest. That write waits until a pass that has just started has taken its row in the slices, and no pass or marker starts before it. After the rows already complete have had their passes, the trailing border pass starts. It is skipped for a frame with no row pass. The frame end's transfer at the pins must come at least 16 cycles after the last beat of the frame's last line.
+
+Where a marker waits, with ``seq_ready`` low, both limits count from the third cycle before ``seq_ready`` rises again, which is when a marker that did not wait would have been transferred.
 5. A pass starts with its ``PASS`` write, at the earliest two cycles after the last weight word of the previous pass, so passes can run nearly back to back.
 
 The active kernel set stays protected until the frame's trailing pass has issued its last weight word. A frame's captured set is protected from its frame start, so a weight write that follows the frame start in the stream never changes the frame, whether or not its first pass has begun.
@@ -122,18 +124,20 @@ At the line rate a quad row completes every 5,000 cycles. The row pass starts ab
 
 Two holding memories per slice are enough at this rate: one is read by the running pass while the next row fills the other. A line is dropped only when it starts while one memory holds a complete row that waits for its pass and the other is read by the running pass, which needs the passes to fall more than one row period behind.
 
+At a frame's edge the last row's pass, the trailing border pass and the next frame's leading border pass run back to back, and the two border passes take no row. At the line rate (64-beat lines every 2,500 cycles) no line is dropped when the first beat of the next frame's line 0 comes at least 2,397 cycles after the last beat of the frame before. An unbroken line rate gives 2,437 cycles there, so the sensor needs no blank line at a frame's edge, with 40 cycles to spare. With less, the first line of the next frame's row 2 finds both memories taken.
+
 Slice units
 -----------
 
 Ingest
 ~~~~~~
 
-The pixel bus is registered at the top's pins and again at the slice's edge. A line is accepted at its ``pix_first`` beat when ``FRAME`` is 1, the slice is aligned and a holding memory is free. ``pix_frame`` aligns the slice: it clears the line parity, so the line is the first of a quad row, and drops a half-received row. After reset, and whenever ``FRAME`` goes from 0 to 1, the slice is not aligned and ignores lines until ``pix_frame``. Each beat's eight pixels are companded and written as one 64-bit word (pixel j in bits [8j+7:8j]) at address {line parity, beat} of the filling holding memory, so a line of 64 back-to-back beats is written in 64 cycles. When the second line of a row has all 64 beats the row is complete: the slice pulses ``ctl_row_ready`` and, in the same cycle, sends quad 0 on ``halo_w_out_*`` and quad 255 on ``halo_e_out_*``. Those quads are taken from the companded beats 0 and 63 of both lines as they are written, not read back. Each half of a halo quad (bits [15:0] from the first line, [31:16] from the second) loads only in the cycle after its beat is written and holds otherwise, so the halo outputs change only while a row is written.
+The pixel bus is registered at the top's pins and again at the slice's edge. A line is accepted at its ``pix_first`` beat when ``FRAME`` is 1, the slice is aligned and a holding memory is free. ``pix_frame`` aligns the slice: it clears the line parity, so the line is the first of a quad row, and drops a half-received row. It aligns the slice also when its line is dropped because no holding memory is free, and the frame's next line then becomes the first line of its row 0. After reset, and whenever ``FRAME`` goes from 0 to 1, the slice is not aligned and ignores lines until ``pix_frame``. Each beat's eight pixels are companded and written as one 64-bit word (pixel j in bits [8j+7:8j]) at address {line parity, beat} of the filling holding memory, so a line of 64 back-to-back beats is written in 64 cycles. When the second line of a row has all 64 beats the row is complete: the slice pulses ``ctl_row_ready`` and, in the same cycle, sends quad 0 on ``halo_w_out_*`` and quad 255 on ``halo_e_out_*``. Those quads are taken from the companded beats 0 and 63 of both lines as they are written, not read back. Each half of a halo quad (bits [15:0] from the first line, [31:16] from the second) loads only in the cycle after its beat is written and holds otherwise, so the halo outputs change only while a row is written.
 
 Window
 ~~~~~~
 
-The window reads the row's holding memory ahead of the lanes. Beat *b* of both lines gives quads 4b to 4b+3, so two reads serve four quads. It keeps quads x-1, x and x+1 of the running quad and feeds each third of the lanes one channel of its quad per cycle. Columns -1 and 256 come from the halo entries of that row. Each side keeps a two-entry queue of halo quads, filled by ``halo_*_in_valid`` in row order and emptied when a row pass ends. A holding memory is read only for a fetch of the window (the beat 0 read ahead for the next pass, and two reads for every four quads), so its read data change only in the cycle after such a read.
+The window reads the row's holding memory ahead of the lanes. Beat *b* of both lines gives quads 4b to 4b+3, so two reads serve four quads. It keeps quads x-1, x and x+1 of the running quad and feeds each third of the lanes one channel of its quad per cycle. Columns -1 and 256 come from the halo entries of that row. Each side keeps a two-entry queue of halo quads, filled by ``halo_*_in_valid`` in row order and emptied when a row pass ends. A ``KEEP`` write drops the youngest entries, those beyond the kept rows and the row in use. A holding memory is read only for a fetch of the window (the beat 0 read ahead for the next pass, and two reads for every four quads), so its read data change only in the cycle after such a read.
 
 Lanes
 ~~~~~
@@ -158,7 +162,7 @@ Two 256x64 memories. A pass that writes features writes one of them, alternating
 Control
 ~~~~~~~
 
-Tracks the two holding memories (free, filling, complete, in use), the halo queues, the pass flags sampled at ``wgt_first`` and the line errors of the interface document. A row pass takes the oldest complete row and frees it at its end.
+Tracks the two holding memories (free, filling, complete, in use), the halo queues, the pass flags sampled at ``wgt_first`` and the line errors of the interface document. A row pass takes the oldest complete row and frees it at its end. A ``KEEP`` write frees the complete rows beyond the number it gives, the younger first, and a row that the window has read ahead from a freed memory is fetched again from the next candidate.
 
 The word position counter gives the group, step and quad of the word in the weight port register and advances with every word. A pass is 3,072 words in consecutive cycles, the first with ``wgt_first``, so the counter stands at word 0 after reset and between passes, and a word carries ``wgt_first`` when, and only when, the counter stands at word 0.
 
@@ -168,7 +172,7 @@ Top units
 Packet parser
 ~~~~~~~~~~~~~
 
-Registers the sequencer stream, decodes the packets of the interface document, checks their length and fields, and drives ``seq_ready``. It writes the staged registers, queues weight words for the store and passes frame markers to the broadcast unit. A register write takes effect in the staged set in the cycle after its data word.
+Registers the sequencer stream, decodes the packets of the interface document, checks their length and fields, and drives ``seq_ready``, which falls while a weight word waits for the store or a marker waits for the broadcast unit. It writes the staged registers, queues weight words for the store and passes frame markers to the broadcast unit. A register write takes effect in the staged set in the cycle after its data word.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -193,7 +197,7 @@ Each of the six slice-to-slice links has one top register: in channel 0-1 for th
 Collector
 ~~~~~~~~~
 
-When a pass that writes features ends, its row waits in every slice's feature buffer. The collector reads the rows in order, slice 0 words 0 to 255 first, through its FIFO of two ``fakeram_256x64`` (256 beats of 128 bits), and sends them on the ISP link. A row's words may be read from 64 cycles after its pass's last weight word until the top starts the second feature pass after it, which writes the same buffer. At the row period the passes start 5,000 cycles apart, so the window is 2 x 5,000 - 3,072 - 64, about 6,860 cycles. The FIFO takes the first two slices' 512 words while the ISP stalls, and draining and reading the other 512 words takes about 600 cycles, so the ISP can hold ``isp_ready`` low for about 6,200 cycles after a row becomes readable without loss. Words still unread when the window closes are written into the FIFO as zero, the row's last beat carries ``isp_error`` and the overrun is counted. The next row is read as usual. After the last row of a frame the collector sends the status beat.
+When a pass that writes features ends, its row waits in every slice's feature buffer. The collector reads the rows in order, slice 0 words 0 to 255 first, through its FIFO of two ``fakeram_256x64`` (256 beats of 128 bits), and sends them on the ISP link. A row's words may be read from 64 cycles after its pass's last weight word until the top starts the second feature pass after it, which writes the same buffer. At the row period the passes start 5,000 cycles apart, so the window is 2 x 5,000 - 3,072 - 64, about 6,860 cycles. The FIFO takes the first two slices' 512 words while the ISP stalls, and draining and reading the other 512 words takes about 600 cycles, so the ISP can hold ``isp_ready`` low for about 6,200 cycles after a row becomes readable without loss. Words still unread when the window closes are written into the FIFO as zero, the row's last beat carries ``isp_error`` and the overrun is counted. The next row is read as usual. Status beats take no entry of the row queue. Each queued row carries its frame's number, and the collector sends the status beats of all earlier frames ahead of it, so a frame whose rows were dropped still gets its beat, in order. After the last row of a frame the collector sends the status beat.
 
 Reset and test control
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -214,8 +218,10 @@ Errors
 
    * - Event
      - Outcome
-   * - Short, long or dropped line, half row at frame close
+   * - Short, long or dropped line, partly received row at frame close
      - Dropped, ``ctl_error`` pulse, counted in the status beat as a line error.
+   * - Row complete in some slices only when the frame closes
+     - Discarded once the frame has settled, not counted again.
    * - Rejected packet
      - No effect, counted.
    * - Weight write to a set in use
@@ -223,7 +229,7 @@ Errors
    * - ISP stall beyond the collector's window
      - Unread words sent as zero, ``isp_error`` on the row's last beat, counted.
 
-A line error is local to one slice. If the slices drop different lines, one slice can hold a complete row that the others lack; the top starts a row pass only when every slice has one, so such a row stays in its holding memory, and that slice's rows stay one behind the others until reset. The status beat counts the line errors, which is how the ISP learns of it.
+A line error is local to one slice. If the slices drop different lines, one slice can hold a complete row that the others lack. The top starts a row pass only when every slice has one, so until the frame closes that slice's rows stay one behind the others. When the closed frame has settled, the ``KEEP`` write frees such rows with their halo quads, and the next frame starts from its own lines. The status beat counts the line errors, which is how the ISP learns of it.
 
 Cell count
 ----------
@@ -684,4 +690,4 @@ The H-tree keeps its topology, and its three trunks are drawn equally long (``HT
 RTL freeze
 ----------
 
-The RTL is frozen at commit 834d797, the last change to its logic. Assertions added since leave the synthesized netlist unchanged. A later change to the RTL needs a reason from a timing, layout or sign-off report, a review finding or a failing test, and its commit message states that reason.
+The RTL is frozen at commit b9e9428, the last change to its logic. Assertions changed since leave the synthesized netlist unchanged. A later change to the RTL needs a reason from a timing, layout or sign-off report, a review finding or a failing test, and its commit message states that reason.
