@@ -223,7 +223,7 @@ module greip_psum
   // the write of quad x and the read of quad x + 1 use different slots, and
   // the first two groups add the pending rows read for their own quad
   always_ff @(posedge clk) begin
-    if (reset_seen && rst_n) begin
+    if (reset_seen && rst_n && !test_mode) begin
       assert (!(read_request && write_request));
       assert (!(lanes_valid && lanes_group != 2'd2) || read_quad == lanes_quad);
     end

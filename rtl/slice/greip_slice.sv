@@ -138,6 +138,7 @@ module greip_slice
   greip_slice_ctrl u_ctrl (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .wgt_valid        (wgt_valid),
     .wgt_first        (wgt_first),
     .pass_border      (pass_border),
@@ -212,7 +213,7 @@ module greip_slice
   // ingest writes the filling memory, the window reads a complete one, and a
   // memory is read only when the window asks, so its data hold between reads
   always_ff @(posedge clk) begin
-    if (reset_seen && rst_n) begin
+    if (reset_seen && rst_n && !test_mode) begin
       assert ((hold_read & hold_write) == 2'b00);
       assert (read_before[0] || hold_read_data[0] === data_before[0]);
       assert (read_before[1] || hold_read_data[1] === data_before[1]);
@@ -226,6 +227,7 @@ module greip_slice
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .halo_w_in_valid   (halo_w_in_valid),
     .halo_w_in_data    (halo_w_in_data),
     .halo_e_in_valid   (halo_e_in_valid),

@@ -3,6 +3,7 @@ module greip_slice_ctrl
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_mode,
 
   input  logic       wgt_valid,
   input  logic       wgt_first,
@@ -216,8 +217,9 @@ module greip_slice_ctrl
 
   assign at_word_zero = position_group == 2'd0 && position_step == 2'd0 && position_quad == 8'd0;
 
+  // in test_mode the top's scan chains drive the weight port with any values
   always_ff @(posedge clk) begin
-    if (reset_seen && rst_n) begin
+    if (reset_seen && rst_n && !test_mode) begin
       assert (word_valid || at_word_zero);
       assert (word_first == (word_valid && at_word_zero));
     end

@@ -4,6 +4,7 @@ module greip_window
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
+  input  logic            test_mode,
 
   input  logic            halo_w_in_valid,
   input  logic [31:0]     halo_w_in_data,
@@ -169,7 +170,7 @@ module greip_window
   end
 
   always_ff @(posedge clk) begin
-    if (reset_seen && rst_n) begin
+    if (reset_seen && rst_n && !test_mode) begin
       assert (!(row_read && (prime_go || prime_phase == 2'd1)));
     end
   end
