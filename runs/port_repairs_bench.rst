@@ -124,3 +124,53 @@ Not checked
 -----------
 
 ``seq_ready`` is checked only up to the earliest possible end of each wait, about 100 cycles short of the third start's capture and about 20 cycles short of the weight write. The exact cycle of the weight write is not observed, but the next frame's features depend on the written word. ``status_queue`` depends on timing margins. Every dropped row must be readable before the link is released (about 1,750 cycles of margin), and the third start of ``seq_ready`` must be captured after the first frame's status beat (about 70 cycles). A repair that moves either event would fail the part rather than pass it wrongly. The scan shift has no chains in the RTL, so the part shows only that no assertion fires and that the array works afterwards.
+
+Rows left over at a frame close
+-------------------------------
+
+``frame_carry`` closes three more frames on complete rows that the KEEP write must sort out, and each of them is followed by a frame of two rows with a new border value. The frames of the part now wait for the status beat of the frame before, as the two clean frames of the first case did. In the second case slice 2 again lacks line 3, but the frame ends about 1,470 cycles after row 0's pass, so no row is in use at the KEEP write and the halo queues beside each leftover row must drop their entry. In the third case both rows arrive in 64-cycle lines during the leading pass and the frame ends 4,500 cycles after its start, inside row 0's pass. Row 1 is then pending in every slice and must be kept, although ``oldest`` still names the memory in use. In the fourth case slice 1 stops line 3 after 10 beats, and the frame settles about 2,570 cycles before the leading pass ends. Slices 0, 2 and 3 then hold two complete rows at a KEEP write with n = 1 and must free row 1, so that the next frame's row 0 is its own. The state at each KEEP write was read in a scratch build with a probe bound to the slice controller and the halo queues, since the bench sees only the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - KEEP write
+     - Survivor caught
+     - Failure on the mutant
+   * - frame end in row 0's pass (frame 1)
+     - n = 0, row 0 in use, row 1 complete in slices 0, 1 and 3
+     - none
+     -
+   * - frame end after row 0's pass (frame 4)
+     - n = 0, no row in use, row 1 complete in slices 0, 1 and 3
+     - 11, ``greip_halo_queue.sv:36``
+     - frame 5 row 0, one wrong word at quad 0 of slices 0, 1 and 2
+   * - two fast rows, frame end in row 0's pass (frame 6)
+     - n = 1, row 0 in use, row 1 complete in every slice
+     - 3, ``greip_slice_ctrl.sv:164``
+     - frame 6 row 0, every word wrong
+   * - two fast rows, short line 3 in slice 1 (frame 8)
+     - n = 1, no row in use, rows 0 and 1 complete in slices 0, 2 and 3, row 0 in slice 1
+     - 102, ``greip_slice_ctrl.sv:164``
+     - frame 9 row 0, every word wrong
+
+``+test=carry_and_scan`` now takes 132,110 cycles (56,236 before), of which ``frame_carry`` alone takes 113,505 and ``scan_shift`` alone 18,604. Every run of both designs passes. The mutant check of ``greip_slice`` catches 28 of 30 mutants over all modules (26 on the bench of 3eaea44) and 16 of 20 in control logic (15), with the same draw. Survivors 1, 13, 91, 95, 98 and 103 remain. Each of survivors 3, 11 and 102 fails the run in the frame given above, both in the check and with the change applied by hand to a copy of ``rtl/``. The mutant check of ``greip_top`` is unchanged at 27 of 30 and 18 of 20, with survivors 2, 14, 28, 95 and 104, none of which lies in the KEEP logic.
+
+Survivor 103 (the read-ahead restart of ``greip_window.sv:99`` forced on) was not caught. Forced on, the restart also hits an idle read-ahead, which it leaves idle, and at most holds off the start of a read-ahead by one cycle, after which beat 0 is read again. No run shows a difference, but no proof was made. The new cases rely on margins of about 1,470 cycles to the end of row 0's pass in the second case, 1,440 and 1,630 cycles to the start and end of that pass in the third, and 2,570 cycles to the end of the leading pass in the fourth. A change of the pass schedule that moves these events would make a case test the KEEP write in another state without failing.
+
+Scan shift on the netlists
+--------------------------
+
+Sign-off's gate-level runs of ``+test=carry_and_scan`` on the final netlists
+failed twice in ``scan_shift``, where the RTL had passed. In a netlist the
+scan chains shift the ISP link's registers, so the part's check that
+``isp_valid`` stays low while shifting fails on the strip top
+(``BENCH FAIL: isp_valid not low in scan shift``). The check was taken out,
+and the bench no longer reads the link while ``scan_en`` is high. The chains
+also drive the slices' weight and configuration ports with any values, so
+the slice's protocol assertions fired on release 1.x's top
+(``greip_slice_ctrl.sv:222``); they now hold while ``test_mode`` is low
+(commit of the slice assertions), and the bench lowers ``scan_en`` together
+with a reset that ends after ``test_mode`` has fallen. The gate-level runs
+of release 1.x's top then pass (24 of 24, ``signoff run
+signoff/greip_top.toml --only design,bench,gatesim``).

@@ -459,6 +459,7 @@ module greip_tb;
 
   // ISP link: ready pattern, stalls and checks in one process
 
+  bit shifting = 1'b0;
   int isp_mode = 0;
   bit isp_hold = 1'b0;
   int isp_max_low = 100;
@@ -496,7 +497,7 @@ module greip_tb;
     if (!in_reset && reset_seen && cycle == ready_cycle && seq_ready !== 1'b1) fail("seq_ready not high in the first cycle out of reset");
     if (reset_seen && !in_reset && $isunknown({isp_valid, seq_ready})) fail("isp_valid or seq_ready unknown");
 
-    if (reset_seen && isp_valid === 1'b1) begin
+    if (reset_seen && !shifting && isp_valid === 1'b1) begin
       string why;
       frame_record sending;
       if (!ready_2) fail("isp_valid without isp_ready two cycles earlier");
@@ -1289,8 +1290,19 @@ module greip_tb;
     end_frame();
   endtask
 
+  // the frame after a carry starts from its own pix_frame in every slice. It waits for
+  // the status beat of the frame before, so that every beat counts the line errors
+  // of its own frame and no line finds both holding memories taken
+  task automatic follow_frame(inout frame_record f);
+    wait_status(f);
+    send_border(stimulus.word());
+    begin_frame(f);
+    idle_cycles(200);
+    send_rows(2, 1'b1, 4900, 300, 1);
+    end_frame();
+  endtask
+
   task automatic test_frame_carry();
-    frame_record first;
     frame_record f;
     longint start;
     pixel_style = 0;
@@ -1302,7 +1314,7 @@ module greip_tb;
 
     // slice 2 ends the frame halfway through its second row, so the other
     // slices close it with a complete row that slice 2 lacks
-    begin_frame(first);
+    begin_frame(f);
     idle_cycles(200);
     start = cycle;
     send_row(1'b1, 1, 300);
@@ -1315,18 +1327,52 @@ module greip_tb;
     idle_cycles(20);
     send_frame_end();
     flush_sequencer();
+    repeat (2) follow_frame(f);
 
-    // the next frames start from their own pix_frame in every slice. Each waits for
-    // the status beat of the frame before, so that every beat counts the line errors
-    // of its own frame and no line finds both holding memories taken
-    f = first;
-    repeat (2) begin
-      wait_status(f);
-      begin_frame(f);
-      idle_cycles(200);
-      send_rows(2, 1'b1, 4900, 300, 1);
-      end_frame();
-    end
+    // the same carry after row 0's pass has ended. The halo queues next to each
+    // leftover row must then drop their entry with no row in use
+    wait_status(f);
+    begin_frame(f);
+    idle_cycles(200);
+    start = cycle;
+    send_row(1'b1, 1, 300);
+    wait_until(start + 7000);
+    start = cycle;
+    drive_lines(4'hF, 1'b0, BEATS, 1);
+    wait_until(start + 300);
+    drive_lines(4'b0100, 1'b0, 10, 1);
+    drive_lines(4'b1011, 1'b0, BEATS, 1);
+    idle_cycles(20);
+    send_frame_end();
+    flush_sequencer();
+    follow_frame(f);
+
+    // two rows in the leading pass and the frame end in row 0's pass. Row 1 is
+    // complete in every slice and must be kept, although oldest still names the
+    // memory of row 0
+    wait_status(f);
+    begin_frame(f);
+    start = start_taken_cycle;
+    idle_cycles(200);
+    send_rows(2, 1'b1, 0, 64, 1);
+    wait_until(start + 4500);
+    send_frame_end();
+    flush_sequencer();
+    follow_frame(f);
+
+    // two rows in the leading pass, where slice 1 stops line 3 after 10 beats. The
+    // frame settles before the pass ends, and the other slices must free row 1
+    wait_status(f);
+    begin_frame(f);
+    idle_cycles(200);
+    send_row(1'b1, 1, 64);
+    drive_lines(4'hF, 1'b0, BEATS, 1);
+    drive_lines(4'b0010, 1'b0, 10, 1);
+    drive_lines(4'b1101, 1'b0, BEATS, 1);
+    idle_cycles(20);
+    send_frame_end();
+    flush_sequencer();
+    follow_frame(f);
   endtask
 
   task automatic test_scan_shift();
@@ -1336,21 +1382,29 @@ module greip_tb;
     flush_sequencer();
     idle_cycles(100);
 
-    // reset in test_mode, then shift with the clock gates open
+    // reset in test_mode, then shift with the clock gates open; in a netlist
+    // the link's registers shift in the chains, so the link is not read
     test_mode = 1'b1;
+    shifting = 1'b1;
     reset_pulse(3);
     idle_cycles(8);
     scan_en = 1'b1;
     for (int i = 0; i < 400; i++) begin
       scan_in = 25'(filler.word());
       @(negedge clk);
-      if (isp_valid !== 1'b0) fail("isp_valid not low in scan shift");
     end
+    // capture mode and the reset together, so that the reset pipeline, out of
+    // its chains again, resets the slices before test_mode falls
     scan_en = 1'b0;
     scan_in = 25'd0;
-    @(negedge clk);
-    test_mode = 1'b0;
-    reset_pulse(12);
+    fork
+      reset_pulse(12);
+      begin
+        idle_cycles(6);
+        test_mode = 1'b0;
+      end
+    join
+    shifting = 1'b0;
 
     // test_mode holds the memories' enables low, so set 4 is still in the store
     send_kset(4);
