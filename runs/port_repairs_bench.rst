@@ -170,7 +170,7 @@ and the bench no longer reads the link while ``scan_en`` is high. The chains
 also drive the slices' weight and configuration ports with any values, so
 the slice's protocol assertions fired on release 1.x's top
 (``greip_slice_ctrl.sv:222``); they now hold while ``test_mode`` is low
-(commit of the slice assertions), and the bench lowers ``scan_en`` together
+(commit 4de398c), and the bench lowers ``scan_en`` together
 with a reset that ends after ``test_mode`` has fallen. The gate-level runs
 of release 1.x's top then pass (24 of 24, ``signoff run
 signoff/greip_top.toml --only design,bench,gatesim``).
