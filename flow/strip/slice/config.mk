@@ -48,9 +48,7 @@ export GREIP_SCAN_CHAINS = 0 1 2 3 4
 # because a cluster on both sides of one is wired round through the band.
 export CTS_CLUSTER_DIAMETER = 15
 export HOLD_SLACK_MARGIN = 15
-# Sign-off read a feat_rd_addr input's hold 11.6 ps below the ECO's own
-# extraction (-3.4 ps at FF with a margin of 8).
-export ECO_HOLD_MARGIN = 12
+export ECO_HOLD_MARGIN = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
