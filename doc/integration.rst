@@ -3,11 +3,11 @@ Greip-CNN integration notes
 
 Greip-CNN is delivered as one hardened top, ``greip_top``, with its four slices (``greip_slice``, instances ``u_slice0`` to ``u_slice3``) placed inside it. Chip integration sees only the top's pins, its supplies and the hand-off views listed below. The ports and their protocols are in the Greip-CNN interface document, and the derivation of the port budgets in the Greip-CNN port budgets document.
 
-The layouts are the slice's of commit d3f7ce7 and the top's of commit 9fe71a9. Figures marked *hand-off build* come from ``make handoff`` at commit 371273b in the build of runs/handoff_timing.rst, on the routed databases that ``build/handoff/manifest.txt`` lists with their dates, and each names the report in ``build/handoff`` that holds it. Sign-off figures come from the sign-off runs of that build (runs/slice_signoff_8.rst for the slice, whose figures it repeated, and runs/handoff_timing.rst for the top). Flat figures come from the project's checks of the same build, written to ``build/flat``.
+The layouts that these notes and their figures describe are release 1.1's, the slice's of commit d3f7ce7 and the top's of commit 9fe71a9, built from the RTL before the port repairs of commits 52eebe4 to 65a56f0. Release 1.x has since been laid out again from the repaired RTL of commit b9e9428 and signed off (README, runs/port_repairs_layout.rst). Its floorplan, supplies and constraints follow the same rules, but its die is 732.452 x 124.740 um, 0.918 um wider, so its pin positions differ slightly from the tables below. Its hand-off views were not built and the figures below were not remade for it: use ``make handoff`` on that build for its views. The ports' behaviour after the repairs is in the Greip-CNN interface document. Figures marked *hand-off build* come from ``make handoff`` at commit 371273b in the build of runs/handoff_timing.rst, on the routed databases that ``build/handoff/manifest.txt`` lists with their dates, and each names the report in ``build/handoff`` that holds it. Sign-off figures come from the sign-off runs of that build (runs/slice_signoff_8.rst for the slice, whose figures it repeated, and runs/handoff_timing.rst for the top). Flat figures come from the project's checks of the same build, written to ``build/flat``.
 
 Both levels are signed off: each sign-off ends SIGNOFF PASS. Two of the project's goals stay open: the die's aspect, and the skew budget's share for the top's clock subtrees (Clock below).
 
-Since release 1.0 the top's supply grid and crossing repeaters (commits 054584c to 74078ce, runs/top_margins.rst) and the clock trees below the slices' taps (commit 825d12d, runs/top_clock_3.rst) have changed; the slice has not. These notes and the hand-off views describe the current layouts.
+Since release 1.0 the top's supply grid and crossing repeaters (commits 054584c to 74078ce, runs/top_margins.rst) and the clock trees below the slices' taps (commit 825d12d, runs/top_clock_3.rst) have changed; the slice has not. These notes and the hand-off views describe release 1.1's layouts.
 
 Placement on the logic die
 --------------------------

@@ -402,7 +402,7 @@ The pixel pins stand over the west tooth, the clock pin at the middle of the nor
 Top
 ~~~
 
-The top region is 73.9 um wide and holds the packet parser and the clock root at the north centre, and the collector and ISP link at the south. Its five memories stand upright in two stacks either side of the region's middle, pins facing it: the collector's two at the south edge and the weight store's three above them. The die is 731.53 x 124.74 um (91,252 um2 against the goal of 92,000), an aspect of 5.9:1 that misses the requirements' 18:1, because the upright 84 um memory and the logic band set the slice's height while utilization stays at 52%. Its cells also stand in the four channels (pipeline registers and H-tree buffers), in the end margins (border sources) and in narrow margins north and south of the slices, where the top's wires reach the slice pins. The top routes M1 to M7; the H-tree and the wires over the slices use M6 and M7; M8 and M9 carry only power.
+The top region is 74.8 um wide and holds the packet parser and the clock root at the north centre, and the collector and ISP link at the south. Its five memories stand upright in two stacks either side of the region's middle, pins facing it: the collector's two at the south edge and the weight store's three above them. The die is 732.45 x 124.74 um (91,366 um2 against the goal of 92,000), an aspect of 5.9:1 that misses the requirements' 18:1, because the upright 84 um memory and the logic band set the slice's height while utilization stays at 52%. Its cells also stand in the four channels (pipeline registers and H-tree buffers), in the end margins (border sources) and in narrow margins north and south of the slices, where the top's wires reach the slice pins. The top routes M1 to M7; the H-tree and the wires over the slices use M6 and M7; M8 and M9 carry only power.
 
 Clock
 -----
@@ -457,8 +457,8 @@ The outline is derived from the core outward. The slice's core area stays that o
      - 119.07 (441)
      - 149.3
      - 151.5 x 121.23, 18,362
-     - 73.9
-     - 731.5 x 124.74, 91,253
+     - 74.8
+     - 732.5 x 124.74, 91,366
      - 5.9:1
    * - strip
      - 60.21 (223)

@@ -456,3 +456,53 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - 1,386 over the reserve, none beyond the tracks
      - 0 (router)
      - 91,908 (die)
+   * - port_repairs_bench
+     - 061c6dd
+     - testbench
+     - 12 runs pass; each repair's part fails on d0f731f
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - port_repairs_layout (release 1.x, slice)
+     - b9e9428
+     - slice
+     - GDS; sign-off passes 29 checks
+     - +12.1 (sign-off)
+     - 0
+     - +3.2 (sign-off, FF)
+     - not read
+     - 0 (sign-off, sampled)
+     - 18,363 (die)
+   * - port_repairs_layout (release 1.x, top)
+     - b9e9428
+     - top
+     - GDS; sign-off passes 30 checks, own skew at SS missed
+     - +87.8 (sign-off)
+     - 0
+     - +3.1 (sign-off, FF)
+     - not read
+     - 0 (sign-off, 193 windows)
+     - 91,366 (die)
+   * - port_repairs_layout (strip, first build)
+     - b9e9428
+     - strip slice and top
+     - GDS; slice hold -3.4 ps (FF), top setup -36.6 ps, slew, port skew
+     - -36.6 (top, sign-off)
+     - -84.2 (top)
+     - -3.4 (slice, sign-off, FF)
+     - n/a
+     - not run
+     - 18,900 (slice die)
+   * - port_repairs_layout (strip, ECO hold margin 12)
+     - 2b8e971
+     - strip slice and top
+     - slice GDS; top stops in its ECO stage (42 router violations)
+     - n/a
+     - n/a
+     - see the record
+     - n/a
+     - 42 (router, top ECO)
+     - n/a
