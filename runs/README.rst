@@ -469,7 +469,7 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
    * - port_repairs_layout (release 1.x, slice)
      - b9e9428
      - slice
-     - GDS; sign-off passes 29 checks
+     - GDS; SIGNOFF PASS, 28 checks with --record
      - +12.1 (sign-off)
      - 0
      - +3.2 (sign-off, FF)
@@ -479,7 +479,7 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
    * - port_repairs_layout (release 1.x, top)
      - b9e9428
      - top
-     - GDS; sign-off passes 30 checks, own skew at SS missed
+     - GDS; SIGNOFF PASS, 29 checks with --record, own skew at SS missed
      - +87.8 (sign-off)
      - 0
      - +3.1 (sign-off, FF)

@@ -21,8 +21,12 @@ Release 1.x
 Both sign-offs pass every check but ``record``, whose figures moved with
 the new netlists (the slice's wire length by 3.9 %, the top's synthesized
 cells by 3.6 %), and the top's ``levels``, which follows the slice's
-verdict. The runs with ``--record`` that renew the figures are in the
-README.
+verdict. At commit 8920933 the runs with ``--record`` renew the figures::
+
+    signoff run signoff/greip_slice.toml -j 5 --record --out build/signoff/greip_slice
+    SIGNOFF PASS greip_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff run signoff/greip_top.toml -j 10 --record --out build/signoff/greip_top
+    SIGNOFF PASS greip_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1

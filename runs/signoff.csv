@@ -1,18 +1,18 @@
 name,figure,value
 greip_slice,bench_dropped_lines,0
 greip_slice,bench_row_cycles,3178
-greip_slice,cell_area_um2,3545.17
+greip_slice,cell_area_um2,3547.3
 greip_slice,core_area_um2,17778.3
 greip_slice,die_area_um2,18362.7
 greip_slice,excepted_endpoints,10
 greip_slice,exceptions,6
-greip_slice,hold_slack_ns,0.003391
+greip_slice,hold_slack_ns,0.003221
 greip_slice,period_ns,1
-greip_slice,power_mw,67.3628
-greip_slice,setup_slack_ns,0.002804
-greip_slice,synth_cells,16679
+greip_slice,power_mw,67.3891
+greip_slice,setup_slack_ns,0.012124
+greip_slice,synth_cells,16851
 greip_slice,timed_endpoints,20048
-greip_slice,wire_length_um,207214
+greip_slice,wire_length_um,215364
 greip_strip_slice,bench_dropped_lines,0
 greip_strip_slice,bench_row_cycles,3178
 greip_strip_slice,cell_area_um2,3650.82
@@ -42,16 +42,16 @@ greip_strip_top,timed_endpoints,21591
 greip_strip_top,wire_length_um,795268
 greip_top,bench_dropped_lines,0
 greip_top,bench_row_cycles,3178
-greip_top,cell_area_um2,3134.45
-greip_top,core_area_um2,90241.6
-greip_top,die_area_um2,91251.6
+greip_top,cell_area_um2,3184.8
+greip_top,core_area_um2,90355.1
+greip_top,die_area_um2,91366.1
 greip_top,excepted_endpoints,64
 greip_top,exceptions,8
-greip_top,hold_slack_ns,0.009924
+greip_top,hold_slack_ns,0.003108
 greip_top,max_delays_ns,1
 greip_top,period_ns,1
-greip_top,power_mw,316.644
-greip_top,setup_slack_ns,0.080351
-greip_top,synth_cells,10840
-greip_top,timed_endpoints,21299
-greip_top,wire_length_um,569912
+greip_top,power_mw,316.803
+greip_top,setup_slack_ns,0.087765
+greip_top,synth_cells,11234
+greip_top,timed_endpoints,21587
+greip_top,wire_length_um,567052
