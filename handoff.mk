@@ -170,7 +170,7 @@ handoff-sdc: handoff-top-views
 # beside them; a row listed here differs by more than 1 ps for the cause
 # recorded in runs/handoff_timing.rst
 HANDOFF_LISTED := greip_top/shift/SS/setup greip_top/shift/TT/setup greip_top/shift/FF/setup \
-  $(if $(CONFIG),greip_slice/shift/TT/setup greip_slice/shift/FF/setup)
+  $(if $(CONFIG),greip_slice/shift/TT/setup greip_slice/shift/FF/setup,greip_slice/shift/SS/setup)
 handoff-timing: handoff-sdc
 	$(HANDOFF_SIGNOFF_CHECK) table --handoff-work $(HANDOFF_WORK) --signoff $(HANDOFF_SIGNOFF) \
 	  $(strip $(HANDOFF_SIGNOFF_RUNS) $(foreach row,$(HANDOFF_LISTED),--listed $(row))) \
