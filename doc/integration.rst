@@ -3,11 +3,9 @@ Greip-CNN integration notes
 
 Greip-CNN is delivered as one hardened top, ``greip_top``, with its four slices (``greip_slice``, instances ``u_slice0`` to ``u_slice3``) placed inside it. Chip integration sees only the top's pins, its supplies and the hand-off views listed below. The ports and their protocols are in the Greip-CNN interface document, and the derivation of the port budgets in the Greip-CNN port budgets document.
 
-The layouts that these notes and their figures describe are release 1.1's, the slice's of commit d3f7ce7 and the top's of commit 9fe71a9, built from the RTL before the port repairs of commits 52eebe4 to 65a56f0. Release 1.x has since been laid out again from the repaired RTL of commit b9e9428 and signed off (README, runs/port_repairs_layout.rst). Its floorplan, supplies and constraints follow the same rules, but its die is 732.452 x 124.740 um, 0.918 um wider, so its pin positions differ slightly from the tables below. Its hand-off views were not built and the figures below were not remade for it: use ``make handoff`` on that build for its views. The ports' behaviour after the repairs is in the Greip-CNN interface document. Figures marked *hand-off build* come from ``make handoff`` at commit 371273b in the build of runs/handoff_timing.rst, on the routed databases that ``build/handoff/manifest.txt`` lists with their dates, and each names the report in ``build/handoff`` that holds it. Sign-off figures come from the sign-off runs of that build (runs/slice_signoff_8.rst for the slice, whose figures it repeated, and runs/handoff_timing.rst for the top). Flat figures come from the project's checks of the same build, written to ``build/flat``.
+The layouts that these notes describe are release 1.x's, built from the RTL of commit b9e9428 and signed off at commit 8920933 (runs/port_repairs_layout.rst). Figures marked *hand-off build* come from ``make handoff`` at commit 1083e6d on the routed databases that ``build/handoff/manifest.txt`` lists with their dates, the slice's ``6_final.odb`` of 2026-12-23 19:15 and the top's of 19:28, and each names the report in ``build/handoff`` that holds it. That build is recorded in runs/handoff_timing.rst (Layouts of the repaired RTL). Sign-off figures come from the sign-off runs at commit 8920933 (``build/signoff/LEVEL/report.json``), recorded in runs/port_repairs_layout.rst and runs/signoff.csv. Flat figures come from the project's checks on the same layouts, written to ``build/flat``. The few figures that were not measured again on these layouts are marked as release 1.1's, whose slice (commit d3f7ce7) and top (commit 9fe71a9) were built from the RTL before the port repairs.
 
-Both levels are signed off: each sign-off ends SIGNOFF PASS. Two of the project's goals stay open: the die's aspect, and the skew budget's share for the top's clock subtrees (Clock below).
-
-Since release 1.0 the top's supply grid and crossing repeaters (commits 054584c to 74078ce, runs/top_margins.rst) and the clock trees below the slices' taps (commit 825d12d, runs/top_clock_3.rst) have changed; the slice has not. These notes and the hand-off views describe release 1.1's layouts.
+Both levels are signed off: each sign-off ends SIGNOFF PASS. Three of the project's goals stay open and are listed in ``signoff/pending``: the die's aspect, the spread of the H-tree's taps on sign-off's parasitics, and the skew budget's share for the top's clock subtrees. The project's own checks also miss the skew over all registers at SS (Clock below).
 
 Placement on the logic die
 --------------------------
@@ -22,13 +20,13 @@ The block is placed between the column ADC bank to the north and the ISP to the 
      - Value
      - Source
    * - Outline of ``greip_top``
-     - 731.534 x 124.740 um
+     - 732.452 x 124.740 um
      - hand-off build, reports/greip_top_pins.txt
    * - Outline of ``greip_slice``
      - 151.470 x 121.230 um
      - hand-off build, reports/greip_slice_pins.txt
    * - Slice origins (x), all at y = 1.728 um, R0
-     - 6.048, 167.184, 412.992 and 574.128 um
+     - 6.048, 167.184, 413.856 and 574.992 um
      - top's 6_final.def
    * - Signal pins
      - 555 on M5, on the north and south edges
@@ -55,42 +53,42 @@ Every pixel bus stands on the north edge above the slice that it feeds, so the A
    * - ``seq_data``, ``seq_valid``, ``seq_first``, ``seq_last``, ``seq_ready``
      - north
      - M5
-     - 335.820 to 395.820
+     - 336.252 to 396.252
    * - ``rst_n``
      - north
      - M5
-     - 365.004
+     - 365.436
    * - ``clk``
      - north
      - M5
-     - 366.636
+     - 367.068
    * - ``pix2_*``
      - north
      - M5
-     - 415.068 to 430.428
+     - 415.932 to 431.292
    * - ``pix3_*``
      - north
      - M5
-     - 576.204 to 591.564
+     - 577.068 to 592.428
    * - ``isp_data``, ``isp_valid``, ``isp_ready``, ``isp_first``, ``isp_last``, ``isp_error``
      - south
      - M5
-     - 333.084 to 398.460
+     - 333.132 to 399.372
    * - ``scan_en``, ``test_mode``
      - south
      - M5
-     - 366.780 and 367.308
+     - 367.260 and 367.740
    * - ``scan_in``, ``scan_out``
      - south
      - M5
-     - 22.716 to 709.836
+     - 22.716 to 710.700
 
 Supplies
 --------
 
-VDD and VSS come in from the stack's power micro-bumps on M9. The block's grid is an M8 and M9 mesh over the whole strip and carries no power on M6 or M7. In the abstract each net has 18 M9 straps 1.6 um wide at a 40 um pitch, VDD and VSS alternating every 20 um (hand-off build, reports/greip_top_pins.txt). The slice's supply pins in its abstract are pads on its M5 straps, one under each of the top's M8 straps of the same net, and short pieces where a strap reaches the slice's edge; the top's grid lands its via stacks on them. The M8 straps come in pairs at a 9.828 um pitch, and the top draws one more over the rows beside each slice, VDD to the south and VSS to the north.
+VDD and VSS come in from the stack's power micro-bumps on M9. The block's grid is an M8 and M9 mesh over the whole strip and carries no power on M6 or M7. The M9 straps are 1.6 um wide at a 40 um pitch, VDD and VSS alternating every 20 um, 19 of VDD and 18 of VSS (top's 6_final.def). The abstract carries them as 228 VDD and 234 VSS pin shapes on M9 (hand-off build, reports/greip_top_pins.txt). The slice's supply pins in its abstract are pads on its M5 straps, one under each of the top's M8 straps of the same net, and short pieces where a strap reaches the slice's edge; the top's grid lands its via stacks on them. The M8 straps come in pairs at a 9.828 um pitch, and the top draws one more over the rows beside each slice, VDD to the south and VSS to the north.
 
-The static drop limit of 3% per rail is shared as 2% for the top and 1% for a slice, because the drops of the two levels add. Sign-off measures each level with ideal supplies at its own supply pins, the slice at its M5 straps and the top at its 18 M9 straps a net. The top's analysis feeds each slice's current through its pads; fed only there, the slice itself drops 0.72% (VDD) and 0.81% (VSS) (runs/top_margins.rst).
+The static drop limit of 3% per rail is shared as 2% for the top and 1% for a slice, because the drops of the two levels add. Sign-off measures each level with ideal supplies at its own supply pins, the slice at its M5 straps and the top at its M9 straps. The top's analysis feeds each slice's current through its pads.
 
 .. list-table::
    :header-rows: 1
@@ -104,10 +102,10 @@ The static drop limit of 3% per rail is shared as 2% for the top and 1% for a sl
      - Source
    * - ``greip_slice``
      - VDD
-     - 0.31% (2.18 mV)
+     - 0.53% (3.72 mV)
      - 1%
-     - ``g_hold[0].u_memory.u_macro``
-     - runs/slice_signoff_8.rst, report.json
+     - ``clkbuf_5_11__f_clk``
+     - sign-off, runs/port_repairs_layout.rst, report.json
    * - ``greip_slice``
      - VSS
      - 0.38% (2.68 mV)
@@ -116,23 +114,23 @@ The static drop limit of 3% per rail is shared as 2% for the top and 1% for a sl
      - same
    * - ``greip_top``
      - VDD
-     - 1.79% (12.5 mV)
+     - 1.79% (12.6 mV)
      - 2%
      - ``u_weight_store.g_bank[2].u_memory.u_macro``
-     - runs/handoff_timing.rst, report.json
+     - sign-off, runs/port_repairs_layout.rst, report.json
    * - ``greip_top``
      - VSS
-     - 1.71% (12.0 mV)
+     - 1.85% (12.9 mV)
      - 2%
-     - ``repeater_2958``, in the south margin rows
+     - ``repeater_1662``, in the south margin rows
      - same
 
-Both levels meet their shares. Fed at its pads, as the top feeds it, the slice drops 0.72% (VDD) and 0.81% (VSS), so the two levels add to at most 2.6% against the 3% per rail. The top's margin rows above and below the slices, which dropped up to 6% at release 1.0, are fed from an M8 strap over each margin (runs/top_margins.rst).
+Both levels meet their shares. The slice's drop when it is fed only at its pads, as the top feeds it, was not measured again on these layouts, so the sum of the two levels against the 3% per rail is not established for them. Release 1.1's slice dropped 0.72% (VDD) and 0.81% (VSS) fed there (runs/top_margins.rst). The top's margin rows above and below the slices are fed from an M8 strap over each margin.
 
 Clock
 -----
 
-``clk`` enters on the north edge at x = 366.636 um and drives the block's own H-tree. The chip's clock tree ends at that pin, and the views carry no source latency. The tree is one-dimensional. Three root buffers at the north centre drive a trunk each, west and east to a node in the outer channels and one folded inside the top region. Each trunk ends in three leaf buffers, and each of the nine leaves ends at a slice's clock pin with a tap of the top beside it, or at a tap of the top alone. The top's registers have trees of their own below its taps. The taps in the table below are the loads at the ends of the leaves, the four slices' clock pins and the first buffer of each of the top's nine taps.
+``clk`` enters on the north edge at x = 367.068 um and drives the block's own H-tree. The chip's clock tree ends at that pin, and the views carry no source latency. The tree is one-dimensional. Three root buffers at the north centre drive a trunk each, west and east to a node in the outer channels and one folded inside the top region. Each trunk ends in three leaf buffers, and each of the nine leaves ends at a slice's clock pin with a tap of the top beside it, or at a tap of the top alone. The top's registers have trees of their own below its taps. The taps in the table below are the loads at the ends of the leaves, the four slices' clock pins and the first buffer of each of the top's nine taps.
 
 .. list-table::
    :header-rows: 1
@@ -144,56 +142,51 @@ Clock
      - FF (ps)
      - Source
    * - Arrival at the 13 taps, from the clock pin
-     - 132.2 to 157.1
-     - 108.3 to 131.0
-     - 93.3 to 114.6
+     - 134.8 to 152.5
+     - 110.4 to 126.9
+     - 95.1 to 110.8
      - hand-off build, reports/greip_top_CORNER_clock.txt
-   * - Spread of the tap arrivals
-     - 24.9
-     - 22.7
-     - 21.3
+   * - Spread of the tap arrivals (limit 15, listed miss)
+     - 17.8
+     - 16.5
+     - 15.7
      - same
    * - Spread of the tap arrivals, flat on the flow's extraction (limit 15)
-     - 9.7
+     - 6.6
      - not run
-     - 7.0
+     - 5.1
      - flat timing, tap_hold.txt
-   * - Spread of the tap arrivals, flat on sign-off's parasitics (limit 15, listed miss)
-     - 26.2
-     - not run
-     - 22.8
-     - runs/handoff_timing.rst
    * - Slice's own latency, its clock pin to its registers
-     - 293.9 to 374.8
-     - 214.0 to 265.3
-     - 164.5 to 203.3
+     - 251.6 to 322.7
+     - 185.9 to 233.2
+     - 149.0 to 184.9
      - hand-off build, reports/greip_slice_CORNER_clock.txt
    * - Top's own registers, from the clock pin
-     - 455.0 to 524.6
-     - 337.6 to 391.2
-     - 265.3 to 314.8
+     - 427.9 to 558.4
+     - 320.9 to 441.9
+     - 255.3 to 369.0
      - hand-off build, reports/greip_top_CORNER_clock.txt
    * - Mean arrival at the top's 501 port registers, sign-off
-     - 497.7
-     - 366.1
-     - 288.5
-     - runs/handoff_timing.rst, report.json
+     - 474.5
+     - 350.1
+     - 276.8
+     - sign-off, report.json
    * - Insertion, clock pin to any register, flat (limit 595)
-     - 499.8
+     - 522.0
      - not run
-     - 272.8
+     - 318.5
      - flat timing, summary.txt
-   * - Skew over all 22,620 registers, flat (limit 100)
-     - 70.4
+   * - Skew over all 22,692 registers, flat (limit 100, missed at SS)
+     - 116.0
      - not run
-     - 34.8
+     - 94.4
      - flat timing, summary.txt
 
-Flat timing drives ``clk`` through the constraints' ``BUFx2_ASAP7_75t_R``, which the hand-off sessions leave out, and reads the taps at 153.2 to 163.0 ps at SS and 84.7 to 91.6 ps at FF (flat timing, tap_hold.txt). At both corners ``u_slice1/clk`` is the latest tap. The top's sign-off passes its clock checks with a register skew of 62.0 ps, the port registers within 31.8 ps of their mean at SS, 25.0 ps at TT and 21.3 ps at FF (limit 50), and a clock slew of 26.5 ps at the registers (runs/handoff_timing.rst).
+Flat timing drives ``clk`` through the constraints' ``BUFx2_ASAP7_75t_R``, which the hand-off sessions leave out, and reads the taps at 154.6 to 161.3 ps at SS and 85.5 to 90.6 ps at FF (flat timing, tap_hold.txt). At both corners ``u_slice1/clk`` is the latest tap. The top's sign-off passes its clock checks with a register skew of 114.2 ps, the port registers within 23.0 ps of their mean at SS, 21.2 ps at TT and 19.9 ps at FF (limit 50), and a clock slew of 25.3 ps at the registers at TT (sign-off, runs/port_repairs_layout.rst, report.json).
 
-The hand-off's clock figures above are on sign-off's parasitics, and the flat ones on the flow's extraction, which prices the H-tree's wide wires at about a quarter of sign-off's resistance. On sign-off's parasitics the taps spread over 26.2 ps at SS and 22.8 ps at FF, against 15 ps, a listed miss (runs/handoff_timing.rst).
+The hand-off's clock figures above are on sign-off's parasitics, and the flat ones on the flow's extraction, which prices the H-tree's wide wires at about a quarter of sign-off's resistance (measured on release 1.1's tree, runs/handoff_timing.rst). On sign-off's parasitics the three taps of the centre trunk arrive first, 134.8 to 135.6 ps at SS, and those of the outer trunks at 144.6 to 152.5 ps. The taps therefore spread over 17.8 ps at SS and 15.7 ps at FF against 15 ps, a miss listed in ``signoff/pending`` as ``tap_spread`` (hand-off build, runs/handoff_timing.rst). Flat timing was not run on sign-off's parasitics for these layouts.
 
-The subtrees below the top's taps are not matched to the slice's insertion. The top's registers lie -6.2 to +56.3 ps from the slice's mean insertion at SS and -9.4 to +25.0 ps at FF, against a limit of 20 ps (``make skew-budget``, runs/handoff_timing.rst). The minimum budgets that follow from this are derived in the Greip-CNN port budgets document (Measured skew and minimum budgets). Flat timing finds every crossing between the levels met for hold, by at least 86.9 ps at FF and 187.0 ps at SS (flat timing, tap_hold.txt), and by 84.0 and 185.1 ps on sign-off's parasitics.
+The subtrees below the top's taps are not matched to the slice's insertion. The top's registers lie -2.4 to +98.0 ps from the slice's mean insertion at SS and -8.7 to +81.3 ps at FF, against a limit of 20 ps (``make skew-budget``, runs/port_repairs_layout.rst). The worst are the 64 return registers of the centre stage for slice 2 (``u_center.u_stage2.edge_feat_rd_data``), which sit below the stage's return gate on one buffer that drives seven leaf buffers over a net routed 297 um long. The same registers set the skew over all registers at SS, 116.0 ps in flat timing and 108.5 ps in the top's clock report against 100 ps, a miss of the project's own checks (runs/port_repairs_layout.rst). The minimum budgets that follow from the offsets are derived in the Greip-CNN port budgets document (Measured skew and minimum budgets) on an earlier layout, and were not recomputed for these layouts. Flat timing finds every crossing between the levels met for hold, by at least 89.4 ps at FF and 189.0 ps at SS (flat timing, tap_hold.txt).
 
 The H-tree is built by the scripts in ``build/handoff/htree``, copies of ``flow/scripts/htree_*.tcl``. The top's clock tree stage sources ``htree_build.tcl`` from its pre-tree hook and ``htree_insertion.tcl``, ``htree_draw.tcl`` and ``htree_parasitics.tcl`` from its post-tree hook. Global routing prices the drawn tree with ``htree_parasitics.tcl`` again, and after detailed routing ``htree_restore.tcl`` turns the drawn tree into ordinary wires. ``htree_wires.tcl`` holds the procedures that drawing and restoring share, and ``htree_arrivals.tcl`` writes the flow's tap report. The scripts run as hooks of the flow and read the parameters below from its environment, and the hooks that source them (``top_pre_cts.tcl``, ``top_post_cts.tcl``) are not part of the hand-off.
 
@@ -251,12 +244,12 @@ The block has one asynchronous input, ``rst_n``. It is asserted asynchronously a
 
 ``rst_n`` has no port budget. Its paths are bounded to 1,000 ps from the pin without clock latency, and they have no hold or removal check. The sequencer is not reset with the array and may keep streaming through a reset.
 
-The four-state reset check (``make reset-x``) simulates the RTL of these layouts with the memory and clock gate models, and passes. All 21 control outputs are known in each of 1,000 cycles after 8 cycles of reset (runs/clean_signoff_2.rst, ``build/verify/reset_x/simulation.log``).
+The four-state reset check (``make reset-x``) simulates the RTL of these layouts with the memory and clock gate models, and passes. All 21 control outputs are known in each of 1,000 cycles after 8 cycles of reset (runs/port_repairs_layout.rst, ``build/verify/reset_x/simulation.log``).
 
 Port budgets
 ------------
 
-The array's budgets are the specification's. A budget is counted from the mean clock arrival at the top's own registers, which the hand-off SDC fixes as the clock arrival at one register's clock pin (``-reference_pin``). At SS that mean is 497.63 ps after the edge at ``clk`` in the hand-off's session (hand-off build, reports/sdc_check.txt) and 497.7 ps at sign-off (runs/handoff_timing.rst), and the SDC of each corner names the register that sign-off took. The chip's timer counts from the SDC's reference pin. An input budget is the time after that edge by which the data must reach the pin, and an output budget is the time that the outside needs after the pin. Every minimum delay is 0, every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF.
+The array's budgets are the specification's. A budget is counted from the mean clock arrival at the top's own registers, which the hand-off SDC fixes as the clock arrival at one register's clock pin (``-reference_pin``). At SS that mean is 474.39 ps after the edge at ``clk`` in the hand-off's session (hand-off build, reports/sdc_check.txt) and 474.5 ps at sign-off (sign-off, report.json), and the SDC of each corner names the register that sign-off took. The chip's timer counts from the SDC's reference pin. An input budget is the time after that edge by which the data must reach the pin, and an output budget is the time that the outside needs after the pin. Every minimum delay is 0, every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +288,7 @@ The array's budgets are the specification's. A budget is counted from the mean c
      - 500
      - 2,000
 
-With these budgets the top meets setup and hold at SS, TT and FF in both modes at sign-off. The worst setup slack is 77.8 ps at SS (``seq_data[17]`` to ``u_parser.in_word[17]``) and the worst hold slack 9.5 ps at FF (``scan_in[20]`` to the scan input of ``u_edge_west.stage_wgt_data[57]``), both in the functional mode (runs/handoff_timing.rst, the top with each slice as its Liberty view). The hand-off's views and standalone SDC give the same slacks within 0.06 ps (SDC, below).
+With these budgets the top meets setup and hold at SS, TT and FF in both modes at sign-off. The worst setup slack is 87.8 ps at SS in the functional mode (``seq_data[17]`` to ``u_parser.in_word[17]``), and the worst hold slack 3.1 ps at FF in both modes (``pix0_data[55]`` to ``u_pixel0.out_data[55]``), with each slice timed on its Liberty view (sign-off, runs/port_repairs_layout.rst). The hand-off's views and standalone SDC give the same slacks within 0.12 ps (SDC, below).
 
 Test
 ----
@@ -318,12 +311,16 @@ Test
      - slice s
      - 918
      - true
-   * - 20 to 24
+   * - 20, 21 and 23
      - top
-     - 854
+     - 868
      - true
+   * - 22 and 24
+     - top
+     - 869
+     - inverted
 
-``make scan-shift`` traces every chain on these layouts and shifts it in simulation. It passes through all 25 chains and 22,618 flip-flops (runs/clean_signoff_2.rst, chain lengths from ``build/verify/scan_top/simulation.log``).
+``make scan-shift`` traces every chain on these layouts and shifts it in simulation. It passes through all 25 chains and 22,690 flip-flops (runs/port_repairs_layout.rst, chain lengths from ``build/verify/scan_top/simulation.log``).
 
 The constraints have two modes for the chip's use, ``func`` (``scan_en`` and ``test_mode`` held at 0 by case analysis, 1,000 ps period) and ``shift`` (both held at 1, 10,000 ps period).
 
@@ -389,14 +386,14 @@ Liberty
 
 Each Liberty view is written in a session that loads one corner only, because with several corners loaded the fast view takes the slow corner's clock-to-output. The session reads the level's routed database and that corner's SPEF, then the constraints, and writes the model. The constraints are the flow's mode (``scan_en`` and ``test_mode`` free, ten cycles for setup from the test inputs) without driving cells, because the model writer adds the driving cell's delay to every arc. The slice's session reads ``constraints/greip_slice_views.sdc``. The top's reads a run-time copy of ``constraints/greip_top.sdc`` with its ``set_driving_cell`` lines removed, and times each slice on the slice's Liberty view of the same corner, as sign-off times the top. The model writer leaves out path exceptions given with ``-through`` or ``-to``, and reports it in the logs.
 
-``handoff-top-views`` then compares each level's three views corner against corner (``scripts/check_views.py``): the views must hold the same clock-to-output, setup and hold arcs, and each clock-to-output arc of the fast view must lie at least 5% below the typical view's, and the typical view's 5% below the slow view's. A fast view written with the slow corner loaded carries the slow clock-to-output and fails. The flow's own views of the slice, which the top's layout and sign-off read, get the same check from ``make views-check``, which ``make signoff`` runs with the project's other checks. ``make views-check-cases`` shows it failing on three bad fast views in tests/cases/views (the slow corner's delays, a lost clock-to-output arc, a file cut off) and on a missing file. On the flow's slice views of commit 260708f, rebuilt from a clean checkout, it compares 274 clock-to-output, 804 setup and 804 hold arcs and passes, with the fast clock-to-output 0.47 to 0.58 times the slow one (runs/clean_signoff_2.rst).
+``handoff-top-views`` then compares each level's three views corner against corner (``scripts/check_views.py``): the views must hold the same clock-to-output, setup and hold arcs, and each clock-to-output arc of the fast view must lie at least 5% below the typical view's, and the typical view's 5% below the slow view's. A fast view written with the slow corner loaded carries the slow clock-to-output and fails. The flow's own views of the slice, which the top's layout and sign-off read, get the same check from ``make views-check``, which ``make signoff`` runs with the project's other checks. ``make views-check-cases`` shows it failing on three bad fast views in tests/cases/views (the slow corner's delays, a lost clock-to-output arc, a file cut off) and on a missing file. On these layouts the hand-off's check compares 274 clock-to-output, 804 setup and 804 hold arcs of the slice and 316, 792 and 790 of the top, and passes, with the fast clock-to-output 0.472 to 0.524 times the slow one in the slice and 0.500 to 0.550 in the top (hand-off build, reports/greip_slice_views.txt, greip_top_views.txt). ``make views-check`` passes on the flow's slice views of the same layout (runs/port_repairs_layout.rst).
 
 The memories have a typical view only, which every corner reads with a 10% derate. Every arc of a Liberty view that passes a memory is therefore an estimate, at SS and FF most of all, and so is every slack in this document that involves a memory path.
 
 SPEF
 ~~~~
 
-Each level's SPEF of each corner is the file that the level's sign-off run extracted for that corner (``build/signoff/LEVEL/parasitics``). ``make handoff`` takes them only from a run that ended SIGNOFF PASS on the same layout, by the DEF checksum in the run's report, so ``make signoff`` must come first. The flow's own extraction is not used, because it prices the H-tree's wide wires at about a quarter of sign-off's resistance and brings the top's clock about 24 ps early (runs/handoff_timing.rst). The kit's extraction rules hold one process corner, so the three SPEF files of a level carry the same parasitics.
+Each level's SPEF of each corner is the file that the level's sign-off run extracted for that corner (``build/signoff/LEVEL/parasitics``). ``make handoff`` takes them only from a run that ended SIGNOFF PASS on the same layout, by the DEF checksum in the run's report, so ``make signoff`` must come first. The flow's own extraction is not used, because it prices the H-tree's wide wires at about a quarter of sign-off's resistance (Clock, above). The kit's extraction rules hold one process corner, so the three SPEF files of a level carry the same parasitics.
 
 SDC
 ~~~
@@ -405,7 +402,7 @@ Each SDC is written by the timing tool after it has read the level's SPEF of one
 
 The check reads each written file into a fresh session of its level at its corner, with nothing else defined, and compares the worst slacks with those of the project's constraints. ``handoff-sdc`` fails when a file sources anything or leaves a value to the machine, or when a slack differs by more than 1 ps. ``make check-handoff-cases`` shows it failing on two bad copies of the slice's functional SDC, one without its propagated clock and one that sources the sign-off helper.
 
-``handoff-timing`` then compares the worst setup and hold slacks through the hand-off's SPEF, Liberty views and written SDC with the items of sign-off's report, at every level, mode and corner, and fails on a difference over 1 ps that is not listed. Every one agrees within 0.06 ps, input port paths included, but the top's setup in the shift mode, the reset input's path under ``set_max_delay``, where the hand-off's timer reads 3.7 to 7.5 ps less than sign-off's on one cell whose other inputs the mode holds constant. Those three rows are listed. The output ports' slacks are shown and not judged: sign-off's items stand 3 to 81 ps above the timer's reading of the same constraints, from a cause inside sign-off's output check. The table and its causes are in runs/handoff_timing.rst, and the build's figures in ``reports/signoff_timing.txt``.
+``handoff-timing`` then compares the worst setup and hold slacks through the hand-off's SPEF, Liberty views and written SDC with the items of sign-off's report, at every level, mode and corner, and fails on a difference over 1 ps that is not listed. Every one agrees within 0.22 ps, input port paths included, but four rows of setup in the shift mode, the top's at SS, TT and FF and the slice's at SS. In each of them sign-off's worst path starts at the reset input under ``set_max_delay``, and the hand-off's timer reads the worst setup 3.5 to 7.3 ps lower than sign-off. Those four rows are listed. The output ports' slacks are shown and not judged, because sign-off's items stand 3 to 74 ps above the timer's reading of the same constraints, from a cause inside sign-off's output check. The table and its causes are in runs/handoff_timing.rst, and the build's figures in ``reports/signoff_timing.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -416,27 +413,27 @@ The check reads each written file into a fresh session of its level at its corne
      - Hold at FF, sign-off / hand-off (ps)
      - Reference register at SS
    * - ``greip_slice`` func
-     - 2.80 / 2.78
-     - 3.39 / 3.39
-     - ``u_ingest.companded[12]``
+     - 12.12 / 12.15
+     - 3.22 / 3.11
+     - ``u_psum.lanes_sum[164]``
    * - ``greip_slice`` shift
-     - 6,828.90 / 6,828.88
-     - 3.39 / 3.39
-     - ``u_ingest.companded[12]``
+     - 6,831.20 / 6,824.85 (listed)
+     - 3.22 / 3.11
+     - ``u_psum.lanes_sum[164]``
    * - ``greip_top`` func
-     - 77.79 / 77.73
-     - 9.46 / 9.48
-     - ``u_parser.weight_write_data[104]``
+     - 87.77 / 87.72
+     - 3.11 / 3.23
+     - ``u_config.captured_rq[84]``
    * - ``greip_top`` shift
-     - 762.31 / 754.78 (listed)
-     - 9.46 / 9.48
-     - ``u_parser.weight_write_data[104]``
+     - 735.43 / 728.10 (listed)
+     - 3.11 / 3.23
+     - ``u_config.captured_rq[84]``
 
-The flow's final reports read the top's setup at SS 14.2 ps and its hold at FF 3.8 ps better than sign-off, and the slice's setup 3.3 ps worse and hold 1.9 ps better (runs/handoff_timing.rst). They guide the work between sign-off runs, and sign-off decides.
+The flow's final reports read the top's setup at SS within 0.1 ps of sign-off and its hold at FF 10.4 ps better, and the slice's setup at SS 1.7 ps and its hold at FF 0.2 ps worse (hand-off build, reports/signoff_timing.txt). They guide the work between sign-off runs, and sign-off decides.
 
 The Liberty sessions time the flow's mode (``scan_en`` and ``test_mode`` free) without driving cells, which no sign-off mode does, so their own slack lines in the logs are not sign-off's figures.
 
-In flat timing of the whole array both modes meet setup at SS and hold at FF. The worst slacks are +13.4 ps for setup at SS and +12.7 ps for hold at FF, both in the functional mode (flat timing, summary.txt).
+In flat timing of the whole array both modes meet setup at SS and hold at FF. The worst setup slack is +27.8 ps at SS in the functional mode, and the worst hold slack +10.7 ps at FF in both modes (flat timing, summary.txt).
 
 Not checked
 -----------
@@ -447,21 +444,25 @@ Not checked
 
    * - Item
      - State
-   * - Top sign-off
-     - Signed off: SIGNOFF PASS, 30 checks, lock included (runs/handoff_timing.rst).
+   * - Sign-off
+     - Both levels are signed off at commit 8920933 with SIGNOFF PASS, the top with 29 checks passed and the slice with 28, lock included (runs/port_repairs_layout.rst).
    * - Slew
-     - No pin of either level exceeds the 0.32 ns limit; the top's worst is 0.247 ns at SS (runs/handoff_timing.rst). The top's crossing repeaters are sized by their whole routed span (runs/top_margins.rst).
+     - No pin of either level exceeds the 0.32 ns limit. The top's worst is 0.287 ns and the slice's 0.312 ns, both at SS (sign-off, report.json). The top's crossing repeaters are sized by their whole routed span (runs/top_margins.rst).
    * - DRC
-     - Sign-off's DRC runs on a sample of windows chosen by seed. The slice's 42 of 208 windows (runs/slice_signoff_8.rst) and the top's 193 of 962 (runs/handoff_timing.rst) have no marker beyond the rules that stock blocks break. The rest of the die was not checked.
+     - Sign-off's DRC runs on a sample of windows chosen by seed. The slice's 42 of 208 windows and the top's 193 of 962 have no marker beyond the rules that stock blocks break (sign-off, runs/port_repairs_layout.rst, report.json). The rest of the die was not checked.
    * - Memory timing
      - The memories have a typical Liberty view only, read at every corner with a 10% derate. Every figure and Liberty arc through a memory is an estimate.
    * - Memory layout
      - The memories have no layout in the kit and are empty cells in both GDS files. ASAP7 has no LVS deck, so sign-off's LVS traces the metal and vias to the cells' pins and extracts no device. Both levels pass it.
    * - IR drop
-     - Met: the top 1.79% (VDD) and 1.71% (VSS) against 2% (runs/handoff_timing.rst), the slice 0.38% against 1% on its whole straps and 0.81% fed at its pads (runs/top_margins.rst).
+     - Met at sign-off: the top 1.79% (VDD) and 1.85% (VSS) against 2%, the slice 0.53% against 1% on its whole straps (runs/port_repairs_layout.rst, report.json). The slice fed only at its pads was not measured again on these layouts. Release 1.1's slice dropped 0.81% there (runs/top_margins.rst).
+   * - Spread of the H-tree's taps
+     - Missed on sign-off's parasitics at SS and FF, and listed in ``signoff/pending`` as ``tap_spread`` (Clock). The crossings were not timed flat on sign-off's parasitics.
+   * - Skew over all registers
+     - Missed at SS by the project's own checks, and met at FF (Clock).
    * - Clock subtrees of the top
-     - The top's registers lie up to 56.3 ps from the slice's mean insertion at SS and 25.0 ps at FF, against 20 ps (runs/handoff_timing.rst, ``make skew-budget``). On the previous layout the port budgets document's sum left the slice's output minimum delay about 25 ps short at SS and 8 ps at FF (runs/skew_budget.rst); flat timing's hold margins cover every crossing (+187.0 ps at SS, +86.9 ps at FF). The top's port skew meets its 50 ps (31.8 ps at SS).
+     - Missed, and listed in ``signoff/pending`` as ``skew_budget``. The top's registers lie up to +98.0 ps from the slice's mean insertion at SS and +81.3 ps at FF, against 20 ps (``make skew-budget``, runs/port_repairs_layout.rst). The port budgets document's sum was not recomputed for these layouts. Flat timing's hold margins cover every crossing (+189.0 ps at SS, +89.4 ps at FF). The top's port skew meets its 50 ps (23.0 ps at SS).
    * - Scan shift and reset
      - The shift is simulated on the layouts' netlists without cell delays, so its timing rests on the shift mode's sign-off at 10 ns. The reset check simulates the RTL, not the layouts.
    * - Flat timing at TT
-     - Not run. Flat timing covers SS and FF. Its sessions report 76 drivers without parasitics, all unloaded carry outputs of half adders (runs/handoff_timing.rst).
+     - Not run. Flat timing covers SS and FF. Its sessions report 76 drivers without parasitics, all unloaded carry outputs of half adders (flat timing, summary.txt).

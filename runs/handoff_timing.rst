@@ -325,7 +325,7 @@ the top's row above, and the hand-off's worst setup item is an input path
 too (6824.85 ps against sign-off's 6831.20 ps). The row is listed in
 ``HANDOFF_LISTED`` for release 1.x, as the strip configuration lists the
 slice's TT and FF rows; the second run passed. Every other judged row
-agrees within 0.34 ps (``reports/signoff_timing.txt``):
+agrees within 0.22 ps (``reports/signoff_timing.txt``):
 
 .. list-table::
    :header-rows: 1
