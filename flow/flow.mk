@@ -205,13 +205,35 @@ $(SLICE_RESULTS)/5_3_eco.odb: $(SLICE_RESULTS)/5_2_route.odb $(SLICE_STAMPS)/eco
 	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=5_3_eco \
 	  ECO_REPORT=$(SLICE_REPORTS)/5_3_eco.txt FILL_CELLS='$(SLICE_FILL_CELLS)' > /dev/null
 
+# The strip configuration's slice then repairs hold at its input ports as
+# sign-off times them, a corner at a time (eco_port_hold.tcl): the slow
+# corner's session writes the setup slack through each input, the fast
+# corner's the register that the port budgets count from there, and a
+# session with both, its budgets counted from that register, resizes the
+# cells next to the ports that need it.
+SLICE_ROUTED := $(SLICE_RESULTS)/$(if $(CONFIG),5_4_port_hold,5_3_eco).odb
+
+$(SLICE_STAMPS)/port_hold: $(SLICE_COMMON_FILES) FORCE
+	@$(STAGE_HASH) $@ --files $(SLICE_COMMON_FILES) $(FLOW_DIR)/scripts/eco_port_hold.tcl $(SLICE_STAGE_INPUTS) \
+	  'fill_cells=$(SLICE_FILL_CELLS)' --settings $(SLICE_LIBRARY_SETTINGS) ECO_PORT_HOLD_MARGIN ECO_PORT_SETUP_MARGIN
+
+$(SLICE_RESULTS)/5_4_port_hold.odb: $(SLICE_RESULTS)/5_3_eco.odb $(SLICE_STAMPS)/port_hold
+	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_port_hold.tcl RUN_LOG_NAME_STEM=5_4_port_setup \
+	  CORNERS=slow ECO_PORT_MODE=slow ECO_INPUT=$< ECO_PORT_SLACK=$(SLICE_REPORTS)/5_4_port_setup.txt > /dev/null
+	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_port_hold.tcl RUN_LOG_NAME_STEM=5_4_port_reference \
+	  CORNERS=fast ECO_PORT_MODE=fast ECO_INPUT=$< ECO_PORT_REFERENCE=$(SLICE_REPORTS)/5_4_port_reference.txt > /dev/null
+	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_port_hold.tcl RUN_LOG_NAME_STEM=5_4_port_hold \
+	  ECO_PORT_MODE=repair ECO_INPUT=$< ECO_PORT_SLACK=$(SLICE_REPORTS)/5_4_port_setup.txt \
+	  ECO_PORT_REFERENCE=$(SLICE_REPORTS)/5_4_port_reference.txt \
+	  ECO_REPORT=$(SLICE_REPORTS)/5_4_port_hold.txt ECO_OUTPUT=$@ FILL_CELLS='$(SLICE_FILL_CELLS)' > /dev/null
+
 # The final database and its GDS. The memories have no GDS in the kit and
 # stay empty cells there.
 $(SLICE_STAMPS)/final: $(SLICE_COMMON_FILES) FORCE
 	@$(STAGE_HASH) $@ --files $(SLICE_COMMON_FILES) $(SLICE_STAGE_INPUTS) --settings $(SLICE_LIBRARY_SETTINGS) $(SLICE_FINAL_SETTINGS)
 
-$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.def &: $(SLICE_RESULTS)/5_3_eco.odb $(SLICE_STAMPS)/final
-	cp $(SLICE_RESULTS)/5_3_eco.odb $(SLICE_RESULTS)/5_route.odb
+$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.def &: $(SLICE_ROUTED) $(SLICE_STAMPS)/final
+	cp $(SLICE_ROUTED) $(SLICE_RESULTS)/5_route.odb
 	$(ORFS_SLICE) do-5_route.sdc do-finish
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def

@@ -49,6 +49,14 @@ export GREIP_SCAN_CHAINS = 0 1 2 3 4
 export CTS_CLUSTER_DIAMETER = 15
 export HOLD_SLACK_MARGIN = 15
 export ECO_HOLD_MARGIN = 8
+# Hold at the input ports is repaired again as sign-off times it, a corner
+# at a time (eco_port_hold.tcl): the two-corner ECO above read the feature
+# read inputs' hold about 12 ps better than sign-off. On the project's
+# extraction these inputs' hold at FF reads 2.3 to 3.1 ps above sign-off
+# and their setup at SS 4.5 to 6.9 ps below it, and they have less than
+# 45 ps of setup at SS.
+export ECO_PORT_HOLD_MARGIN = 6
+export ECO_PORT_SETUP_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
