@@ -524,31 +524,40 @@ $(TOP_STAMPS)/final: $(TOP_COMMON_FILES) $(FLOW_DIR)/scripts/top_final_rc.tcl FO
 # (top_eco_slew.tcl).
 # The ECO session reads the constraints with a tighter slew limit
 # (TOP_ECO_MAX_TRANSITION, ps), since sign-off read crossing wires' slew up
-# to 34 ps above the ECO's own extraction.
-TOP_ECO_SETTINGS := HOLD_SLACK_MARGIN ECO_HOLD_MARGIN ECO_SPLIT_LENGTH ECO_SETUP_REPAIR CLOCK_LIFT_REGISTERS CLOCK_BALANCE_HOLD_MARGIN \
+# to 34 ps above the ECO's own extraction. Every step of the stage holds the
+# H-tree's trunks as drawn through its detailed routing
+# (eco_held_trunks.tcl), from the global-route database where they are
+# still special wires (htree_drawn.tcl).
+TOP_ECO_SETTINGS := HOLD_SLACK_MARGIN ECO_HOLD_MARGIN ECO_SPLIT_LENGTH ECO_SETUP_REPAIR CLOCK_LIFT_REGISTERS CLOCK_BALANCE_GATES CLOCK_BALANCE_HOLD_MARGIN \
   HTREE_TAP_CELL
 TOP_ECO_MAX_TRANSITION := 280
 TOP_BALANCE := $(TOP_RESULTS)/balance
 $(TOP_STAMPS)/eco: $(TOP_COMMON_FILES) FORCE
 	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(FLOW_DIR)/scripts/top_clock_balance.tcl $(FLOW_DIR)/scripts/slice_eco.tcl \
 	  $(FLOW_DIR)/scripts/remove_fillers.tcl $(FLOW_DIR)/scripts/top_eco_slew.tcl \
+	  $(FLOW_DIR)/scripts/htree_drawn.tcl $(FLOW_DIR)/scripts/eco_held_trunks.tcl $(FLOW_DIR)/scripts/htree_wires.tcl \
 	  $(SLICE_LATENCY_REPORT) $(TOP_STAGE_INPUTS) 'max_transition=$(TOP_ECO_MAX_TRANSITION)' \
 	  'fill_cells=$(TOP_FILL_CELLS)' --settings $(TOP_LIBRARY_SETTINGS) $(TOP_ECO_SETTINGS)
 
 $(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/4_cts_htree_signoff.spef $(TOP_STAMPS)/eco
 	mkdir -p $(TOP_BALANCE)
-	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_clock_balance.tcl RUN_LOG_NAME_STEM=5_3_balance \
-	  HTREE_PRICED_SPEF=$(TOP_RESULTS)/4_cts_htree_signoff.spef \
+	HTREE_DRAWN_INPUT=$(TOP_RESULTS)/5_1_grt.odb HTREE_DRAWN=$(TOP_BALANCE)/htree_drawn.tcl \
+	  $(PNR_EXE) -exit $(FLOW_DIR)/scripts/htree_drawn.tcl > $(TOP_LOGS)/5_3_htree_drawn.log 2>&1
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_held_trunks.tcl ECO_SCRIPT=$(FLOW_DIR)/scripts/top_clock_balance.tcl \
+	  HTREE_DRAWN=$(TOP_BALANCE)/htree_drawn.tcl RUN_LOG_NAME_STEM=5_3_balance HTREE_PRICED_SPEF=$(TOP_RESULTS)/4_cts_htree_signoff.spef \
 	  CLOCK_BALANCE_REPORT=$(TOP_REPORTS)/5_3_balance.txt BALANCE_RESULTS=$(TOP_BALANCE) > /dev/null
 	{ cat $(TOP_SDC); echo 'set_max_transition $(TOP_ECO_MAX_TRANSITION) [current_design]'; } > $(TOP_BALANCE)/eco.sdc
-	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=5_3_eco RESULTS_DIR=$(TOP_BALANCE) \
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_held_trunks.tcl ECO_SCRIPT=$(FLOW_DIR)/scripts/slice_eco.tcl \
+	  HTREE_DRAWN=$(TOP_BALANCE)/htree_drawn.tcl RUN_LOG_NAME_STEM=5_3_eco RESULTS_DIR=$(TOP_BALANCE) \
 	  GREIP_SDC=$(TOP_BALANCE)/eco.sdc ECO_REPORT=$(TOP_REPORTS)/5_3_eco.txt FILL_CELLS='$(TOP_FILL_CELLS)' > /dev/null
 	mkdir -p $(TOP_BALANCE)/second
 	ECO_INPUT=$(TOP_BALANCE)/5_3_eco.odb ECO_OUTPUT=$(TOP_BALANCE)/second/5_2_route.odb \
 	  $(PNR_EXE) -exit $(FLOW_DIR)/scripts/remove_fillers.tcl > $(TOP_LOGS)/5_3_eco_fillers.log 2>&1
-	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=5_3_eco_2 RESULTS_DIR=$(TOP_BALANCE)/second \
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_held_trunks.tcl ECO_SCRIPT=$(FLOW_DIR)/scripts/slice_eco.tcl \
+	  HTREE_DRAWN=$(TOP_BALANCE)/htree_drawn.tcl RUN_LOG_NAME_STEM=5_3_eco_2 RESULTS_DIR=$(TOP_BALANCE)/second \
 	  GREIP_SDC=$(TOP_BALANCE)/eco.sdc ECO_REPORT=$(TOP_REPORTS)/5_3_eco_2.txt FILL_CELLS='$(TOP_FILL_CELLS)' > /dev/null
-	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_eco_slew.tcl RUN_LOG_NAME_STEM=5_3_eco_slew \
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_held_trunks.tcl ECO_SCRIPT=$(FLOW_DIR)/scripts/top_eco_slew.tcl \
+	  HTREE_DRAWN=$(TOP_BALANCE)/htree_drawn.tcl RUN_LOG_NAME_STEM=5_3_eco_slew \
 	  ECO_INPUT=$(TOP_BALANCE)/second/5_3_eco.odb ECO_OUTPUT=$(TOP_RESULTS)/5_3_eco.odb ECO_SPEF=$(TOP_RESULTS)/5_3_eco.spef \
 	  GREIP_SDC=$(TOP_BALANCE)/eco.sdc ECO_REPORT=$(TOP_REPORTS)/5_3_eco_slew.txt FILL_CELLS='$(TOP_FILL_CELLS)' > /dev/null
 

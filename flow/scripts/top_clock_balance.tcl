@@ -314,6 +314,154 @@ if { [info exists ::env(CLOCK_LIFT_REGISTERS)] } {
   }
 }
 
+# The pixel stages' registers take the pixel pins, so they are port
+# registers, and each stage's data registers hang below one clock gate:
+# the gate, a root buffer and leaf buffers put them about 130 ps after the
+# gate's clock pin at SS, after the other registers of their head. On the
+# first routed strip top of the repaired RTL they came 60 to 115 ps after
+# the other port registers (port skew), and their inputs took up to seven
+# hold cells, which then missed setup at SS. Each gate that
+# CLOCK_BALANCE_GATES names therefore takes its clock from the net, on its
+# own path up the tree, whose arrival brings its registers' mean nearest
+# the mean of the other port registers, measured on the balanced tree
+# with the stages above added or removed. A port register is one whose data input a port
+# reaches, or whose output reaches a port, through buffers, inverters and
+# delay cells alone; scan inputs and enables do not count.
+proc follows { inst } {
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+proc port_registers {} {
+  global block
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set nets [list $net]
+    for { set index 0 } { $index < [llength $nets] } { incr index } {
+      set net [lindex $nets $index]
+      if { [$bterm getIoType] eq "INPUT" } {
+        foreach iterm [$net getITerms] {
+          if { ![$iterm isInputSignal] } {
+            continue
+          }
+          set inst [$iterm getInst]
+          if { [string match *DF* [[$inst getMaster] getName]] } {
+            if { [[$iterm getMTerm] getName] eq "D" } {
+              dict set found [$inst getName] [$inst findITerm CLK]
+            }
+          } elseif { [follows $inst] } {
+            lappend nets [[$inst findITerm Y] getNet]
+          }
+        }
+      } else {
+        set driver [$net getFirstOutput]
+        if { $driver eq "NULL" } {
+          continue
+        }
+        set inst [$driver getInst]
+        if { [string match *DF* [[$inst getMaster] getName]] } {
+          dict set found [$inst getName] [$inst findITerm CLK]
+        } elseif { [follows $inst] } {
+          lappend nets [[$inst findITerm A] getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc mean_arrival { iterms } {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr { $total + [arrival $iterm] }]
+  }
+  return [expr { $total / [llength $iterms] }]
+}
+set balanced_gates 0
+if { [info exists ::env(CLOCK_BALANCE_GATES)] } {
+  set gates {}
+  foreach pattern $::env(CLOCK_BALANCE_GATES) {
+    set matched 0
+    foreach inst [$block getInsts] {
+      if { [string match $pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]] } {
+        lappend gates $inst
+        incr matched
+      }
+    }
+    if { $matched == 0 } {
+      error "top_clock_balance.tcl: no clock gate matches $pattern"
+    }
+  }
+  set below_gates [dict create]
+  foreach gate $gates {
+    foreach iterm [registers_below [[$gate findITerm GCLK] getNet]] {
+      dict set below_gates [[$iterm getInst] getName] 1
+    }
+  }
+  set others {}
+  dict for {name iterm} [port_registers] {
+    if { ![dict exists $below_gates $name] } {
+      lappend others $iterm
+    }
+  }
+  if { [llength $others] == 0 } {
+    error "top_clock_balance.tcl: no port register outside the balanced gates"
+  }
+  set port_mean [mean_arrival $others]
+  record port_register_mean_ps [format "%.1f over %d registers" $port_mean [llength $others]]
+  set goal $port_mean
+  foreach gate $gates {
+    set clock [$gate findITerm CLK]
+    set registers [registers_below [[$gate findITerm GCLK] getNet]]
+    set mean [mean_arrival $registers]
+    # the nets up the gate's clock path, each with the arrival at its
+    # driver's output, up to the H-tree's drawn wires
+    set here [$clock getNet]
+    set driver [net_driver $here]
+    set now [arrival [$driver getFirstOutput]]
+    set best $here
+    set best_off [expr { abs($mean - $goal) }]
+    set net $here
+    while { 1 } {
+      if { $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      if { [string match htree_leaf_* [$net getName]] || [string match htree_trunk_* [$net getName]] } {
+        break
+      }
+      set driver [net_driver $net]
+      if { $driver eq "NULL" } {
+        break
+      }
+      set off [expr { abs($mean + [arrival [$driver getFirstOutput]] - $now - $goal) }]
+      if { $off < $best_off } {
+        set best $net
+        set best_off $off
+      }
+    }
+    if { $best ne $here } {
+      set held [list [$gate isDoNotTouch] [$here isDoNotTouch] [$best isDoNotTouch]]
+      $gate setDoNotTouch 0
+      $here setDoNotTouch 0
+      $best setDoNotTouch 0
+      $clock disconnect
+      $clock connect $best
+      lassign $held gate_held here_held best_held
+      $gate setDoNotTouch $gate_held
+      $here setDoNotTouch $here_held
+      $best setDoNotTouch $best_held
+      lappend touched_nets $here $best
+      incr balanced_gates
+    }
+    record "gate [$gate getName]" [format "registers' mean %.1f ps against %.1f ps, clock from %s to %s, %.1f ps off" \
+      $mean $goal [$here getName] [$best getName] $best_off]
+  }
+}
+record gates_balanced $balanced_gates
+
+
 # Hold is repaired on the balanced clock, with the tree priced as
 # sign-off prices it and the constraints read again, so that the port
 # budgets count from the new mean.
