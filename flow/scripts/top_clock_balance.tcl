@@ -287,10 +287,14 @@ record stages_added [llength $new_cells]
 # leaf buffer instead, one level of the tree earlier. The hold that this
 # takes from its own input is repaired below.
 set lifted 0
+set removed_buffers {}
 if { [info exists ::env(CLOCK_LIFT_REGISTERS)] } {
   foreach pattern $::env(CLOCK_LIFT_REGISTERS) {
     set matched 0
     foreach inst [$block getInsts] {
+      if { [lsearch -exact $removed_buffers $inst] >= 0 } {
+        continue
+      }
       if { ![string match $pattern [$inst getName]] || ![string match *DF* [[$inst getMaster] getName]] } {
         continue
       }
@@ -307,6 +311,17 @@ if { [info exists ::env(CLOCK_LIFT_REGISTERS)] } {
       record "lifted [$inst getName]" "from [$leaf getName] ([$buffer getName]) to [$above getName]"
       incr matched
       incr lifted
+      # a buffer left without a load goes, with its net
+      if { [llength [$leaf getITerms]] == 1 } {
+        record "removed [$buffer getName]" "left without a load"
+        lappend removed_buffers $buffer
+        set touched_nets [lsearch -all -inline -not -exact $touched_nets $leaf]
+        set held_nets [lsearch -all -inline -not -exact $held_nets $leaf]
+        $buffer setDoNotTouch 0
+        $leaf setDoNotTouch 0
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $leaf
+      }
     }
     if { $matched == 0 } {
       error "top_clock_balance.tcl: no register matches $pattern"
@@ -560,6 +575,9 @@ record after_hold_ws_ps [format %.1f [expr { 1e12 * [sta::worst_slack_cmd min] }
 record after_setup_ws_ps [format %.1f [expr { 1e12 * [sta::worst_slack_cmd max] }]]
 foreach entry $plan {
   set head [lindex $entry 0]
+  if { [lsearch -exact $removed_buffers $head] >= 0 } {
+    continue
+  }
   lassign [chain_of $head] stages reference
   set registers [registers_below [[$head findITerm Y] getNet]]
   set total 0.0
