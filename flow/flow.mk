@@ -561,9 +561,27 @@ $(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/4_cts_ht
 	  ECO_INPUT=$(TOP_BALANCE)/second/5_3_eco.odb ECO_OUTPUT=$(TOP_RESULTS)/5_3_eco.odb ECO_SPEF=$(TOP_RESULTS)/5_3_eco.spef \
 	  GREIP_SDC=$(TOP_BALANCE)/eco.sdc ECO_REPORT=$(TOP_REPORTS)/5_3_eco_slew.txt FILL_CELLS='$(TOP_FILL_CELLS)' > /dev/null
 
+# Hold at the strip top's input ports is then repaired as at the strip
+# slice, a corner at a time (eco_port_hold.tcl), with the drawn tree priced
+# and its trunks held (eco_top_ports.tcl): the ECO's two-corner sessions
+# read a pixel input's hold about 10 ps above sign-off (-1.9 ps).
+$(TOP_STAMPS)/port_hold: $(TOP_COMMON_FILES) FORCE
+	@$(STAGE_HASH) $@ --files $(TOP_COMMON_FILES) $(FLOW_DIR)/scripts/eco_port_hold.tcl $(FLOW_DIR)/scripts/eco_top_ports.tcl \
+	  $(FLOW_DIR)/scripts/eco_held_trunks.tcl $(FLOW_DIR)/scripts/htree_wires.tcl $(TOP_STAGE_INPUTS) \
+	  'fill_cells=$(TOP_FILL_CELLS)' --settings $(TOP_LIBRARY_SETTINGS) ECO_PORT_HOLD_MARGIN ECO_PORT_SETUP_MARGIN
+
+TOP_PORT_HOLD = RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_top_ports.tcl HTREE_DRAWN=$(TOP_BALANCE)/htree_drawn.tcl \
+  HTREE_PRICED_SPEF=$(TOP_RESULTS)/4_cts_htree_signoff.spef ECO_INPUT=$(TOP_RESULTS)/5_3_eco.odb \
+  ECO_PORT_SLACK=$(TOP_REPORTS)/5_4_port_setup.txt ECO_PORT_REFERENCE=$(TOP_REPORTS)/5_4_port_reference.txt
+$(TOP_RESULTS)/5_4_port_hold.odb: $(TOP_RESULTS)/5_3_eco.odb $(TOP_STAMPS)/port_hold
+	$(ORFS_TOP) run $(TOP_PORT_HOLD) RUN_LOG_NAME_STEM=5_4_port_setup CORNERS=slow ECO_PORT_MODE=slow > /dev/null
+	$(ORFS_TOP) run $(TOP_PORT_HOLD) RUN_LOG_NAME_STEM=5_4_port_reference CORNERS=fast ECO_PORT_MODE=fast > /dev/null
+	$(ORFS_TOP) run $(TOP_PORT_HOLD) RUN_LOG_NAME_STEM=5_4_port_hold ECO_PORT_MODE=repair \
+	  ECO_REPORT=$(TOP_REPORTS)/5_4_port_hold.txt ECO_OUTPUT=$@ FILL_CELLS='$(TOP_FILL_CELLS)' > /dev/null
+
 ifeq ($(CONFIG),strip)
-$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def &: $(TOP_RESULTS)/5_3_eco.odb $(TOP_STAMPS)/final
-	cp $(TOP_RESULTS)/5_3_eco.odb $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def &: $(TOP_RESULTS)/5_4_port_hold.odb $(TOP_STAMPS)/final
+	cp $(TOP_RESULTS)/5_4_port_hold.odb $(TOP_RESULTS)/5_route.odb
 	$(ORFS_TOP) do-5_route.sdc do-finish
 else
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def &: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/final

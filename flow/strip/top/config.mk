@@ -62,6 +62,13 @@ export HOLD_SLACK_MARGIN = 15
 export ECO_SPLIT_LENGTH = 200
 export ECO_SETUP_REPAIR = 1
 export ECO_HOLD_MARGIN = 8
+# Hold at the input ports again a corner at a time, as at the strip slice
+# (eco_port_hold.tcl, eco_top_ports.tcl). Sign-off counts the pixel
+# inputs' budgets from another register than the project's extraction
+# picks, and read one 9 ps below this session's worst (-1.9 ps on
+# pix0_data[41] against +7.6 ps), so the margin is wider than the slice's.
+export ECO_PORT_HOLD_MARGIN = 14
+export ECO_PORT_SETUP_MARGIN = 0
 # The routed clock is balanced ahead of the ECO (top_clock_balance.tcl).
 # Two registers that drive wires across much of the strip take their
 # clock one level of the tree earlier: the reset's, and the east edge's
