@@ -339,7 +339,11 @@ if { [info exists ::env(CLOCK_LIFT_REGISTERS)] } {
 # CLOCK_BALANCE_GATES names therefore takes its clock from the net, on its
 # own path up the tree, whose arrival brings its registers' mean nearest
 # the mean of the other port registers, measured on the balanced tree
-# with the stages above added or removed. A port register is one whose data input a port
+# with the stages above added or removed. So does each register that
+# CLOCK_BALANCE_REGISTERS names: the three free registers of each pixel
+# stage stood up to 54 ps after that mean at sign-off, and lifted one
+# level of the tree instead, 63 ps before it where they had not been
+# late. A port register is one whose data input a port
 # reaches, or whose output reaches a port, through buffers, inverters and
 # delay cells alone; scan inputs and enables do not count.
 proc follows { inst } {
@@ -396,21 +400,27 @@ proc mean_arrival { iterms } {
 set balanced_gates 0
 if { [info exists ::env(CLOCK_BALANCE_GATES)] } {
   set gates {}
-  foreach pattern $::env(CLOCK_BALANCE_GATES) {
+  foreach pattern [concat $::env(CLOCK_BALANCE_GATES) $::env(CLOCK_BALANCE_REGISTERS)] {
     set matched 0
     foreach inst [$block getInsts] {
-      if { [string match $pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]] } {
+      if { [string match $pattern [$inst getName]] && [regexp {^ICG|DF} [[$inst getMaster] getName]] } {
         lappend gates $inst
         incr matched
       }
     }
     if { $matched == 0 } {
-      error "top_clock_balance.tcl: no clock gate matches $pattern"
+      error "top_clock_balance.tcl: no clock gate or register matches $pattern"
     }
+  }
+  proc balanced_registers { inst } {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return [registers_below [[$inst findITerm GCLK] getNet]]
+    }
+    return [list [$inst findITerm CLK]]
   }
   set below_gates [dict create]
   foreach gate $gates {
-    foreach iterm [registers_below [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [balanced_registers $gate] {
       dict set below_gates [[$iterm getInst] getName] 1
     }
   }
@@ -428,7 +438,7 @@ if { [info exists ::env(CLOCK_BALANCE_GATES)] } {
   set goal $port_mean
   foreach gate $gates {
     set clock [$gate findITerm CLK]
-    set registers [registers_below [[$gate findITerm GCLK] getNet]]
+    set registers [balanced_registers $gate]
     set mean [mean_arrival $registers]
     # the nets up the gate's clock path, each with the arrival at its
     # driver's output, up to the H-tree's drawn wires
@@ -469,9 +479,22 @@ if { [info exists ::env(CLOCK_BALANCE_GATES)] } {
       $best setDoNotTouch $best_held
       lappend touched_nets $here $best
       incr balanced_gates
+      # a buffer left without a load goes, with its net
+      set here_driver [net_driver $here]
+      if { [llength [$here getITerms]] == 1 && $here_driver ne "NULL" && [string match BUF* [[$here_driver getMaster] getName]] } {
+        record "removed [$here_driver getName]" "left without a load"
+        lappend removed_buffers $here_driver
+        set touched_nets [lsearch -all -inline -not -exact $touched_nets $here]
+        set held_nets [lsearch -all -inline -not -exact $held_nets $here]
+        $here_driver setDoNotTouch 0
+        $here setDoNotTouch 0
+        odb::dbInst_destroy $here_driver
+        odb::dbNet_destroy $here
+        set here NULL
+      }
     }
-    record "gate [$gate getName]" [format "registers' mean %.1f ps against %.1f ps, clock from %s to %s, %.1f ps off" \
-      $mean $goal [$here getName] [$best getName] $best_off]
+    record "gate [$gate getName]" [format "registers' mean %.1f ps against %.1f ps, clock to %s, %.1f ps off" \
+      $mean $goal [$best getName] $best_off]
   }
 }
 record gates_balanced $balanced_gates

@@ -77,15 +77,16 @@ export ECO_PORT_SETUP_MARGIN = 0
 # 20 ps in the ECO on the flow's own extraction of the tree, sign-off read
 # the pixel inputs' hold 27 ps lower (-8.2 ps); with 20 ps on the priced
 # tree, one path between the west edge and the centre 19 ps lower (-1.6 ps).
-export CLOCK_LIFT_REGISTERS = u_reset.top_rst_n* u_edge_east.return_outer* u_pixel*.out_frame* u_pixel*.out_first* u_pixel*.out_valid*
+export CLOCK_LIFT_REGISTERS = u_reset.top_rst_n* u_edge_east.return_outer*
 # The pixel stages' clock gates take their clock from the net up their
 # path that brings their registers nearest the other port registers'
 # mean: on the first routed top of the repaired RTL they came 60 to 115 ps
 # after it, and the pixel inputs took up to seven hold cells and missed
-# setup. The three free registers of each pixel stage (out_frame,
-# out_first, out_valid) then stood up to 54 ps after the port registers'
-# mean at sign-off, so they are lifted too.
+# setup. So do the three free registers of each pixel stage, which then
+# stood up to 54 ps after that mean at sign-off; lifted one level
+# instead, those of slice 1 came 63 ps before it.
 export CLOCK_BALANCE_GATES = u_pixel*.u_data_gate.u_cell
+export CLOCK_BALANCE_REGISTERS = u_pixel*.out_frame* u_pixel*.out_first* u_pixel*.out_valid*
 export CLOCK_BALANCE_HOLD_MARGIN = 22
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_cts.tcl
