@@ -506,3 +506,33 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - n/a
      - 42 (router, top ECO)
      - n/a
+   * - strip_port_repairs (slice, port stage)
+     - 9d07cda
+     - strip slice
+     - GDS; SIGNOFF OPEN, 27 checks, power and IR open (tool rows)
+     - +6.3 (sign-off)
+     - 0
+     - +2.2 (sign-off, FF)
+     - n/a
+     - 0 (sign-off, sampled)
+     - 18,900 (die)
+   * - strip_port_repairs (top, third layout)
+     - before cec37bd
+     - strip top
+     - GDS; slack met, port skew 50.7 ps, slew 0.389 ns at the east trunk's nodes
+     - met (sign-off)
+     - 0
+     - met (sign-off, FF)
+     - n/a
+     - not run
+     - 91,988 (die)
+   * - strip_port_repairs (top, fifth layout)
+     - 21311b9
+     - strip top
+     - GDS; slack and clocks met, slew 0.412 ns at one pin, mutants 83.3 %
+     - met (sign-off)
+     - 0
+     - met (sign-off, FF)
+     - n/a
+     - not ended
+     - 91,988 (die)

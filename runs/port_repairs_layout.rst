@@ -118,7 +118,7 @@ ended at +2.8 ps of setup, but its ECO stage stopped::
     Violations left: 32 Short on M7, 5 Short on M6, 2 Cut Spacing on V6, 2 Lef58EolKeepOut on M6, 1 Lef58SpacingEndOfLine on M6.
     [ERROR RCX-0577] 68 faults of the layout; no parasitics are kept.
 
-The margin went back to 8 ps (commit 8920933), so the committed flow
-rebuilds the first build. Not done: the input hold miss was not repaired
-at the slice's ports, the strip top's clock was not rebalanced, and no
-strip sign-off was run to its end on the repaired RTL.
+The margin went back to 8 ps (commit 8920933). The strip configuration's
+later layouts, with the input-port hold stage, the pixel stages' clock
+balance and the trunks held through the ECO, are recorded in
+runs/strip_port_repairs.rst.
