@@ -534,5 +534,5 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - 0
      - met (sign-off, FF)
      - n/a
-     - not ended
+     - 0 (sign-off, 210 windows)
      - 91,988 (die)

@@ -127,7 +127,16 @@ the top's margin is 14 ps (commit c16d1fa). Its sign-off
     FAIL  mutants      1 of 2 items passed
             fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
     OPEN  power, ir    the locked limits' memories, as before
-    (drc, levels and record had not ended when this record was written)
+    PASS  drc          3 of 3 items passed (210 of the die's 1048 windows)
+    FAIL  levels       greip_slice: no run of its own has judged this GDS
+    FAIL  record       cell_area_um2 3857.1, synth_cells 11398, wire_length_um 8.2893e+05 against release 2.0's figures
+    SIGNOFF FAIL greip_strip_top (not signed off): 24 passed; failed: mutants, electrical, levels, record; open: power, ir
+
+Setup is +25.5 ps at SS and hold +7.0 ps at FF. ``levels`` fails because
+the slice's GDS was written again (by the rebuilds described below, with
+the same ``6_final.def``) after the slice's own sign-off, which was not run
+again on it; ``record`` fails because runs/signoff.csv still holds release
+2.0's figures, and no run with ``--record`` was made.
 
 The slew miss is the input of a repeater that the ECO put in a crossing
 wire routed over its split length; the ECO's own extraction, with its
