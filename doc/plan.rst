@@ -112,7 +112,7 @@ The top sequences the passes:
 3. A row pass starts when every slice has reported a complete row (``ctl_row_ready``) that no pass has taken, no pass runs, and the last of those reports arrived at the top at least 8 cycles earlier, so the halo quads of that row are in place.
 4. A frame end, once decoded, clears the slices' ``FRAME`` bit. The slices then drop a half-received row, so no further row can become complete. Once the frame has settled, 32 cycles after the ``FRAME`` write, the top writes ``KEEP`` with the number of complete rows that every slice holds, and each slice frees the rest. That write waits until a pass that has just started has taken its row in the slices, and no pass or marker starts before it. After the rows already complete have had their passes, the trailing border pass starts. It is skipped for a frame with no row pass. The frame end's transfer at the pins must come at least 16 cycles after the last beat of the frame's last line.
 
-Where a marker waits, with ``seq_ready`` low, both limits count from the third cycle before ``seq_ready`` rises again, which is when a marker that did not wait would have been transferred.
+   Where a marker waits, with ``seq_ready`` low, both limits count from the third cycle before ``seq_ready`` rises again, which is when a marker that did not wait would have been transferred.
 5. A pass starts with its ``PASS`` write, at the earliest two cycles after the last weight word of the previous pass, so passes can run nearly back to back.
 
 The active kernel set stays protected until the frame's trailing pass has issued its last weight word. A frame's captured set is protected from its frame start, so a weight write that follows the frame start in the stream never changes the frame, whether or not its first pass has begun.
@@ -124,7 +124,9 @@ At the line rate a quad row completes every 5,000 cycles. The row pass starts ab
 
 Two holding memories per slice are enough at this rate: one is read by the running pass while the next row fills the other. A line is dropped only when it starts while one memory holds a complete row that waits for its pass and the other is read by the running pass, which needs the passes to fall more than one row period behind.
 
-At a frame's edge the last row's pass, the trailing border pass and the next frame's leading border pass run back to back, and the two border passes take no row. At the line rate (64-beat lines every 2,500 cycles) no line is dropped when the first beat of the next frame's line 0 comes at least 2,397 cycles after the last beat of the frame before. An unbroken line rate gives 2,437 cycles there, so the sensor needs no blank line at a frame's edge, with 40 cycles to spare. With less, the first line of the next frame's row 2 finds both memories taken.
+At a frame's edge the last row's pass, the trailing border pass and the next frame's leading border pass run back to back, and the two border passes take no row. In a stream of frames of at least four quad rows at the line rate (64-beat lines every 2,500 cycles), no line is dropped when the first beat of a frame's line 0 comes at least 2,397 cycles after the last beat of the frame before. With less, the first line of the next frame's row 2 finds both memories taken. The figure holds only where the last row's pass starts as its row completes. At the least blanking a frame's row 0 pass starts about 4,300 cycles after its row completes, and a pass takes 3,074 cycles from its start to the next pass's start, so each row period recovers about 1,900 cycles and the passes catch up at the fourth row. An unbroken line rate gives 2,437 cycles at a frame's edge, so such frames need no blank line there, with 40 cycles to spare.
+
+A frame of R quad rows takes R + 2 passes, and the leading pass starts about 80 cycles after the trailing one ends. For R below four that is more than the frame's 5,000R cycles of lines, so the passes fall further behind at every frame edge until a line is dropped. A stream of frames of one, two or three quad rows at the line rate needs about 6,700, 4,800 or 2,900 cycles from the last beat of a frame to the first beat of the next.
 
 Slice units
 -----------
