@@ -128,7 +128,28 @@ case $(3) in \
 esac
 endef
 
-mutant-cases: $(RESET_X_RTL) $(TEST_MODE_BENCH)
+# Mutants of the strip configuration's draw, each patch on a copy of that
+# configuration's RTL. The bench run named on the patch's Run line must pass on
+# the RTL as written in both configurations, and fail on the copy by a check of
+# the bench itself, because the sign-off's mutant check reads the RTL without
+# its assertions.
+STRIP_MUTANT_CASES := $(wildcard $(PROJECT_ROOT)/tests/cases/mutants/strip/*.patch)
+RELEASE_CASE_RTL := $(PROJECT_ROOT)/rtl/common/greip_pkg.sv \
+  $(filter-out %/greip_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+  $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv) $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)
+STRIP_CASE_RTL := $(filter-out %/greip_mem_psum.sv %/greip_mem_feat.sv,$(RELEASE_CASE_RTL)) \
+  $(wildcard $(PROJECT_ROOT)/rtl/strip/*.sv)
+
+# $(call bench_run,RTL FOLDER,RTL FILES,FOLDER,PLUSARGS): one run of the bench
+# on RTL FILES taken from RTL FOLDER, in a subshell whose status is the verdict
+define bench_run
+( mkdir -p $(3); \
+  ( for word in $(4); do echo $$word; done; \
+    for file in $(patsubst $(PROJECT_ROOT)/%,$(1)/%,$(2)) $(RESET_X_MODELS) $(BENCH_FILES); do echo $$file; done ) > $(3)/files.f; \
+  $(VERIFY_CORES) $(call simulate,$(3)/files.f,greip_tb,$(VERIFY_SEED)) > $(3)/simulation.log 2>&1 )
+endef
+
+mutant-cases: $(RESET_X_RTL) $(TEST_MODE_BENCH) $(STRIP_CASE_RTL) $(BENCH_FILES)
 	@rm -rf $(MUTANT_CASE_BUILD) && mkdir -p $(MUTANT_CASE_BUILD)/test_mode
 	@[ -n "$(MUTANT_CASES)" ] || { echo "FAIL no cases in tests/cases/mutants"; exit 1; }
 	@$(call mutant_workload,$(PROJECT_ROOT),$(MUTANT_CASE_BUILD)/test_mode,test_mode); \
@@ -155,6 +176,35 @@ mutant-cases: $(RESET_X_RTL) $(TEST_MODE_BENCH)
 	  fi; \
 	  echo "ok   $$case, failed as it must:"; \
 	  grep -v warning $(MUTANT_CASE_BUILD)/$$case.log | grep -m1 -h 'rtl/.*\.sv:[0-9]' | sed 's/^/       /'; \
+	done
+	@[ -n "$(STRIP_MUTANT_CASES)" ] || { echo "FAIL no cases in tests/cases/mutants/strip"; exit 1; }
+	@for patch in $(STRIP_MUTANT_CASES); do \
+	  case=$$(basename $$patch .patch); \
+	  folder=$(MUTANT_CASE_BUILD)/strip/$$case; \
+	  run=$$(sed -n 's/^Run: //p' $$patch); \
+	  [ -n "$$run" ] || { echo "FAIL $$case: the patch names no run"; exit 1; }; \
+	  if ! $(call bench_run,$(PROJECT_ROOT),$(RELEASE_CASE_RTL),$$folder/release,$$run); then \
+	    tail -3 $$folder/release/simulation.log; echo "FAIL $$case: the run fails on release 1.x's RTL"; exit 1; \
+	  fi; \
+	  if ! $(call bench_run,$(PROJECT_ROOT),$(STRIP_CASE_RTL),$$folder/strip,$$run); then \
+	    tail -3 $$folder/strip/simulation.log; echo "FAIL $$case: the run fails on the strip RTL"; exit 1; \
+	  fi; \
+	  echo "ok   $$run passes on the RTL as written, release 1.x and strip:"; \
+	  grep -h -m1 ' status beats checked ' $$folder/release/simulation.log | sed 's/^/       release 1.x: /'; \
+	  grep -h -m1 ' status beats checked ' $$folder/strip/simulation.log | sed 's/^/       strip: /'; \
+	  mkdir -p $$folder/copy; \
+	  cp -r $(PROJECT_ROOT)/rtl $$folder/copy/; \
+	  if ! patch -s -p1 -d $$folder/copy < $$patch; then \
+	    echo "FAIL $$case: the patch does not apply"; exit 1; \
+	  fi; \
+	  if $(call bench_run,$$folder/copy,$(STRIP_CASE_RTL),$$folder/mutant,$$run); then \
+	    echo "FAIL $$case: the bench passed"; exit 1; \
+	  fi; \
+	  if ! grep -q '^BENCH FAIL' $$folder/mutant/simulation.log; then \
+	    tail -3 $$folder/mutant/simulation.log; echo "FAIL $$case: no check of the bench failed"; exit 1; \
+	  fi; \
+	  echo "ok   $$case, failed as it must:"; \
+	  grep -m1 -h '^BENCH FAIL' $$folder/mutant/simulation.log | sed 's/^/       /'; \
 	done
 
 # mutants proved equal to the RTL as written, each with a mutant of the same

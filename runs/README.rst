@@ -536,3 +536,13 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - n/a
      - 0 (sign-off, 210 windows)
      - 91,988 (die)
+   * - strip_mutants
+     - 923a118 with its changes (the commit of this record)
+     - strip top and top (RTL)
+     - bench, coverage and mutant checks; strip top's mutants 26 of 30 (86.7 %), mutant 23 caught at the pins
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -186,6 +186,8 @@ package greip_model;
     bit dropped_rows [string];
     int drops_counted [int];
     int deferred_rejects [int];
+    int repeat_first [string];
+    int repeat_count [string];
     bit in_reset;
     longint cycle;
 
@@ -237,6 +239,8 @@ package greip_model;
       dropped_rows.delete();
       drops_counted.delete();
       deferred_rejects.delete();
+      repeat_first.delete();
+      repeat_count.delete();
       in_reset = 0;
     endfunction
 
@@ -530,6 +534,22 @@ package greip_model;
       else drops_counted[counted_in] = 1;
     endfunction
 
+    // words read while test_mode is high repeat the word read before them,
+    // because the feature buffer is not enabled and its read data hold
+    function void expect_repeat(int number, int row, int first, int count);
+      repeat_first[$sformatf("%0d.%0d", number, row)] = first;
+      repeat_count[$sformatf("%0d.%0d", number, row)] = count;
+    endfunction
+
+    function void row_words(frame_record f, ref feature_row_t words);
+      string key;
+      f.features(f.rows_out, words);
+      key = $sformatf("%0d.%0d", f.number, f.rows_out);
+      if (!repeat_first.exists(key)) return;
+      for (int w = repeat_first[key]; w < repeat_first[key] + repeat_count[key]; w++)
+        words[w] = words[repeat_first[key] - 1];
+    endfunction
+
     function void skip_dropped(frame_record f);
       while (f.rows_out < f.rows.size() && dropped_rows.exists($sformatf("%0d.%0d", f.number, f.rows_out))) begin
         f.rows_out++;
@@ -603,7 +623,7 @@ package greip_model;
       feature_row_t words;
       int policy;
       int first_bad;
-      f.features(f.rows_out, words);
+      row_words(f, words);
       policy = policy_of(f.number, f.rows_out);
       first_bad = -1;
       for (int w = 0; w < COLUMNS; w++)
@@ -681,7 +701,7 @@ package greip_model;
       feature_row_t words;
       f = sending_frame();
       if (row_position == 0 || f == null) return "";
-      f.features(f.rows_out, words);
+      row_words(f, words);
       for (int w = 0; w < 2 * row_position; w++)
         if (row_beats[w / 2][64*(w%2)+:64] != words[w])
           return $sformatf("frame %0d row %0d cut by reset: word %0d got %h, expected %h", f.number, f.rows_out, w, row_beats[w / 2][64*(w%2)+:64], words[w]);

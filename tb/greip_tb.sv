@@ -467,6 +467,8 @@ module greip_tb;
   int isp_burst = 0;
   bit isp_level = 1'b1;
   int isp_stall = 0;
+  int isp_grants = 0;
+  longint grant_cycle = 0;
   bit ready_1 = 1'b0;
   bit ready_2 = 1'b0;
   int stall_frame [$];
@@ -515,7 +517,11 @@ module greip_tb;
     end
 
     if (isp_hold) begin
-      ready = 1'b0;
+      ready = isp_grants > 0;
+      if (ready) begin
+        isp_grants--;
+        grant_cycle = cycle;
+      end
     end else if (isp_stall > 0) begin
       ready = 1'b0;
       isp_stall--;
@@ -1416,6 +1422,75 @@ module greip_tb;
     end_frame();
   endtask
 
+  // the collector stops reading the slices with 256 beats in its memories
+  // and two in each output queue
+  localparam int COLLECTOR_WORDS = 516;
+
+  // test_mode window, in cycles after a lone isp_ready: the slices' reads of
+  // the two words that it frees fall inside, the collector's memory read
+  // before it and the writes of the returned words after it
+  localparam int TEST_MODE_FROM = 5;
+  localparam int TEST_MODE_TO = 9;
+
+  // isp_ready high for count cycles while the ISP is held
+  task automatic grant_ready(int count);
+    isp_grants = count;
+    while (isp_grants != 0) @(negedge clk);
+  endtask
+
+  task automatic test_test_mode_read();
+    frame_record f;
+    feature_row_t words;
+    longint start;
+    int sent;
+    int first;
+    pixel_style = 0;
+    load_set(6);
+    send_kset(6);
+    send_requantize(32, 127, 14, 16);
+    send_border(stimulus.word());
+    flush_sequencer();
+
+    // output row 1 comes from the second feature pass after the reset, so
+    // it is read from buffer 1
+    begin_frame(f);
+    idle_cycles(200);
+    send_rows(2, 1'b1, 4900, 300, 1);
+    end_frame();
+    start = cycle;
+    while (f.rows_out < 1) begin
+      if (cycle - start > 20000) fail("feature row 0 never sent");
+      @(negedge clk);
+    end
+
+    // the ISP stalls until row 1 has filled the collector, then takes beats
+    // until the collector's next reads fall in the upper half of slice 3's row
+    isp_hold = 1'b1;
+    idle_cycles(5000);
+    while (reference.row_position < 192) begin
+      if (cycle - start > 40000) fail("feature row 1 never reached beat 192");
+      grant_ready(1);
+    end
+    idle_cycles(200);
+    sent = (reference.sending_frame() == f && f.rows_out == 1) ? reference.row_position : -1;
+    first = COLLECTOR_WORDS + 2 * sent;
+    if (first < 3 * QUADS + QUADS / 2 + 1 || first + 1 >= COLUMNS)
+      fail($sformatf("bench: %0d beats of row 1 sent in the stall, next read at word %0d", sent, first));
+    f.features(1, words);
+    if (words[first] == words[first - 1] || words[first + 1] == words[first - 1])
+      fail($sformatf("bench: words %0d and %0d equal word %0d", first, first + 1, first - 1));
+
+    // one beat frees two words, read while test_mode is high
+    reference.expect_repeat(f.number, 1, first, 2);
+    grant_ready(1);
+    wait_until(grant_cycle + TEST_MODE_FROM);
+    test_mode = 1'b1;
+    wait_until(grant_cycle + TEST_MODE_TO);
+    test_mode = 1'b0;
+    idle_cycles(50);
+    isp_hold = 1'b0;
+  endtask
+
   // runs of several parts, with a reset between parts
 
   string part_arg = "";
@@ -1449,7 +1524,7 @@ module greip_tb;
   endtask
 
   task automatic test_carry_and_scan();
-    if (!part_chosen("frame_carry") && !part_chosen("scan_shift")) fail({"unknown part ", part_arg});
+    if (!part_chosen("frame_carry") && !part_chosen("scan_shift") && !part_chosen("test_mode_read")) fail({"unknown part ", part_arg});
     if (part_chosen("frame_carry")) begin
       start_part("frame_carry");
       test_frame_carry();
@@ -1457,6 +1532,10 @@ module greip_tb;
     if (part_chosen("scan_shift")) begin
       start_part("scan_shift");
       test_scan_shift();
+    end
+    if (part_chosen("test_mode_read")) begin
+      start_part("test_mode_read");
+      test_test_mode_read();
     end
     finish_run();
   endtask
