@@ -328,6 +328,18 @@ $(foreach feed,pins pads,$(eval $(call slice_ir,$(feed))))
 slice-ir: $(foreach feed,pins pads,$(SLICE_REPORTS)/6_final_ir_$(feed).txt)
 	@cat $^
 
+# Sign-off's own drop check on the slice as the top feeds it: a copy of the
+# routed slice whose supply pins are cut down to the pads under the top's M8
+# straps, judged by a copy of the slice's sign-off configuration
+SLICE_PADS_WORK := $(SLICE_WORK)/pads
+.PHONY: slice-pads-ir
+slice-pads-ir: $(SLICE_RESULTS)/6_final.odb
+	rm -rf $(SLICE_PADS_WORK) && mkdir -p $(SLICE_PADS_WORK)
+	ODB_FILE=$< DEF_FILE=$(SLICE_PADS_WORK)/6_final_pads.def $(M8_STRAPS) \
+	  $(PNR_EXE) -exit $(FLOW_DIR)/scripts/pad_fed_def.tcl > $(SLICE_PADS_WORK)/pads.log 2>&1 || (tail -3 $(SLICE_PADS_WORK)/pads.log; false)
+	sed 's#^def = .*#def = "$(SLICE_PADS_WORK)/6_final_pads.def"#' $(PROJECT_ROOT)/signoff/$(SIGNOFF_SLICE).toml > $(SLICE_PADS_WORK)/$(SIGNOFF_SLICE).toml
+	$(SIGNOFF) run $(SLICE_PADS_WORK)/$(SIGNOFF_SLICE).toml --only ir -j 2 --out $(SLICE_PADS_WORK)/signoff
+
 # the same analysis against a limit of 0.1 % must fail
 slice-ir-case: $(SLICE_RESULTS)/6_final.odb
 	@if $(MAKE) --no-print-directory IR_LIMIT=0.1 SLICE_REPORTS=$(SLICE_WORK)/cases/ir $(SLICE_WORK)/cases/ir/6_final_ir_pads.txt > /dev/null 2>&1; then \
