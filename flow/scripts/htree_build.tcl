@@ -341,11 +341,12 @@ foreach net [concat $tree_heads $branch_nets] {
     }
   }
 }
-# The trees below the taps take no spacing rule. A margin beside a slice
-# is four rows tall and its strap stacks leave no track for a ruled wire,
-# so the ruled root of a gated branch along a margin was routed over the
-# slice: 297 um for registers 115 um apart, and 74 ps between its leaves.
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets -apply_ndr none]
+# HTREE_SUBTREE_NDR, when set, gives the trees below the taps their
+# spacing rule; unset, the tree builder picks it
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets]
+if { $::env(HTREE_SUBTREE_NDR) ne "" } {
+  lappend ::env(CTS_ARGS) -apply_ndr $::env(HTREE_SUBTREE_NDR)
+}
 set ::htree_taps [lmap tap $taps { [lindex $tap 1] getName }]
 set ::htree_heads $heads
 set ::htree_slices [lmap inst $slices { $inst getName }]

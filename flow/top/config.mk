@@ -61,6 +61,11 @@ export HTREE_TAP_CELL = BUFx12_ASAP7_75t_R
 export HTREE_TRIM_CELLS = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export HTREE_WIDTH = 0.16
 export HTREE_CENTER_FOLD = 0.85
+# The trees below the taps take no spacing rule. A margin beside a slice is
+# four rows tall and its strap stacks leave no track for a ruled wire, so
+# the ruled root of the centre stage's return gate for slice 2 was routed
+# over the slice: 297 um for registers 115 um apart, 74 ps between leaves.
+export HTREE_SUBTREE_NDR = none
 
 # routing: M6 and M7 over the slices, M8 and M9 for the supply only; the
 # drawn H-tree is priced before the global-route repairs and held as

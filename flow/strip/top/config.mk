@@ -103,6 +103,11 @@ export HTREE_WIDTH = 0.16
 # came 17.3 ps after them on the flow's extraction and 18.5 ps on
 # sign-off's, so the centre's trunk is drawn a tenth shorter.
 export HTREE_CENTER_FOLD = 0.9
+# The trees below the taps keep the rule that the tree builder picks. No
+# gated branch here spreads over 22 ps, and without the rule the clock
+# balance step needed 4,347 hold cells instead of 2,934 and the ECO's
+# second routing ended with 22 violations, most over slice 2.
+export HTREE_SUBTREE_NDR =
 
 # routing: M6 and M7 over the slices, M8 and M9 for the supply only; the
 # drawn H-tree is priced before the global-route repairs and held as
