@@ -28,18 +28,18 @@ greip_strip_slice,timed_endpoints,21258
 greip_strip_slice,wire_length_um,262881
 greip_strip_top,bench_dropped_lines,0
 greip_strip_top,bench_row_cycles,3178
-greip_strip_top,cell_area_um2,3745.41
-greip_strip_top,core_area_um2,90380.9
-greip_strip_top,die_area_um2,91907.5
+greip_strip_top,cell_area_um2,3857.31
+greip_strip_top,core_area_um2,90459.9
+greip_strip_top,die_area_um2,91987.9
 greip_strip_top,excepted_endpoints,64
 greip_strip_top,exceptions,8
-greip_strip_top,hold_slack_ns,0.000298
+greip_strip_top,hold_slack_ns,0.005393
 greip_strip_top,max_delays_ns,1
 greip_strip_top,period_ns,1
-greip_strip_top,setup_slack_ns,0.027259
-greip_strip_top,synth_cells,11006
-greip_strip_top,timed_endpoints,21591
-greip_strip_top,wire_length_um,795268
+greip_strip_top,setup_slack_ns,0.025608
+greip_strip_top,synth_cells,11398
+greip_strip_top,timed_endpoints,21879
+greip_strip_top,wire_length_um,828907
 greip_top,bench_dropped_lines,0
 greip_top,bench_row_cycles,3178
 greip_top,cell_area_um2,3179.52
