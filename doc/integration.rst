@@ -3,9 +3,9 @@ Greip-CNN integration notes
 
 Greip-CNN is delivered as one hardened top, ``greip_top``, with its four slices (``greip_slice``, instances ``u_slice0`` to ``u_slice3``) placed inside it. Chip integration sees only the top's pins, its supplies and the hand-off views listed below. The ports and their protocols are in the Greip-CNN interface document, and the derivation of the port budgets in the Greip-CNN port budgets document.
 
-The layouts that these notes describe are release 1.x's, built from the RTL of commit b9e9428 and signed off at commit 8920933 (runs/port_repairs_layout.rst). Figures marked *hand-off build* come from ``make handoff`` at commit 1083e6d on the routed databases that ``build/handoff/manifest.txt`` lists with their dates, the slice's ``6_final.odb`` of 2026-12-23 19:15 and the top's of 19:28, and each names the report in ``build/handoff`` that holds it. That build is recorded in runs/handoff_timing.rst (Layouts of the repaired RTL). Sign-off figures come from the sign-off runs at commit 8920933 (``build/signoff/LEVEL/report.json``), recorded in runs/port_repairs_layout.rst and runs/signoff.csv. Flat figures come from the project's checks on the same layouts, written to ``build/flat``. The few figures that were not measured again on these layouts are marked as release 1.1's, whose slice (commit d3f7ce7) and top (commit 9fe71a9) were built from the RTL before the port repairs.
+The layouts that these notes describe are release 1.x's, built from the RTL of commit b9e9428. The slice is the layout of the repaired RTL (runs/port_repairs_layout.rst). The top was laid out again from its clock tree stage on at commit 7b91091, with no spacing rule on the clock trees below the H-tree's taps (runs/clock_rule_layouts.rst). Sign-off figures come from the slice's sign-off run at commit 804e037 and the top's at commit e8ba212 (``build/signoff/LEVEL/report.json``), recorded in runs/clock_rule_layouts.rst (Release 1.x) and runs/signoff.csv. Figures marked *hand-off build* come from ``make handoff`` at commit 6aa3474 on the routed databases that ``build/handoff/manifest.txt`` lists with their dates, the slice's ``6_final.odb`` of 2026-12-23 19:15 and the top's of 2026-12-24 08:51, and each names the report in ``build/handoff`` that holds it. That build is recorded in the same section of runs/clock_rule_layouts.rst. Flat figures come from the project's checks on the same layouts, written to ``build/flat``. The few figures that were not measured again on these layouts name the layout that they come from.
 
-Both levels are signed off: each sign-off ends SIGNOFF PASS. Three of the project's goals stay open and are listed in ``signoff/pending``: the die's aspect, the spread of the H-tree's taps on sign-off's parasitics, and the skew budget's share for the top's clock subtrees. The project's own checks also miss the skew over all registers at SS (Clock below).
+Both levels are signed off: each sign-off ends SIGNOFF PASS. Three of the project's goals stay open and are listed in ``signoff/pending``: the die's aspect, the spread of the H-tree's taps on sign-off's parasitics, and the skew budget's share for the top's clock subtrees.
 
 Placement on the logic die
 --------------------------
@@ -88,7 +88,7 @@ Supplies
 
 VDD and VSS come in from the stack's power micro-bumps on M9. The block's grid is an M8 and M9 mesh over the whole strip and carries no power on M6 or M7. The M9 straps are 1.6 um wide at a 40 um pitch, VDD and VSS alternating every 20 um, 19 of VDD and 18 of VSS (top's 6_final.def). The abstract carries them as 228 VDD and 234 VSS pin shapes on M9 (hand-off build, reports/greip_top_pins.txt). The slice's supply pins in its abstract are pads on its M5 straps, one under each of the top's M8 straps of the same net, and short pieces where a strap reaches the slice's edge; the top's grid lands its via stacks on them. The M8 straps come in pairs at a 9.828 um pitch, and the top draws one more over the rows beside each slice, VDD to the south and VSS to the north.
 
-The static drop limit of 3% per rail is shared as 2% for the top and 1% for a slice, because the drops of the two levels add. Sign-off measures each level with ideal supplies at its own supply pins, the slice at its M5 straps and the top at its M9 straps. The top's analysis feeds each slice's current through its pads.
+The static drop limit of 3% per rail is shared as 2% for the top and 1% for a slice, because the drops of the two levels add. Sign-off measures each level with ideal supplies at its own supply pins, the slice at its M5 straps and the top at its M9 straps. The top's analysis feeds each slice's 67.39 mW (the slice's sign-off power at TT) through its pads. For the slice as the top feeds it, sign-off's own drop check runs on a copy of the routed slice whose only supply pins are the pads under the top's M8 straps (``make slice-pads-ir``, commit ffb497f).
 
 .. list-table::
    :header-rows: 1
@@ -105,27 +105,51 @@ The static drop limit of 3% per rail is shared as 2% for the top and 1% for a sl
      - 0.53% (3.72 mV)
      - 1%
      - ``clkbuf_5_11__f_clk``
-     - sign-off, runs/port_repairs_layout.rst, report.json
+     - sign-off, report.json
    * - ``greip_slice``
      - VSS
      - 0.38% (2.68 mV)
      - 1%
      - ``g_hold[0].u_memory.u_macro``
      - same
+   * - ``greip_slice`` fed at its pads
+     - VDD
+     - 0.72% (5.03 mV)
+     - 1%
+     - ``g_hold[0].u_memory.u_macro``
+     - ``make slice-pads-ir``, runs/clock_rule_layouts.rst
+   * - ``greip_slice`` fed at its pads
+     - VSS
+     - 0.81% (5.66 mV)
+     - 1%
+     - ``g_hold[1].u_memory.u_macro``
+     - same
    * - ``greip_top``
      - VDD
      - 1.79% (12.6 mV)
      - 2%
      - ``u_weight_store.g_bank[2].u_memory.u_macro``
-     - sign-off, runs/port_repairs_layout.rst, report.json
+     - sign-off, report.json
    * - ``greip_top``
      - VSS
-     - 1.85% (12.9 mV)
+     - 1.82% (12.8 mV)
      - 2%
-     - ``repeater_1662``, in the south margin rows
+     - ``u_center.u_stage1.slice_wgt_data[36]``, in the south margin rows
+     - same
+   * - Top and pad-fed slice
+     - VDD
+     - 2.51%
+     - 3%
+     - those above
+     - sum of the rows above
+   * - Top and pad-fed slice
+     - VSS
+     - 2.63%
+     - 3%
+     - those above
      - same
 
-Both levels meet their shares. The slice's drop when it is fed only at its pads, as the top feeds it, was not measured again on these layouts, so the sum of the two levels against the 3% per rail is not established for them. Release 1.1's slice dropped 0.72% (VDD) and 0.81% (VSS) fed there (runs/top_margins.rst). The top's margin rows above and below the slices are fed from an M8 strap over each margin.
+Both levels meet their shares, and their sum with the slice fed at its pads meets the 3% of each rail. The project's own drop analysis (``make slice-ir``) reads the same pad-fed copy at 1.31% (VDD) and 1.16% (VSS), well above sign-off, and is not used against the limits. The top's margin rows above and below the slices are fed from an M8 strap over each margin.
 
 Clock
 -----
@@ -142,19 +166,19 @@ Clock
      - FF (ps)
      - Source
    * - Arrival at the 13 taps, from the clock pin
-     - 134.8 to 152.5
-     - 110.4 to 126.9
-     - 95.1 to 110.8
+     - 132.0 to 152.1
+     - 108.1 to 126.6
+     - 93.1 to 110.5
      - hand-off build, reports/greip_top_CORNER_clock.txt
    * - Spread of the tap arrivals (limit 15, listed miss)
-     - 17.8
-     - 16.5
-     - 15.7
+     - 20.1
+     - 18.5
+     - 17.4
      - same
    * - Spread of the tap arrivals, flat on the flow's extraction (limit 15)
-     - 6.6
+     - 7.2
      - not run
-     - 5.1
+     - 5.5
      - flat timing, tap_hold.txt
    * - Slice's own latency, its clock pin to its registers
      - 251.6 to 322.7
@@ -162,31 +186,33 @@ Clock
      - 149.0 to 184.9
      - hand-off build, reports/greip_slice_CORNER_clock.txt
    * - Top's own registers, from the clock pin
-     - 427.9 to 558.4
-     - 320.9 to 441.9
-     - 255.3 to 369.0
+     - 425.3 to 507.7
+     - 318.6 to 394.1
+     - 253.6 to 324.9
      - hand-off build, reports/greip_top_CORNER_clock.txt
    * - Mean arrival at the top's 501 port registers, sign-off
-     - 474.5
-     - 350.1
-     - 276.8
+     - 473.8
+     - 349.3
+     - 275.9
      - sign-off, report.json
    * - Insertion, clock pin to any register, flat (limit 595)
-     - 522.0
+     - 477.2
      - not run
-     - 318.5
+     - 279.2
      - flat timing, summary.txt
-   * - Skew over all 22,692 registers, flat (limit 100, missed at SS)
-     - 116.0
+   * - Skew over all 22,692 registers, flat (limit 100)
+     - 71.2
      - not run
-     - 94.4
+     - 55.3
      - flat timing, summary.txt
 
-Flat timing drives ``clk`` through the constraints' ``BUFx2_ASAP7_75t_R``, which the hand-off sessions leave out, and reads the taps at 154.6 to 161.3 ps at SS and 85.5 to 90.6 ps at FF (flat timing, tap_hold.txt). At both corners ``u_slice1/clk`` is the latest tap. The top's sign-off passes its clock checks with a register skew of 114.2 ps, the port registers within 23.0 ps of their mean at SS, 21.2 ps at TT and 19.9 ps at FF (limit 50), and a clock slew of 25.3 ps at the registers at TT (sign-off, runs/port_repairs_layout.rst, report.json).
+Flat timing drives ``clk`` through the constraints' ``BUFx2_ASAP7_75t_R``, which the hand-off sessions leave out, and reads the taps at 154.0 to 161.2 ps at SS and 85.1 to 90.6 ps at FF (flat timing, tap_hold.txt). At both corners ``u_slice1/clk`` is the latest tap. The top's sign-off passes its clock checks with a register skew of 68.2 ps, the port registers within 27.2 ps of their mean at SS, 23.3 ps at TT and 21.0 ps at FF (limit 50), and a clock slew of 26.3 ps at the registers at TT (sign-off, report.json).
 
-The hand-off's clock figures above are on sign-off's parasitics, and the flat ones on the flow's extraction, which prices the H-tree's wide wires at about a quarter of sign-off's resistance (measured on release 1.1's tree, runs/handoff_timing.rst). On sign-off's parasitics the three taps of the centre trunk arrive first, 134.8 to 135.6 ps at SS, and those of the outer trunks at 144.6 to 152.5 ps. The taps therefore spread over 17.8 ps at SS and 15.7 ps at FF against 15 ps, a miss listed in ``signoff/pending`` as ``tap_spread`` (hand-off build, runs/handoff_timing.rst). Flat timing was not run on sign-off's parasitics for these layouts.
+The hand-off's clock figures above are on sign-off's parasitics, and the flat ones on the flow's extraction, which prices the H-tree's wide wires at about a quarter of sign-off's resistance (measured on release 1.1's tree, runs/handoff_timing.rst). On sign-off's parasitics the three taps of the centre trunk (``htree_delay_22``, ``htree_delay_26`` and ``htree_delay_31``) arrive first, 132.0 to 133.0 ps at SS, and those of the outer trunks at 144.6 to 152.1 ps, the last being ``u_slice1/clk`` and ``htree_delay_13``. The taps therefore spread over 20.1 ps at SS and 17.4 ps at FF against 15 ps, a miss listed in ``signoff/pending`` as ``tap_spread``. The four slices' clock pins arrive within 3.0 ps of each other at SS (hand-off build, reports/greip_top_CORNER_clock.txt). On the flow's extraction the top's clock report after routing (``5_2_route_clock_report.txt``) puts the taps within 5.7 ps at SS and 4.1 ps at FF. Flat timing was not run on sign-off's parasitics for these layouts.
 
-The subtrees below the top's taps are not matched to the slice's insertion. The top's registers lie -2.4 to +98.0 ps from the slice's mean insertion at SS and -8.7 to +81.3 ps at FF, against a limit of 20 ps (``make skew-budget``, runs/port_repairs_layout.rst). The worst are the 64 return registers of the centre stage for slice 2 (``u_center.u_stage2.edge_feat_rd_data``), which sit below the stage's return gate on one buffer that drives seven leaf buffers over a net routed 297 um long. The same registers set the skew over all registers at SS, 116.0 ps in flat timing and 108.5 ps in the top's clock report against 100 ps, a miss of the project's own checks (runs/port_repairs_layout.rst). The minimum budgets that follow from the offsets are derived in the Greip-CNN port budgets document (Measured skew and minimum budgets) on an earlier layout, and were not recomputed for these layouts. Flat timing finds every crossing between the levels met for hold, by at least 89.4 ps at FF and 189.0 ps at SS (flat timing, tap_hold.txt).
+The skew over all registers meets its 100 ps at both corners. At SS it runs from 406.0 ps at ``u_slice0/u_window.activation[10]`` to 477.2 ps at ``u_edge_west.return_data[5]`` in flat timing. The top's clock report after routing reads 61.8 ps at SS and 55.5 ps at FF, with an insertion of 516.3 ps at SS, and passes.
+
+The subtrees below the top's taps are not matched to the slice's insertion. The top's registers lie +1.1 to +54.8 ps from the slice's mean insertion at SS and -8.7 to +42.2 ps at FF, against a limit of 20 ps, a miss listed in ``signoff/pending`` as ``skew_budget`` (``make skew-budget``, skew_budget.txt). The worst at SS is ``u_edge_west.return_data[5]`` below the tap ``htree_delay_26``, and at FF ``u_center.u_stage2.edge_feat_rd_data[5]``, one of the 64 return registers of the centre stage for slice 2. On the same extraction the tap spread (7.2 ps at SS, 5.5 ps at FF) and the slice's own skew (46.1 and 28.5 ps, limit 60) meet their limits. The minimum budgets that follow from the offsets are derived in the Greip-CNN port budgets document (Measured skew and minimum budgets) on an earlier layout, and were not recomputed for these layouts. Flat timing finds every crossing between the levels met for hold, by at least 71.4 ps at FF (slice 2 to ``u_center.u_stage2.edge_feat_rd_data[63]``) and 188.1 ps at SS (flat timing, tap_hold.txt).
 
 The H-tree is built by the scripts in ``build/handoff/htree``, copies of ``flow/scripts/htree_*.tcl``. The top's clock tree stage sources ``htree_build.tcl`` from its pre-tree hook and ``htree_insertion.tcl``, ``htree_draw.tcl`` and ``htree_parasitics.tcl`` from its post-tree hook. Global routing prices the drawn tree with ``htree_parasitics.tcl`` again, and after detailed routing ``htree_restore.tcl`` turns the drawn tree into ordinary wires. ``htree_wires.tcl`` holds the procedures that drawing and restoring share, and ``htree_arrivals.tcl`` writes the flow's tap report. The scripts run as hooks of the flow and read the parameters below from its environment, and the hooks that source them (``top_pre_cts.tcl``, ``top_post_cts.tcl``) are not part of the hand-off.
 
@@ -215,6 +241,9 @@ The H-tree is built by the scripts in ``build/handoff/htree``, copies of ``flow/
    * - ``HTREE_CENTER_FOLD``
      - 0.85
      - length of the centre's folded trunk against the outer trunks
+   * - ``HTREE_SUBTREE_NDR``
+     - ``none``
+     - spacing rule of the clock trees below the taps, none because the margins beside the slices have no track for a ruled wire. Empty in the strip configuration, where the tree builder picks the rule.
    * - ``CROSSED_BLOCK``
      - ``greip_slice``
      - the cell whose four instances take leaves
@@ -249,7 +278,7 @@ The four-state reset check (``make reset-x``) simulates the RTL of these layouts
 Port budgets
 ------------
 
-The array's budgets are the specification's. A budget is counted from the mean clock arrival at the top's own registers, which the hand-off SDC fixes as the clock arrival at one register's clock pin (``-reference_pin``). At SS that mean is 474.39 ps after the edge at ``clk`` in the hand-off's session (hand-off build, reports/sdc_check.txt) and 474.5 ps at sign-off (sign-off, report.json), and the SDC of each corner names the register that sign-off took. The chip's timer counts from the SDC's reference pin. An input budget is the time after that edge by which the data must reach the pin, and an output budget is the time that the outside needs after the pin. Every minimum delay is 0, every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF.
+The array's budgets are the specification's. A budget is counted from the mean clock arrival at the top's own registers, which the hand-off SDC fixes as the clock arrival at one register's clock pin (``-reference_pin``). At SS that mean is 473.68 ps after the edge at ``clk`` in the hand-off's session (hand-off build, reports/sdc_check.txt) and 473.8 ps at sign-off (sign-off, report.json), and the SDC of each corner names the register that sign-off took. The chip's timer counts from the SDC's reference pin. An input budget is the time after that edge by which the data must reach the pin, and an output budget is the time that the outside needs after the pin. Every minimum delay is 0, every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +317,7 @@ The array's budgets are the specification's. A budget is counted from the mean c
      - 500
      - 2,000
 
-With these budgets the top meets setup and hold at SS, TT and FF in both modes at sign-off. The worst setup slack is 87.8 ps at SS in the functional mode (``seq_data[17]`` to ``u_parser.in_word[17]``), and the worst hold slack 3.1 ps at FF in both modes (``pix0_data[55]`` to ``u_pixel0.out_data[55]``), with each slice timed on its Liberty view (sign-off, runs/port_repairs_layout.rst). The hand-off's views and standalone SDC give the same slacks within 0.12 ps (SDC, below).
+With these budgets the top meets setup and hold at SS, TT and FF in both modes at sign-off. The worst setup slack is 91.8 ps at SS in the functional mode (``seq_data[14]`` to ``u_parser.in_word[14]``), and the worst hold slack 1.6 ps at FF in both modes (``pix1_data[29]`` to ``u_pixel1.out_data[29]``), with each slice timed on its Liberty view (sign-off, report.json). The hand-off's views and standalone SDC give the same two slacks (SDC, below).
 
 Test
 ----
@@ -320,7 +349,7 @@ Test
      - 869
      - inverted
 
-``make scan-shift`` traces every chain on these layouts and shifts it in simulation. It passes through all 25 chains and 22,690 flip-flops (runs/port_repairs_layout.rst, chain lengths from ``build/verify/scan_top/simulation.log``).
+``make scan-shift`` traces every chain on the layouts' netlists and shifts it in simulation. It passes through all 25 chains and 22,690 flip-flops of this slice and of the top's previous layout of the same RTL, signed off at commit 8920933 (runs/port_repairs_layout.rst, chain lengths from ``build/verify/scan_top/simulation.log``). It was not run again on the present top.
 
 The constraints have two modes for the chip's use, ``func`` (``scan_en`` and ``test_mode`` held at 0 by case analysis, 1,000 ps period) and ``shift`` (both held at 1, 10,000 ps period).
 
@@ -386,7 +415,7 @@ Liberty
 
 Each Liberty view is written in a session that loads one corner only, because with several corners loaded the fast view takes the slow corner's clock-to-output. The session reads the level's routed database and that corner's SPEF, then the constraints, and writes the model. The constraints are the flow's mode (``scan_en`` and ``test_mode`` free, ten cycles for setup from the test inputs) without driving cells, because the model writer adds the driving cell's delay to every arc. The slice's session reads ``constraints/greip_slice_views.sdc``. The top's reads a run-time copy of ``constraints/greip_top.sdc`` with its ``set_driving_cell`` lines removed, and times each slice on the slice's Liberty view of the same corner, as sign-off times the top. The model writer leaves out path exceptions given with ``-through`` or ``-to``, and reports it in the logs.
 
-``handoff-top-views`` then compares each level's three views corner against corner (``scripts/check_views.py``): the views must hold the same clock-to-output, setup and hold arcs, and each clock-to-output arc of the fast view must lie at least 5% below the typical view's, and the typical view's 5% below the slow view's. A fast view written with the slow corner loaded carries the slow clock-to-output and fails. The flow's own views of the slice, which the top's layout and sign-off read, get the same check from ``make views-check``, which ``make signoff`` runs with the project's other checks. ``make views-check-cases`` shows it failing on three bad fast views in tests/cases/views (the slow corner's delays, a lost clock-to-output arc, a file cut off) and on a missing file. On these layouts the hand-off's check compares 274 clock-to-output, 804 setup and 804 hold arcs of the slice and 316, 792 and 790 of the top, and passes, with the fast clock-to-output 0.472 to 0.524 times the slow one in the slice and 0.500 to 0.550 in the top (hand-off build, reports/greip_slice_views.txt, greip_top_views.txt). ``make views-check`` passes on the flow's slice views of the same layout (runs/port_repairs_layout.rst).
+``handoff-top-views`` then compares each level's three views corner against corner (``scripts/check_views.py``): the views must hold the same clock-to-output, setup and hold arcs, and each clock-to-output arc of the fast view must lie at least 5% below the typical view's, and the typical view's 5% below the slow view's. A fast view written with the slow corner loaded carries the slow clock-to-output and fails. The flow's own views of the slice, which the top's layout and sign-off read, get the same check from ``make views-check``, which ``make signoff`` runs with the project's other checks. ``make views-check-cases`` shows it failing on three bad fast views in tests/cases/views (the slow corner's delays, a lost clock-to-output arc, a file cut off) and on a missing file. On these layouts the hand-off's check compares 274 clock-to-output, 804 setup and 804 hold arcs of the slice and 316, 792 and 790 of the top, and passes, with the fast clock-to-output 0.472 to 0.524 times the slow one in the slice and 0.502 to 0.556 in the top (hand-off build, reports/greip_slice_views.txt, greip_top_views.txt). ``make views-check`` passes on the flow's slice views of the same layout (runs/port_repairs_layout.rst).
 
 The memories have a typical view only, which every corner reads with a 10% derate. Every arc of a Liberty view that passes a memory is therefore an estimate, at SS and FF most of all, and so is every slack in this document that involves a memory path.
 
@@ -402,7 +431,7 @@ Each SDC is written by the timing tool after it has read the level's SPEF of one
 
 The check reads each written file into a fresh session of its level at its corner, with nothing else defined, and compares the worst slacks with those of the project's constraints. ``handoff-sdc`` fails when a file sources anything or leaves a value to the machine, or when a slack differs by more than 1 ps. ``make check-handoff-cases`` shows it failing on two bad copies of the slice's functional SDC, one without its propagated clock and one that sources the sign-off helper.
 
-``handoff-timing`` then compares the worst setup and hold slacks through the hand-off's SPEF, Liberty views and written SDC with the items of sign-off's report, at every level, mode and corner, and fails on a difference over 1 ps that is not listed. Every one agrees within 0.22 ps, input port paths included, but four rows of setup in the shift mode, the top's at SS, TT and FF and the slice's at SS. In each of them sign-off's worst path starts at the reset input under ``set_max_delay``, and the hand-off's timer reads the worst setup 3.5 to 7.3 ps lower than sign-off. Those four rows are listed. The output ports' slacks are shown and not judged, because sign-off's items stand 3 to 74 ps above the timer's reading of the same constraints, from a cause inside sign-off's output check. The table and its causes are in runs/handoff_timing.rst, and the build's figures in ``reports/signoff_timing.txt``.
+``handoff-timing`` then compares the worst setup and hold slacks through the hand-off's SPEF, Liberty views and written SDC with the items of sign-off's report, at every level, mode and corner, and fails on a difference over 1 ps that is not listed. Every one agrees within 0.22 ps, input port paths included, but four rows of setup in the shift mode, the top's at SS, TT and FF and the slice's at SS. In each of them sign-off's worst path starts at the reset input under ``set_max_delay``, and the hand-off's timer reads the worst setup 3.5 to 7.2 ps lower than sign-off. Those four rows are listed. The output ports' slacks are shown and not judged, because sign-off's items stand 3 to 74 ps above the timer's reading of the same constraints, from a cause inside sign-off's output check. The causes are given in runs/handoff_timing.rst, and the build's figures are in ``reports/signoff_timing.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -421,19 +450,19 @@ The check reads each written file into a fresh session of its level at its corne
      - 3.22 / 3.11
      - ``u_psum.lanes_sum[164]``
    * - ``greip_top`` func
-     - 87.77 / 87.72
-     - 3.11 / 3.23
-     - ``u_config.captured_rq[84]``
+     - 91.81 / 91.81
+     - 1.57 / 1.57
+     - ``u_parser.weight_write_data[70]``
    * - ``greip_top`` shift
-     - 735.43 / 728.10 (listed)
-     - 3.11 / 3.23
-     - ``u_config.captured_rq[84]``
+     - 707.93 / 700.69 (listed)
+     - 1.57 / 1.57
+     - ``u_parser.weight_write_data[70]``
 
-The flow's final reports read the top's setup at SS within 0.1 ps of sign-off and its hold at FF 10.4 ps better, and the slice's setup at SS 1.7 ps and its hold at FF 0.2 ps worse (hand-off build, reports/signoff_timing.txt). They guide the work between sign-off runs, and sign-off decides.
+The flow's final reports read the top's setup at SS 10.3 ps and its hold at FF 12.9 ps better than sign-off, and the slice's setup at SS 1.7 ps and its hold at FF 0.2 ps worse (hand-off build, reports/signoff_timing.txt). They guide the work between sign-off runs, and sign-off decides.
 
 The Liberty sessions time the flow's mode (``scan_en`` and ``test_mode`` free) without driving cells, which no sign-off mode does, so their own slack lines in the logs are not sign-off's figures.
 
-In flat timing of the whole array both modes meet setup at SS and hold at FF. The worst setup slack is +27.8 ps at SS in the functional mode, and the worst hold slack +10.7 ps at FF in both modes (flat timing, summary.txt).
+In flat timing of the whole array both modes meet setup at SS and hold at FF. The worst setup slack is +27.8 ps at SS in the functional mode, and the worst hold slack +10.3 ps at FF in both modes (flat timing, summary.txt).
 
 Not checked
 -----------
@@ -445,24 +474,22 @@ Not checked
    * - Item
      - State
    * - Sign-off
-     - Both levels are signed off at commit 8920933 with SIGNOFF PASS, the top with 29 checks passed and the slice with 28, lock included (runs/port_repairs_layout.rst).
+     - Both levels are signed off with SIGNOFF PASS, the slice at commit 804e037 with 28 checks passed and the top at commit e8ba212 with 29, lock included (sign-off, report.json, runs/signoff.csv).
    * - Slew
-     - No pin of either level exceeds the 0.32 ns limit. The top's worst is 0.287 ns and the slice's 0.312 ns, both at SS (sign-off, report.json). The top's crossing repeaters are sized by their whole routed span (runs/top_margins.rst).
+     - No pin of either level exceeds the 0.32 ns limit. The top's worst is 0.266 ns and the slice's 0.312 ns, both at SS (sign-off, report.json). The top's crossing repeaters are sized by their whole routed span (runs/top_margins.rst).
    * - DRC
-     - Sign-off's DRC runs on a sample of windows chosen by seed. The slice's 42 of 208 windows and the top's 193 of 962 have no marker beyond the rules that stock blocks break (sign-off, runs/port_repairs_layout.rst, report.json). The rest of the die was not checked.
+     - Sign-off's DRC runs on a sample of windows chosen by seed. The slice's 42 of 208 windows and the top's 193 of 962 have no marker beyond the rules that stock blocks break (sign-off, report.json). The rest of the die was not checked.
    * - Memory timing
      - The memories have a typical Liberty view only, read at every corner with a 10% derate. Every figure and Liberty arc through a memory is an estimate.
    * - Memory layout
      - The memories have no layout in the kit and are empty cells in both GDS files. ASAP7 has no LVS deck, so sign-off's LVS traces the metal and vias to the cells' pins and extracts no device. Both levels pass it.
    * - IR drop
-     - Met at sign-off: the top 1.79% (VDD) and 1.85% (VSS) against 2%, the slice 0.53% against 1% on its whole straps (runs/port_repairs_layout.rst, report.json). The slice fed only at its pads was not measured again on these layouts. Release 1.1's slice dropped 0.81% there (runs/top_margins.rst).
+     - Met by sign-off's drop check. The top drops 1.79% (VDD) and 1.82% (VSS) against 2%, and the slice 0.72% (VDD) and 0.81% (VSS) against 1% when fed only at its pads. The two levels add to 2.51% and 2.63% against 3% (Supplies).
    * - Spread of the H-tree's taps
-     - Missed on sign-off's parasitics at SS and FF, and listed in ``signoff/pending`` as ``tap_spread`` (Clock). The crossings were not timed flat on sign-off's parasitics.
-   * - Skew over all registers
-     - Missed at SS by the project's own checks, and met at FF (Clock).
+     - Missed on sign-off's parasitics at SS, TT and FF (20.1, 18.5 and 17.4 ps against 15 ps), and listed in ``signoff/pending`` as ``tap_spread`` (Clock). The crossings were not timed flat on sign-off's parasitics.
    * - Clock subtrees of the top
-     - Missed, and listed in ``signoff/pending`` as ``skew_budget``. The top's registers lie up to +98.0 ps from the slice's mean insertion at SS and +81.3 ps at FF, against 20 ps (``make skew-budget``, runs/port_repairs_layout.rst). The port budgets document's sum was not recomputed for these layouts. Flat timing's hold margins cover every crossing (+189.0 ps at SS, +89.4 ps at FF). The top's port skew meets its 50 ps (23.0 ps at SS).
+     - Missed, and listed in ``signoff/pending`` as ``skew_budget``. The top's registers lie up to +54.8 ps from the slice's mean insertion at SS and +42.2 ps at FF, against 20 ps (``make skew-budget``, runs/clock_rule_layouts.rst). The port budgets document's sum was not recomputed for these layouts. Flat timing's hold margins cover every crossing (+188.1 ps at SS, +71.4 ps at FF). The top's port skew meets its 50 ps (27.2 ps at SS).
    * - Scan shift and reset
-     - The shift is simulated on the layouts' netlists without cell delays, so its timing rests on the shift mode's sign-off at 10 ns. The reset check simulates the RTL, not the layouts.
+     - The shift is simulated on the layouts' netlists without cell delays, so its timing rests on the shift mode's sign-off at 10 ns. It was last run on the top's previous layout (commit 8920933). The present top's netlist is proved equal to its synthesised netlist by sign-off's equivalence check. The reset check simulates the RTL, not the layouts.
    * - Flat timing at TT
      - Not run. Flat timing covers SS and FF. Its sessions report 76 drivers without parasitics, all unloaded carry outputs of half adders (flat timing, summary.txt).

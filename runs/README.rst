@@ -537,7 +537,7 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - 0 (sign-off, 210 windows)
      - 91,988 (die)
    * - strip_mutants
-     - 923a118 with its changes (the commit of this record)
+     - 804e037
      - strip top and top (RTL)
      - bench, coverage and mutant checks; strip top's mutants 26 of 30 (86.7 %), mutant 23 caught at the pins
      - n/a
@@ -546,3 +546,23 @@ One row per run that decided something. Timing is setup at the slow corner (SS, 
      - n/a
      - n/a
      - n/a
+   * - clock_rule_layouts (release 1.x top)
+     - 7b91091, signed off at e8ba212
+     - top
+     - GDS; SIGNOFF PASS, register skew 61.8 ps at SS (clock report), 71.2 ps flat
+     - +91.8 (sign-off)
+     - 0
+     - +1.6 (sign-off, FF)
+     - n/a
+     - 0 (sign-off, 193 windows)
+     - 91,366 (die)
+   * - clock_rule_layouts (strip top)
+     - e8ba212
+     - strip top
+     - GDS; SIGNOFF OPEN on power, IR (tool rows) and levels; slew 0.312 ns at worst, mutants 86.7 %
+     - +25.6 (sign-off)
+     - 0
+     - +5.4 (sign-off, FF)
+     - n/a
+     - 0 (sign-off, 210 windows)
+     - 91,988 (die)
