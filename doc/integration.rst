@@ -349,7 +349,7 @@ Test
      - 869
      - inverted
 
-``make scan-shift`` traces every chain on the layouts' netlists and shifts it in simulation. It passes through all 25 chains and 22,690 flip-flops of this slice and of the top's previous layout of the same RTL, signed off at commit 8920933 (runs/port_repairs_layout.rst, chain lengths from ``build/verify/scan_top/simulation.log``). It was not run again on the present top.
+``make scan-shift`` traces every chain on the placed netlists of the present slice and top and shifts it in simulation. It passes through all 25 chains and 22,690 flip-flops (runs/clock_rule_layouts.rst, section Release 1.x; chain lengths from ``build/verify/scan_top/simulation.log``).
 
 The constraints have two modes for the chip's use, ``func`` (``scan_en`` and ``test_mode`` held at 0 by case analysis, 1,000 ps period) and ``shift`` (both held at 1, 10,000 ps period).
 
@@ -490,6 +490,6 @@ Not checked
    * - Clock subtrees of the top
      - Missed, and listed in ``signoff/pending`` as ``skew_budget``. The top's registers lie up to +54.8 ps from the slice's mean insertion at SS and +42.2 ps at FF, against 20 ps (``make skew-budget``, runs/clock_rule_layouts.rst). The port budgets document's sum was not recomputed for these layouts. Flat timing's hold margins cover every crossing (+188.1 ps at SS, +71.4 ps at FF). The top's port skew meets its 50 ps (27.2 ps at SS).
    * - Scan shift and reset
-     - The shift is simulated on the layouts' netlists without cell delays, so its timing rests on the shift mode's sign-off at 10 ns. It was last run on the top's previous layout (commit 8920933). The present top's netlist is proved equal to its synthesised netlist by sign-off's equivalence check. The reset check simulates the RTL, not the layouts.
+     - The shift is simulated on the placed netlists without cell delays (Test), so its timing rests on the shift mode's sign-off at 10 ns. The present top's netlist is proved equal to its synthesised netlist by sign-off's equivalence check. The reset check simulates the RTL, not the layouts.
    * - Flat timing at TT
      - Not run. Flat timing covers SS and FF. Its sessions report 76 drivers without parasitics, all unloaded carry outputs of half adders (flat timing, summary.txt).
