@@ -212,8 +212,23 @@ every judged row within 0.37 ps, the shift-mode setup rows listed. On
 sign-off's parasitics the strip top's taps spread 27.6 ps at SS, 26.1 ps at
 TT and 25.0 ps at FF. Note that the standalone SDC times the strip slice's
 outputs at -8.45 ps of setup at SS against its output budgets, where
-sign-off reads +26.6 ps; the comparison does not judge output rows, and
-this was not looked into further.
+sign-off reads +26.6 ps; the comparison does not judge output rows.
+
+The cause was read afterwards, at commit 13439da, in a timing session on
+the strip slice's routed database with the hand-off's SS SPEF and its
+standalone SDC (``report_checks -to [all_outputs]``); the layout was not
+changed. The five worst outputs, ``feat_rd_data[23]``, ``[19]``, ``[5]``,
+``ctl_row_ready`` and ``feat_rd_data[31]``, read -8.45 to -3.67 ps. Each
+path ends in the chain of delay cells that hold repair put at the port for
+the output hold at FF (+43.0 ps there, +211.7 ps at SS), and the chain's
+last cell, an HB1xp67 or HB2xp67, drives the port's 8.4 fF load::
+
+    rebuffer7911/Y (HB1xp67_ASAP7_75t_R)  8.43 fF  slew 197.25 ps  delay 106.98 ps
+    feat_rd_data[23] (out)   arrival 735.63 ps, required 727.19 ps, slack -8.45 ps
+
+The output budget is the slice's own constraint; the crossing it stands
+for is met at the top (the strip top's setup +25.6 ps at SS in sign-off,
++24.7 ps in flat timing). The miss is listed and the layout keeps it.
 
 Not done
 --------
