@@ -490,6 +490,6 @@ Not checked
    * - Clock subtrees of the top
      - Missed, and listed in ``signoff/pending`` as ``skew_budget``. The top's registers lie up to +54.8 ps from the slice's mean insertion at SS and +42.2 ps at FF, against 20 ps (``make skew-budget``, runs/clock_rule_layouts.rst). The port budgets document's sum was not recomputed for these layouts. Flat timing's hold margins cover every crossing (+188.1 ps at SS, +71.4 ps at FF). The top's port skew meets its 50 ps (27.2 ps at SS).
    * - Scan shift and reset
-     - The shift is simulated on the placed netlists without cell delays (Test), so its timing rests on the shift mode's sign-off at 10 ns. The present top's netlist is proved equal to its synthesised netlist by sign-off's equivalence check. The reset check simulates the RTL, not the layouts.
+     - The shift is simulated on the placed netlists without cell delays (Test), so its timing rests on the shift mode's sign-off at 10 ns, and the clock tree and the hold cells added after placement are not in those netlists. The present top's netlist is proved equal to its synthesised netlist by sign-off's equivalence check. The reset check simulates the RTL, not the layouts.
    * - Flat timing at TT
      - Not run. Flat timing covers SS and FF. Its sessions report 76 drivers without parasitics, all unloaded carry outputs of half adders (flat timing, summary.txt).
